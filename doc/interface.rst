@@ -1,0 +1,223 @@
+Charoite-JPS interface
+======================
+
+The block has two AXI4-Stream ports on the core clock, one for candidates in and one for jets out, an AHB-Lite slave on the fabric clock for configuration and the inverse-pT table, and the 640-bit broadcast that passes through. This page gives what is seen at the ports and registers. The function behind them is in the specification (Charoite-JPS specification).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - edge
+     - use
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 800 MHz
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - south
+     - fabric clock, 200 MHz, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - core reset and the streams' ARESETn, active low
+   * - ``hresetn``
+     - in
+     - 1
+     - async
+     - south
+     - fabric reset, active low
+   * - ``s_cand_tdata``
+     - in
+     - 64
+     - clk
+     - west
+     - candidate beat
+   * - ``s_cand_tvalid``
+     - in
+     - 1
+     - clk
+     - west
+     -
+   * - ``s_cand_tlast``
+     - in
+     - 1
+     - clk
+     - west
+     - last beat of a region-event
+   * - ``s_cand_tready``
+     - out
+     - 1
+     - clk
+     - west
+     -
+   * - ``bcast_in``
+     - in
+     - 640
+     - clk
+     - west
+     - regionizer broadcast
+   * - ``bcast_out``
+     - out
+     - 640
+     - clk
+     - east
+     - ``bcast_in`` two cycles later
+   * - ``m_jet_tdata``
+     - out
+     - 64
+     - clk
+     - north
+     - jet beat
+   * - ``m_jet_tvalid``
+     - out
+     - 1
+     - clk
+     - north
+     -
+   * - ``m_jet_tlast``
+     - out
+     - 1
+     - clk
+     - north
+     - last jet of a region-event
+   * - ``m_jet_tready``
+     - in
+     - 1
+     - clk
+     - north
+     -
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hready``, ``hwdata[31:0]``
+     - in
+     -
+     - hclk
+     - south
+     - AHB-Lite slave inputs
+   * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     - out
+     -
+     - hclk
+     - south
+     - AHB-Lite slave outputs
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - south
+     - scan shift enable, held at 0 in functional mode
+   * - ``scan_in[7:0]``
+     - in
+     - 8
+     - clk, hclk
+     - south
+     - chain inputs
+   * - ``scan_out[7:0]``
+     - out
+     - 8
+     - clk, hclk
+     - south
+     - chain outputs
+
+Candidate stream
+----------------
+
+A beat transfers when ``s_cand_tvalid`` and ``s_cand_tready`` are both high at a rising edge of ``clk``. The beat format is in the specification under Number formats. An event ends with the beat that has ``s_cand_tlast``. An event may have any number of beats from one upward. Beats after the 32nd are accepted, dropped and counted in DROPPED.
+
+``s_cand_tready`` is low in these cases, and the source holds its beat:
+
+- while ``rst_n`` is low and until the core reset has released,
+- at the first beat of an event while CTRL.ENABLE is 0 or all eight store slots are held,
+- for a beat whose table lookup lost to the merge controller,
+- for a last beat while the median unit still holds the previous event's sums.
+
+Clearing CTRL.ENABLE in the middle of an event lets that event finish. Its remaining beats are accepted.
+
+Jet stream
+----------
+
+A jet beat transfers when ``m_jet_tvalid`` and ``m_jet_tready`` are both high at a rising edge of ``clk``. Each event gives one packet of one or more jets, in the order in which they were declared, and the last jet has ``m_jet_tlast``. Packets leave in the order of their events. ``m_jet_tvalid`` stays high until the beat transfers, and ``m_jet_tdata`` and ``m_jet_tlast`` hold meanwhile. A sorter that holds ``m_jet_tready`` low fills the jet FIFO and then stalls the merge loop, which loses no jet.
+
+``m_jet_tvalid`` falls as ``rst_n`` falls. A packet cut by the reset is not continued afterwards.
+
+Broadcast
+---------
+
+In functional mode ``bcast_out[n]`` equals ``bcast_in[n]`` as sampled two rising edges of ``clk`` earlier. The broadcast flops have no reset, so this holds through a core reset. In shift mode the broadcast flops are in the scan chains.
+
+AHB-Lite slave
+--------------
+
+A transfer starts in an address phase with ``hsel``, ``hready`` and ``htrans[1]`` high at a rising edge of ``hclk``. Its write data is taken in the data phase. The data phase ends with ``hreadyout`` high. Every access crosses to the core domain, so an OKAY access has wait states (about six ``hclk`` cycles). IDLE and BUSY transfers, and cycles without ``hsel``, get a zero-wait OKAY.
+
+An ERROR response takes two cycles: ``hresp`` high with ``hreadyout`` low, then ``hresp`` high with ``hreadyout`` high. ``hrdata`` is zero on an ERROR and on every write. An access gets ERROR when:
+
+- ``hsize`` is not 3'b010 (only 32-bit accesses are supported),
+- ``haddr[1:0]`` is not zero,
+- the offset is not mapped, including the reserved range 0x100 to 0x13C,
+- it addresses the table while CTRL.ENABLE is 1 or STATUS.IDLE is 0,
+- the bridge's core-reset flag is set when the access starts or sets while it is in flight.
+
+A write that gets ERROR because of the core-reset flag may or may not have taken effect. So may a write in flight when ``hresetn`` asserts. Every other ERROR leaves the registers and the table unchanged.
+
+Register map
+------------
+
+Offsets are in bytes from the slave's base. Reset values are those after ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - CTRL
+     - read-write
+     - 0
+     - bit 0 ENABLE: accept new events. Bits 31:1 read 0 and ignore writes.
+   * - 0x004
+     - STATUS
+     - read-only
+     - 0x3 (idle and ready)
+     - bit 0 IDLE: no event in ingress, store, fill, merge loop or jet FIFO. Bit 1 READY: the core is out of reset. Bits 11:8 STORED: store slots held (0 to 8). Other bits read 0.
+   * - 0x008
+     - EVENTS
+     - read-only
+     - 0
+     - events whose last jet has been declared, modulo 2^32
+   * - 0x00C
+     - DROPPED
+     - read-only
+     - 0
+     - candidates dropped past the 32nd of an event, modulo 2^32
+   * - 0x010
+     - OVERRUN
+     - read-only
+     - 0
+     - events that passed the cycle deadline, modulo 2^32
+   * - 0x100 to 0x13C
+     - reserved
+     -
+     -
+     - the final drop's sixteen response factors; ERROR in the base revision
+   * - 0x400 to 0x7FC
+     - TABLE
+     - read-write
+     - not reset
+     - entry ``(offset - 0x400) / 4``: bits 15:0 beam code, 31:16 pair scale
+
+Writes to read-only registers are ignored and get OKAY. Table entries are not reset by either reset. A table read returns the entry as last written.

@@ -1,0 +1,383 @@
+Charoite-JPS specification
+==========================
+
+Charoite-JPS is the anti-kt jet clustering and pileup subtraction engine of the Level-1 trigger correlator. It takes one region-event of up to 32 particle candidates on a 64-bit AXI4-Stream, clusters the candidates into anti-kt jets with winner-take-all recombination, subtracts the event's pileup density times each jet's area, and streams the jets to the sorter. The chip carries 54 engines that take bunch crossings in turn, so each engine receives a region-event every 1,080 core cycles and must cluster it within 1,050.
+
+The block also carries the regionizer's 640-bit candidate broadcast from its west edge to its east edge in exactly two core cycles, and is configured over a 32-bit AHB-Lite port on the fabric clock. The ports, transfers and register map are in the interface description (Charoite-JPS interface). This document gives the function, the number formats, the algorithm and its timing, the floorplan and the clocking.
+
+Block diagram
+-------------
+
+.. code-block:: text
+
+   s_cand --> cand_ingress --> cand_store (2 x 128x64) --> pair_fill --> dist_lane x LANES --> pair_matrix (8 x 64x64)
+                 |     \                                                        ^                    |
+                 |      patch_accum --> median_sort (density per slot)          |                    v
+                 v                                     \               merge_ctrl (working set, select, merge, repair)
+             invpt_table (256x32) <-------------------------------------------------/        |
+                 ^                                        \                                  v
+   AHB --> ahb_bridge (hclk) <==> cfg_regs (clk)           `------------------------> jet_subtract --> m_jet
+   bcast_in --> bcast_pipe (2 stages) --> bcast_out
+
+Every unit runs on the core clock `clk` except the AHB side of `ahb_bridge`, which runs on `hclk`.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - candidate ingress
+     - ``cand_ingress``
+     - skid buffer, event framing, table lookup of each candidate's pair scale, store writes, drop count
+   * - candidate store
+     - ``cand_store``
+     - two 128x64 banks by candidate parity, eight event slots, slot states, queue of ready events
+   * - patch accumulator
+     - ``patch_accum``
+     - pT sums over the 4x8 eta-phi grid of the event being received
+   * - median unit
+     - ``median_sort``
+     - copies the 32 sums at the event's last beat, sorts them, keeps the density of each store slot
+   * - fill
+     - ``pair_fill``
+     - reads an event's candidates from the store and computes every pair distance, tile by tile, into the matrix
+   * - distance lanes
+     - ``dist_lane`` (``LANES`` copies)
+     - delta-R squared times the smaller pair scale, to a distance code, pipelined
+   * - matrix
+     - ``pair_matrix``
+     - eight 64x64 banks, write scheduling, row reads, row-minimum tree
+   * - merge controller
+     - ``merge_ctrl``
+     - working set in flops, global minimum, merge or jet, refresh, neighbour update, repairs, cycle deadline
+   * - subtraction unit
+     - ``jet_subtract``
+     - density times area subtracted, clamped at zero, jet FIFO, AXI4-Stream master
+   * - inverse-pT table
+     - ``invpt_table``
+     - one 256x32 single-port memory shared by ingress, merge controller and AHB
+   * - AHB bridge
+     - ``ahb_bridge``
+     - AHB-Lite slave on ``hclk``, four-phase request and acknowledge to the core, core-reset flag
+   * - registers
+     - ``cfg_regs``
+     - control, status and counters in the core domain
+   * - broadcast pipeline
+     - ``bcast_pipe``
+     - two register stages, one near each edge
+   * - wrappers
+     - ``sram_store``, ``sram_matrix``, ``sram_table``, ``clock_gate``, ``sync_cell``, ``reset_sync``
+     - macros, ICG cells and synchronizers
+
+The top module is ``charoite``. Its parameter ``LANES`` sets the number of distance lanes, 3 to 6 (default 4).
+
+Number formats
+--------------
+
+Candidates
+~~~~~~~~~~
+
+A candidate beat carries pT in bits 15:0 (unsigned, 0.25 GeV a count), eta in bits 25:16 and phi in bits 35:26 (two's complement, region-local, pi/720 a count), and the type in bits 38:36. Bits 63:39 are ignored. Eta and phi share one unit, so delta-R squared is a plain sum of squares. Phi is region-local and never wraps.
+
+Inside the block pT is carried in 21 bits. The sum of 32 candidates at full scale (32 x 65,535) fits, so no pT sum or patch sum can wrap.
+
+Store word
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - pT
+   * - 25:16
+     - eta
+   * - 35:26
+     - phi
+   * - 38:36
+     - type
+   * - 54:39
+     - pair scale of the candidate's table entry
+   * - 63:55
+     - zero
+
+Candidate ``i`` of the event in slot ``s`` is stored in bank ``i[0]`` at address ``{s[2:0], i[4:1]}``. The table's beam code does not fit beside the candidate, so it is read again when the working set is loaded.
+
+Table index
+~~~~~~~~~~~
+
+The table index of a 21-bit pT ``p`` is a logarithmic code with three fraction bits:
+
+- ``p`` below 16: the index is ``p``.
+- otherwise, with ``m`` the position of the most significant one of ``p`` (4 to 20): the index is ``8 * (m - 2) + p[m-1:m-3]``.
+
+Every 21-bit pT has an index, from 0 to 151, so the index never needs to saturate. Entries 152 to 255 are never looked up but can be written and read over AHB.
+
+Table entry
+~~~~~~~~~~~
+
+Each 32-bit entry holds the beam code in bits 15:0 and the pair scale in bits 31:16. The radius parameter R is set only by the table's contents. A beam code read from the table is limited to 0xFFFE when the working set is loaded or an entry is refreshed, because 0xFFFF is reserved.
+
+Pair scale
+~~~~~~~~~~
+
+A pair scale ``S`` is a floating-point number with a 6-bit exponent ``e = S[15:10]`` and a 10-bit fraction ``f = S[9:0]``. Its value is ``(1024 + f) * 2^e``. The unsigned order of the codes is the order of the values.
+
+Distance code
+~~~~~~~~~~~~~
+
+A distance value ``D`` is a non-negative integer. Its 16-bit code is:
+
+- ``D`` itself, when ``D`` is below 2048.
+- otherwise, with ``p`` the position of the most significant one of ``D``: ``((p - 9) << 10) | D[p-1:p-10]``, truncated, when ``p`` is at most 72.
+- 0xFFFF, when ``p`` exceeds 72 or the formula gives 0xFFFF.
+
+The unsigned order of codes is the order of distances, with truncation making close values equal. The code 0xFFFF means "no neighbour or overflowed distance" and never causes a merge.
+
+Pair distance
+~~~~~~~~~~~~~
+
+For candidates ``a`` and ``b``:
+
+- ``deta = eta_a - eta_b`` and ``dphi = phi_a - phi_b`` (11-bit signed)
+- ``dr2 = deta^2 + dphi^2`` (21-bit unsigned)
+- ``S = min(S_a, S_b)``, compared as unsigned codes
+- ``D = dr2 * (1024 + S[9:0]) * 2^S[15:10]``
+- ``d(a, b)`` is the code of ``D``
+
+``d(a, b)`` equals ``d(b, a)`` exactly. With a table whose pair scale falls as pT rises, the smaller scale is the harder candidate's, and ``d(a, b)`` is the anti-kt distance ``min(1/pT_a^2, 1/pT_b^2) * dR^2 / R^2`` on the table's scale. The beam code of a candidate is the code of ``1/pT^2`` on the same scale.
+
+Patches
+~~~~~~~
+
+The region is split into a 4x8 grid of patches, four in eta and eight in phi. A candidate's patch is ``8 * etabin + phibin`` with ``etabin = eta[9:8] ^ 2'b10`` and ``phibin = phi[9:7] ^ 3'b100``. Its patch mask is the 32-bit one-hot word of that patch.
+
+Jet beat
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - subtracted pT, saturated at 0xFFFF
+   * - 25:16
+     - eta of the jet axis
+   * - 35:26
+     - phi of the jet axis
+   * - 41:36
+     - area in patches, 1 to 32
+   * - 47:42
+     - zero (constituent count in the final drop)
+   * - 63:48
+     - zero (leading-constituent pT in the final drop)
+
+Event flow
+----------
+
+An event is the sequence of beats up to and including the one with ``s_cand_tlast``. The first 32 beats of an event are its candidates, numbered 0 to 31 in arrival order. Later beats are accepted and dropped, and counted in DROPPED. They add nothing to the patch sums.
+
+1. Ingress takes a free store slot at the event's first beat, looks up each candidate's pair scale in the table, writes the candidate to the store and adds its pT to its patch sum.
+2. At the last beat the median unit copies the 32 patch sums and computes the density. The event then joins the queue of ready events with its slot and candidate count.
+3. The fill takes the oldest ready event when the matrix buffer of that event (buffer 0 and 1 alternate by event) is free, reads its candidates and writes every pair distance into the buffer.
+4. The merge controller loads the working set, when the previous event has left the merge loop and the fill is complete: the candidates, their beam codes from the table, their patch masks, the event's density, and every candidate's nearest neighbour from the buffer's row reads. The store slot is then released.
+5. The merge loop runs until no candidate is active. Each jet goes to the subtraction unit with the density copied at load, and the last jet of the event carries ``tlast``.
+6. The subtraction unit subtracts, clamps, queues and sends the jet.
+
+Events leave in arrival order, and the jets of one event leave in the order in which they are declared.
+
+Clustering
+----------
+
+The working set holds, for each candidate slot 0 to 31: an active bit, pT (21 bits), eta, phi, the pair scale, the beam code, the patch mask, and the nearest neighbour's index and distance code. At load, candidates 0 to n-1 are active and their pT, eta, phi and pair scale come from the store, the beam code from the table entry of their pT, and the patch mask from their patch. Slots n to 31 are inactive.
+
+Comparisons
+~~~~~~~~~~~
+
+Every comparison of the loop orders entries by distance code and then by the lower index. This holds for select, the row minimum and the neighbour update.
+
+The row minimum of candidate ``x`` is the least ``(key(c), c)`` over all 32 columns ``c``, where ``key(c)`` is ``d(x, c)`` for an active ``c`` other than ``x`` and 0xFFFF otherwise. At load every active candidate takes its row minimum as its nearest neighbour.
+
+One step
+~~~~~~~~
+
+Select takes the active candidate ``i`` with the least ``(min(nn_dist_i, beam_i), i)``.
+
+If ``nn_dist_i`` is at most ``beam_i`` and is not 0xFFFF, ``i`` merges with ``j = nn_idx_i``. Otherwise ``i`` is declared a jet. A pair distance equal to a beam distance therefore merges.
+
+A merge of ``i`` and ``j``:
+
+- The winner ``w`` is the one with the larger pT, or the lower index when the pT are equal. The loser ``l`` becomes inactive.
+- ``w`` takes the summed pT, keeps its own eta and phi, takes the union of the two patch masks, and takes the pair scale and the limited beam code of the table entry of its new pT.
+- Refresh: ``d(x, w)`` is computed for every active ``x`` other than ``w`` and written into row ``w`` and column ``w`` of the matrix.
+- ``w`` takes its new row minimum as its nearest neighbour.
+- Every other active ``x`` is updated in one of three ways. If ``nn_idx_x`` is ``l``, ``x`` is repaired. If ``nn_idx_x`` is ``w``, ``nn_dist_x`` takes the new ``d(x, w)``. Otherwise ``x`` takes ``(d(x, w), w)`` when that orders before ``(nn_dist_x, nn_idx_x)``.
+
+A jet of ``i``:
+
+- The jet is ``i``'s pT, eta, phi and the number of ones in its patch mask. ``i`` becomes inactive.
+- Every active ``x`` with ``nn_idx_x`` equal to ``i`` is repaired.
+
+A repair gives ``x`` its row minimum over the current matrix, after the step's refresh, so inactive columns and its own column are masked.
+
+The loop ends when no candidate is active. Every event therefore gives at least one jet, and exactly one jet has ``tlast``. A candidate with pT 0 takes table entry 0, and a table whose entry 0 holds beam code 0xFFFF still gives it the limited code 0xFFFE, so it merges with a neighbour or leaves as a jet like any other candidate.
+
+With a table whose beam code and pair scale never rise with the index, the merged candidate never moves further from anyone, and the result is exact anti-kt with winner-take-all recombination on the table's distance scale.
+
+Pileup subtraction
+~~~~~~~~~~~~~~~~~~
+
+The patch sums of an event are the 21-bit pT sums of its candidates in each of the 32 patches. The density ``rho`` is the lower median, the sixteenth smallest of the 32 sums. A jet's area ``A`` is the number of patches in its mask. The jet's output pT is ``min(max(pT - rho * A, 0), 0xFFFF)``, with ``rho * A`` computed in 27 bits.
+
+Cycle budget
+------------
+
+The figure ``cluster_cycles`` is the largest number of core cycles, over the events of a run, from the cycle that accepts an event's last candidate (or, for an event that waited in the store, the first cycle of its fill) to the cycle that first presents its last jet beat, with the sorter never stalling. The budget is 1,050 cycles with four lanes.
+
+.. list-table:: Budget with four lanes and 32 candidates
+   :header-rows: 1
+
+   * - phase
+     - cycles
+   * - fill, 28 off-diagonal tiles of four lane cycles and 8 diagonal tiles of two, plus latency
+     - 130
+   * - working-set load: candidates, 32 beam codes, 32 row reads and minima, pipelined
+     - 36
+   * - merge loop, worst case with every possible repair (below)
+     - 857
+   * - subtraction and output of the last jet
+     - 10
+   * - total
+     - 1,033
+
+A merge step takes 22 cycles: select (3), working-set read of the pair (1), recombination (1), table index and read (3), lane issue of the merged row (8), lane latency (4) and neighbour update (2). The refresh writes of a group leave in the cycle after its lane results. A jet step takes 6 cycles. Repairs issue one row read a cycle from the fourth cycle of the step, and a repair completes four cycles after its read, so a step with ``r`` repairs takes ``max(22, r + 8)`` cycles as a merge and ``max(6, r + 8)`` as a jet. With ``n`` candidates active at the start of a step there are at most ``n - 1`` repairs, so the loop over 32 candidates takes at most the sum over ``n`` from 32 down to 1 of ``max(22, n + 7)``, which is 857 cycles. With ``LANES`` lanes the issue term is ``ceil(32 / LANES)`` cycles and the fill term scales alike.
+
+Deadline
+~~~~~~~~
+
+Legal events never need more than the budget, so the loop is never cut short. The merge controller counts the cycles from the first cycle of an event's fill to the declaration of its last jet, including cycles lost to a full jet FIFO. An event whose count exceeds 1,040 (the budget less the output latency) is counted in the OVERRUN register. A stalling sorter is the only cause, and the event's jets are still exact.
+
+Shared resources
+----------------
+
+Requests that meet on one resource resolve as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requests
+     - outcome
+   * - table port
+     - merge controller (beam codes at load, entry of each merged pT), ingress (pair scale of each candidate), AHB
+     - the merge controller wins, and ingress holds ``s_cand_tready`` low for the beat whose lookup lost. AHB reaches the table only while the engine is disabled and idle, so it meets no other request.
+   * - store slots
+     - ingress allocation, slot release after working-set load
+     - a slot is taken at an event's first beat and released when its working set is loaded, since the density travels with the working set. With all eight slots held, the next event's first beat waits.
+   * - store read ports
+     - fill, working-set load
+     - the fill of an event starts only after the previous event's load has read the store, so the two never overlap.
+   * - median unit
+     - an event's last beat while the previous event's sums are still being sorted
+     - ingress holds the last beat until the median unit has taken the previous copy.
+   * - distance lanes
+     - refresh of the merge loop, fill of the next event
+     - the refresh wins, and the fill issues in the lane cycles that the loop leaves free.
+   * - matrix write port of a bank
+     - refresh writes, fill writes
+     - refresh writes go first. A repair read of a row waits while any refresh write of the previous step is pending, so it always reads the refreshed entries.
+   * - matrix read ports
+     - load row reads, repair reads
+     - never at once, since they belong to different phases of one event.
+   * - jet FIFO
+     - a jet declaration while the FIFO is full
+     - the merge loop waits, and the jet is declared once a place is free.
+   * - registers
+     - an AHB access, core updates of status and counters
+     - a read returns the value at the core cycle that performs it. An increment in that cycle is seen by the next read.
+   * - AHB accesses
+     - one at a time
+     - AHB-Lite allows one outstanding access, so accesses are performed in order.
+
+Reset
+-----
+
+Each domain has an active-low reset that asserts asynchronously at the pin and releases two edges of its own clock after the pin rises. Core logic and fabric logic use the synchronized resets synchronously.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_n`` alone
+     - Every event in the block is abandoned: the store is emptied, the working set cleared, the matrix buffers are free, the jet FIFO is emptied, and a half-sent jet packet is cut. CTRL returns to 0, so the engine is disabled, and the counters return to 0. The table keeps its contents, except that an entry whose write was in flight may or may not hold the new value. ``s_cand_tready`` and ``m_jet_tvalid`` fall as the pin falls and stay low until the core reset has released. The broadcast pipeline is not reset and keeps its two-cycle latency. The AHB bridge sets its core-reset flag at once, and every access from then until the core's ready indication has crossed back gets an ERROR response, including one in flight when the flag sets.
+   * - ``hresetn`` alone
+     - The AHB bridge returns to idle with ``hreadyout`` high and ``hresp`` low. An access in flight is abandoned on the fabric side, and a write in flight may or may not take effect in the core. The core keeps running, and its registers and table keep their values. The first access after the reset waits, with ``hreadyout`` low, until the previous handshake has returned to idle.
+
+Because ``rst_n`` is also the streams' ARESETn, the regionizer and the sorter reset with it, and an event half sent on either stream is abandoned on both sides. No port accepts a transfer while the logic behind it is in reset.
+
+Matrix organisation
+-------------------
+
+The matrix holds ``d(r, c)`` for both orders of every pair, in two buffers of 32 rows. Word address ``{buffer, r}`` of bank ``b`` holds, in row ``r``, the four columns of group ``g = b ^ (r >> 2)``, column ``4g + k`` in bits ``16k+15:16k``. A row is read in one cycle from all eight banks. The 32 entries of one column spread over all eight banks, four in each.
+
+The diagonal holds 0xFFFF. Inactive columns and the row's own column are masked in the row minimum, and the column of each entry is recovered from the bank number and the row's group.
+
+A tile ``(i, j)`` is the 4x4 block of rows ``4i`` to ``4i+3`` and columns ``4j`` to ``4j+3``. It and its transpose land in bank ``i ^ j``, so an off-diagonal tile is eight word writes to one bank and a diagonal tile four, all to bank 0. The fill orders its tiles so that successive tiles use different banks.
+
+A refresh of row ``w`` takes the lane results for one column group a cycle. Group ``g`` gives one full row word and four column entries (masked writes), all to bank ``g ^ (w >> 2)``, so a refresh is at most five writes to each bank, in different cycles for different banks.
+
+Floorplan
+---------
+
+The block is one flat level. Its outline is a rectangle of aspect 1.5:1, the long side east-west, sized so that the base is near 46% utilization (cell, tap and macro area over the core) and the final drop, with about 8% more logic, is at 50%. The outline is frozen at RTL freeze from a placed trial with scan flops, the clock tree and hold repair in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - place
+   * - broadcast band
+     - the south 36 um, full width. Stage one in a column at the west edge, stage two at the east edge. ``bcast_in[n]`` and ``bcast_out[n]`` at the same height and on the same layer.
+   * - candidate store and ingress
+     - west, north of the band, both banks with pins facing east, candidate pins on the west edge beside them
+   * - table
+     - west of centre, pins facing east, between the store and the lanes
+   * - matrix
+     - two groups of four banks, two by two, west and east of the merge core, pins facing it, channels of at least 8 um
+   * - merge core and lanes
+     - centre, between the matrix groups
+   * - subtraction and jet FIFO
+     - north-east, under the jet pins
+   * - AHB bridge, registers, clock and reset entry
+     - south centre, under the AHB pins
+
+Macros stand at R0 or MY on the placement grid, with halos that leave their rows tapped. West and east pins use M4 and M6, north and south pins M5 and M7, two tracks apart. Signals route on M1 to M7. Power rails on M1 and M2 follow the rows, and straps on M8 and M9 carry power across the block, joined to the macros' M4 pins by a macro grid. The static IR drop is held to 2% on each rail, with 1.2 mW for each 64x64 memory, 2.0 mW for each 128x64 memory and 1.0 mW for the table.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 1.25 ns (func), 10 ns (shift)
+     - every unit but the AHB side of the bridge, and all memories
+   * - ``hclk``
+     - 5.0 ns (func), 10 ns (shift)
+     - AHB side of ``ahb_bridge``
+
+The two clocks are asynchronous. The only crossings are the bridge's request and acknowledge, each through a two-flop ``sync_cell``, with address, data and write data held stable from before the request until after the acknowledge, and the core's ready indication, which crosses to ``hclk`` through a ``sync_cell``. The core-reset flag on ``hclk`` is set asynchronously by ``rst_n``.
+
+Clock gates are ICG cells behind ``clock_gate``, with the test enable on ``scan_en``. They gate the working-set entries, the patch accumulators, the registers, the fill's tile registers and the jet FIFO. The broadcast pipeline is not gated.
+
+Test
+----
+
+Every flop is a scan flop in one of eight chains balanced within 10%, except the reset synchronizers' stages, which need the asynchronous reset that no ASAP7 scan flop has. A chain holds one clock domain, or crosses through a lockup latch, and never ends on a synchronizer's first stage. In shift mode the broadcast flops are in the chains, so ``bcast_out`` carries scan data, and the two-cycle rule holds in functional mode only.
