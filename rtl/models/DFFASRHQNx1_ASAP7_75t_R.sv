@@ -1,0 +1,19 @@
+module DFFASRHQNx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic D,
+  input  logic RESETN,
+  input  logic SETN,
+  output logic QN
+);
+
+  always_ff @(posedge CLK or negedge RESETN or negedge SETN) begin
+    if (!RESETN) begin
+      QN <= 1'b1;
+    end else if (!SETN) begin
+      QN <= 1'b0;
+    end else begin
+      QN <= ~D;
+    end
+  end
+
+endmodule
