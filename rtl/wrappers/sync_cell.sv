@@ -5,16 +5,19 @@ module sync_cell (
   output logic q
 );
 
-  logic first;
+  logic sync_first;
+  logic sync_second;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      first <= 1'b0;
-      q <= 1'b0;
+      sync_first <= 1'b0;
+      sync_second <= 1'b0;
     end else begin
-      first <= d;
-      q <= first;
+      sync_first <= d;
+      sync_second <= sync_first;
     end
   end
+
+  assign q = sync_second;
 
 endmodule
