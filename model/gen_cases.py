@@ -30,11 +30,11 @@ def candidate(pt_gev, eta, phi, kind=0):
 # event shapes
 
 # pileup covers the region evenly, so each candidate takes its own patch while patches remain
-def pileup(rng, number, mean_gev=2.0):
+def pileup(rng, size, mean_gev=2.0):
     patches = list(range(32))
     rng.shuffle(patches)
     soft = []
-    for number in range(number):
+    for number in range(size):
         patch = patches[number % 32]
         eta = (patch // 8) * 256 - 512 + rng.randrange(256)
         phi = (patch % 8) * 128 - 512 + rng.randrange(128)
@@ -60,8 +60,9 @@ def hard_jet(rng, pt_gev, eta, phi, parts):
 
 def workload_event(rng):
     size = rng.randint(20, 32)
+    jets = rng.choice((2, 2, 3))
     axes = []
-    while len(axes) < rng.choice((2, 2, 3)):
+    while len(axes) < jets:
         axis = (rng.randint(-400, 400), rng.randint(-400, 400))
         if all(math.dist(axis, other) > counts(1.0) for other in axes):
             axes.append(axis)
@@ -80,8 +81,161 @@ def case_workload():
     return [workload_event(rng) for _ in range(20)]
 
 
+def beats(candidates):
+    return [c.beat() for c in candidates]
+
+
+def far_soft():
+    return [candidate(1.0, -420, 380), candidate(0.75, 430, -440), candidate(1.5, -330, -360)]
+
+
+def dr1_event():
+    a = candidate(100, 0, 0)
+    b = candidate(10, counts(0.8), 0)
+    c = candidate(8, 254, 38)
+    return [a, b, c] + far_soft()
+
+
+def case_dr1_stale_pointer():
+    event = dr1_event()
+    moved = [Candidate(c.pt, c.eta - 200, -c.phi + 100, c.kind) for c in event]
+    return [beats(event), beats(list(reversed(event))), beats(moved[3:] + moved[:3])]
+
+
+# x points at b until a takes c and reaches b's table entry, and then a and b are at equal codes from x
+def tie_event():
+    x = Candidate(20, 0, 0)
+    a = Candidate(22, -60, 0)
+    b = Candidate(40, 60, 0)
+    c = Candidate(18, -60, 20)
+    return [x, a, b, c]
+
+
+def star_event():
+    centre = Candidate(80, 0, 0)
+    arms = [Candidate(20, 30, 0), Candidate(20, -30, 0), Candidate(20, 0, 30), Candidate(20, 0, -30)]
+    return arms[2:] + [centre] + arms[:2]
+
+
+def lattice_event(spacing, pt, side):
+    return [Candidate(pt, (n % side) * spacing - 200, (n // side) * spacing - 200) for n in range(side * side)]
+
+
+def case_dr8_equal_codes():
+    beam_pair = [Candidate(768, 0, 0), Candidate(768, 89, 22)]
+    equal_pt = [Candidate(40, 20, 0), Candidate(40, -20, 0)]
+    return [
+        beats(tie_event()),
+        beats(star_event()),
+        beats(lattice_event(60, 40, 4)),
+        beats(lattice_event(100, 40, 4)),
+        beats(beam_pair + equal_pt),
+    ]
+
+
+def case_dr12_full_scale():
+    five = [Candidate(0xFFFF, 10 * n, 5 * n) for n in range(5)]
+    crowd = [Candidate(0xFFFF, (n % 8) * 6, (n // 8) * 6) for n in range(32)]
+    spread = [Candidate(0xFFFF, (p // 8) * 256 - 384, (p % 8) * 128 - 448) for p in range(32)]
+    corner = [Candidate(0xFFFF, (p // 8) * 256 - 500, (p % 8) * 128 - 500) for p in range(17)]
+    around = [(-20, -20), (20, -20), (-20, 20), (20, 20)]
+    corner += [Candidate(0xFFFF, around[n % 4][0], around[n % 4][1] + n) for n in range(15)]
+    return [beats(five), beats(crowd), beats(spread), beats(corner)]
+
+
+def pileup_event(rng, heavy):
+    jet = hard_jet(rng, 150, 0, 0, 4)
+    jet += [candidate(20, 30, -30), candidate(15, -25, 40)]
+    if heavy:
+        return beats(jet + pileup(rng, 26, 12.0))
+    return beats(jet + pileup(rng, 2, 0.5))
+
+
+def case_dr4_pileup():
+    rng = random.Random(4)
+    return [pileup_event(rng, number % 2 == 0) for number in range(6)]
+
+
+def case_single_zero_pt():
+    return [
+        beats([Candidate(0, 3, -7)]),
+        beats([candidate(0.5, -300, -300), candidate(0.25, 300, 300)]),
+        beats([Candidate(0, 3, -7), Candidate(0, 40, 40)]),
+        beats([Candidate(0, 3, -7), candidate(30, 40, 40)]),
+    ]
+
+
+def case_framing():
+    rng = random.Random(32)
+    long_event = beats(pileup(rng, 28) + hard_jet(rng, 80, 0, 0, 3) + [candidate(10, 300, 0)])
+    long_event += beats([candidate(500, 0, 5), candidate(300, 300, 5)] * 4)
+    single = beats([candidate(42, -100, 100)])
+    full = workload_event(rng)
+    full += beats(pileup(rng, 32 - len(full)))
+    return [long_event, single, full, full + beats([candidate(800, 0, 0)])]
+
+
+# hubs on a spiral leave one at a time as jets, hardest first, and nearly every other candidate
+# points at the hub that leaves, so each of these steps repairs almost all that remain
+def spiral_event(hubs, ratio, inner, outer, turn, satellites):
+    event = list(satellites)
+    for k in range(hubs):
+        t = k / (hubs - 1)
+        angle = turn * 2 * math.pi * t
+        radius = inner + (outer - inner) * t
+        pt = max(1, round(0xFFFF * ratio ** k))
+        event.append(Candidate(pt, clamp(round(radius * math.cos(angle))), clamp(round(radius * math.sin(angle)))))
+    return event
+
+
+# the first event has pT 0 satellites and the most repairs, the second soft satellites that merge
+# in 22-cycle steps once the hubs have gone, and the most cycles
+def case_worst_repairs():
+    ring = [Candidate(0, round(6 * math.cos(2 * math.pi * k / 10)), round(6 * math.sin(2 * math.pi * k / 10)))
+            for k in range(10)]
+    grid = [Candidate(1, (k % 4) * 16, (k // 4) * 16) for k in range(16)]
+    return [
+        beats(spiral_event(22, 0.55, 350, 450, 0.95, ring)),
+        beats(spiral_event(16, 0.6, 250, 450, 0.95, grid)),
+    ]
+
+
+def random_event(rng):
+    size = rng.randint(1, 36)
+    style = rng.randrange(3)
+    centre = (rng.randint(-512, 511), rng.randint(-512, 511))
+    words = []
+    for _ in range(size):
+        if style == 0:
+            pt = rng.randint(0, 0xFFFF)
+        else:
+            pt = min(0xFFFF, int(2 ** rng.uniform(0, 16.2)) - 1)
+        if style == 2:
+            eta = clamp(centre[0] + rng.randint(-60, 60))
+            phi = clamp(centre[1] + rng.randint(-60, 60))
+        else:
+            eta = rng.randint(-512, 511)
+            phi = rng.randint(-512, 511)
+        ignored = rng.getrandbits(25) if rng.random() < 0.5 else 0
+        words.append(Candidate(pt, eta, phi, rng.randrange(8)).beat(ignored))
+    return words
+
+
+def case_random():
+    rng = random.Random(20250)
+    return [random_event(rng) for _ in range(40)]
+
+
 CASES = {
     "workload": case_workload,
+    "dr1_stale_pointer": case_dr1_stale_pointer,
+    "dr8_equal_codes": case_dr8_equal_codes,
+    "dr12_full_scale": case_dr12_full_scale,
+    "dr4_pileup": case_dr4_pileup,
+    "single_zero_pt": case_single_zero_pt,
+    "framing": case_framing,
+    "worst_repairs": case_worst_repairs,
+    "random": case_random,
 }
 
 

@@ -4,3 +4,7 @@ MODEL_PYTHON ?= python3
 
 cases:
 	$(MODEL_PYTHON) -m model.gen_cases --out tests/cases
+
+model-test:
+	$(MODEL_PYTHON) -m model.selftest
+	$(MODEL_PYTHON) -m model.gen_cases --out tests/cases --check

@@ -1,0 +1,226 @@
+import math
+import random
+import unittest
+
+from model import gen_cases
+from model.charoite_model import (NO_DISTANCE, Candidate, Engine, Jet, code_value, distance_code, fill_cycles,
+                                  jet_cycles, load_cycles, merge_cycles, pair_distance, patch_of, read_hex,
+                                  scale_value, table_index)
+from model.table import (ANGLE_UNIT, RADIUS, SCALE, USED_ENTRIES, beam_value, build_table, index_range,
+                         representative_pt)
+
+TABLE = build_table()
+
+
+def run(candidates, table=TABLE):
+    return Engine(table).event([c.beat() for c in candidates])
+
+
+def jet_tuples(result):
+    return [(jet.pt, jet.eta, jet.phi) for jet in result.jets]
+
+
+def float_antikt(candidates, radius=RADIUS):
+    particles = [[c.pt, c.eta, c.phi] for c in candidates]
+    jets = []
+    while particles:
+        best = None
+        for a, (pt_a, eta_a, phi_a) in enumerate(particles):
+            beam = 1 / pt_a ** 2
+            if best is None or beam < best[0]:
+                best = (beam, a, None)
+            for b in range(a + 1, len(particles)):
+                pt_b, eta_b, phi_b = particles[b]
+                delta = math.hypot(eta_a - eta_b, phi_a - phi_b) * ANGLE_UNIT
+                distance = min(beam, 1 / pt_b ** 2) * delta ** 2 / radius ** 2
+                if distance < best[0]:
+                    best = (distance, a, b)
+        _, a, b = best
+        if b is None:
+            jets.append(tuple(particles.pop(a)))
+        else:
+            hard, soft = (a, b) if particles[a][0] >= particles[b][0] else (b, a)
+            particles[hard][0] += particles[soft][0]
+            particles.pop(soft)
+    return jets
+
+
+class TableTest(unittest.TestCase):
+    tables = {"built": TABLE}
+
+    @classmethod
+    def setUpClass(cls):
+        cls.tables = {"built": TABLE, "tests/cases/table.hex": read_hex("tests/cases/table.hex")}
+
+    def test_never_rises(self):
+        for name, table in self.tables.items():
+            for index in range(1, 256):
+                for shift, code in ((0, "beam code"), (16, "pair scale")):
+                    before = table[index - 1] >> shift & 0xFFFF
+                    after = table[index] >> shift & 0xFFFF
+                    self.assertLessEqual(after, before, f"{name}: {code} rises at entry {index}")
+
+    def test_fixed_entries(self):
+        for name, table in self.tables.items():
+            self.assertEqual(table[0], 0xFFFFFFFF, name)
+            for index in range(USED_ENTRIES, 256):
+                self.assertEqual(table[index], table[USED_ENTRIES - 1], f"{name}: entry {index}")
+
+    def test_file_matches_generator(self):
+        self.assertEqual(self.tables["tests/cases/table.hex"], TABLE)
+
+    def test_candidate_range_unsaturated(self):
+        for index in range(1, table_index(0xFFFF) + 1):
+            beam = TABLE[index] & 0xFFFF
+            scale = TABLE[index] >> 16
+            self.assertTrue(2048 <= beam < 0xFFFE, f"beam code of entry {index}")
+            self.assertTrue(0 < scale < 0xFFFF, f"pair scale of entry {index}")
+        widest = (2 * 1023 ** 2) * scale_value(TABLE[1] >> 16)
+        self.assertLess(distance_code(widest), NO_DISTANCE)
+
+    def test_codes_follow_values(self):
+        for index in range(1, USED_ENTRIES):
+            beam = beam_value(index)
+            self.assertLessEqual(code_value(TABLE[index] & 0xFFFF), beam)
+            self.assertLess(beam, code_value(TABLE[index] & 0xFFFF) * (1 + 2 ** -10))
+
+    def test_index_ranges(self):
+        for pt in list(range(4096)) + [65535, 65536, (1 << 21) - 1]:
+            low, high = index_range(table_index(pt))
+            self.assertTrue(low <= pt <= high, pt)
+        self.assertEqual(table_index((1 << 21) - 1), USED_ENTRIES - 1)
+
+
+class DistanceTest(unittest.TestCase):
+    def test_against_float_antikt(self):
+        rng = random.Random(7)
+        for _ in range(5000):
+            indices = [rng.randint(17, 111), rng.randint(17, 111)]
+            scales = [TABLE[index] >> 16 for index in indices]
+            a = (rng.randint(-400, 400), rng.randint(-400, 400))
+            b = (a[0] + rng.randint(-300, 300), a[1] + rng.randint(-300, 300))
+            if a == b:
+                continue
+            code = pair_distance(*a, scales[0], *b, scales[1])
+            harder = max(representative_pt(index) for index in indices)
+            delta = math.dist(a, b) * ANGLE_UNIT
+            expected = SCALE * delta ** 2 / (harder ** 2 * RADIUS ** 2)
+            self.assertLess(abs(code_value(code) - expected), expected * 2 ** -9, (indices, a, b))
+
+    def test_symmetric(self):
+        rng = random.Random(8)
+        for _ in range(1000):
+            a = (rng.randint(-512, 511), rng.randint(-512, 511), rng.randint(0, 0xFFFF))
+            b = (rng.randint(-512, 511), rng.randint(-512, 511), rng.randint(0, 0xFFFF))
+            self.assertEqual(pair_distance(*a, *b), pair_distance(*b, *a))
+
+    def test_code_edges(self):
+        self.assertEqual(distance_code(2047), 2047)
+        self.assertEqual(distance_code(2048), 0x0800)
+        self.assertEqual(distance_code(4095), 0x0BFF)
+        self.assertEqual(distance_code((1 << 73) - 1), 0xFFFF)
+        self.assertEqual(distance_code(1 << 72), 0xFC00)
+        self.assertEqual(distance_code(1 << 73), NO_DISTANCE)
+
+
+class FormatTest(unittest.TestCase):
+    def test_patches(self):
+        self.assertEqual(patch_of(-512, -512), 0)
+        self.assertEqual(patch_of(-1, -1), 8 * 1 + 3)
+        self.assertEqual(patch_of(0, 0), 8 * 2 + 4)
+        self.assertEqual(patch_of(511, 511), 31)
+
+    def test_beats(self):
+        word = Candidate(0x1234, -3, 200, 5).beat(ignored=0x1FFFFFF)
+        self.assertEqual(Candidate.from_beat(word), Candidate(0x1234, -3, 200, 5))
+        self.assertEqual(Jet(0, -1, -2, 32, 0xFFFF).beat(), 0x20FFBFFFFFF)
+
+    def test_density_is_lower_median(self):
+        event = [Candidate(patch + 1, (patch // 8) * 256 - 500, (patch % 8) * 128 - 500) for patch in range(32)]
+        result = run(event)
+        self.assertEqual(sorted(result.patch_sums), list(range(1, 33)))
+        self.assertEqual(result.density, 16)
+
+    def test_framing(self):
+        words = [Candidate(4, 10 * n - 200, 0).beat() for n in range(32)] + [Candidate(400, 0, 0).beat()] * 8
+        result = Engine(TABLE).event(words)
+        self.assertEqual((len(result.candidates), result.dropped), (32, 8))
+        self.assertEqual(sum(result.patch_sums), 4 * 32)
+
+    def test_budget_terms(self):
+        self.assertEqual(fill_cycles(32, 4), 130)
+        self.assertEqual(load_cycles(32), 36)
+        self.assertEqual(merge_cycles(0, 4), 22)
+        self.assertEqual(merge_cycles(20, 4), 28)
+        self.assertEqual(jet_cycles(0), 6)
+        self.assertEqual(jet_cycles(3), 11)
+        self.assertEqual(sum(max(22, n + 7) for n in range(1, 33)), 857)
+
+
+class ClusteringTest(unittest.TestCase):
+    def assert_antikt(self, candidates):
+        self.assertEqual(sorted(jet_tuples(run(candidates))), sorted(float_antikt(candidates)))
+
+    def test_two_jets_and_soft(self):
+        self.assert_antikt([
+            Candidate(240, 0, 0), Candidate(40, 20, -15), Candidate(24, -30, 10), Candidate(12, 5, 60),
+            Candidate(160, 300, 200), Candidate(32, 330, 180), Candidate(8, 280, 250),
+            Candidate(3, -400, 400), Candidate(5, -350, -420), Candidate(2, 450, -300),
+        ])
+
+    def test_workload(self):
+        for words in gen_cases.case_workload():
+            candidates = [Candidate.from_beat(word) for word in words]
+            if all(c.pt for c in candidates):
+                self.assert_antikt(candidates)
+
+    def test_stale_pointer(self):
+        event = gen_cases.dr1_event()
+        self.assert_antikt(event)
+        self.assertIn((72, 183, 0), jet_tuples(run(event)))
+
+    def test_soft_goes_to_harder(self):
+        hard = Candidate(400, 0, 0)
+        other = Candidate(80, 0, 138)
+        soft = Candidate(8, 0, 80)
+        self.assert_antikt([other, soft, hard])
+        self.assertEqual(jet_tuples(run([other, soft, hard])), [(408, 0, 0), (80, 0, 138)])
+
+    def test_equal_codes_take_lower_index(self):
+        result = run(gen_cases.tie_event())
+        self.assertEqual([step.selected for step in result.steps], [1, 0, 1, 2])
+        self.assertEqual(jet_tuples(result), [(60, -60, 0), (40, 60, 0)])
+
+    def test_equal_pt_winner_is_lower_index(self):
+        self.assertEqual(jet_tuples(run([Candidate(40, 20, 0), Candidate(40, -20, 0)])), [(80, 20, 0)])
+
+    def test_pair_equal_to_beam_merges(self):
+        pair = [Candidate(768, 0, 0), Candidate(768, 89, 22)]
+        entry = TABLE[table_index(768)]
+        self.assertEqual(pair_distance(0, 0, entry >> 16, 89, 22, entry >> 16), entry & 0xFFFF)
+        self.assertEqual(jet_tuples(run(pair)), [(1536, 0, 0)])
+
+    def test_zero_pt(self):
+        self.assertEqual(jet_tuples(run([Candidate(0, 5, 5)])), [(0, 5, 5)])
+        self.assertEqual(jet_tuples(run([Candidate(0, 5, 5), Candidate(0, 6, 5)])), [(0, 5, 5), (0, 6, 5)])
+        self.assertEqual(jet_tuples(run([Candidate(0, 5, 5), Candidate(40, 40, 5)])), [(40, 40, 5)])
+
+    def test_full_scale_saturates(self):
+        result = run([Candidate(0xFFFF, 10 * n, 0) for n in range(5)])
+        self.assertEqual(jet_tuples(result), [(5 * 0xFFFF, 0, 0)])
+        self.assertEqual(result.jets[0].subtracted, 0xFFFF)
+
+    def test_every_candidate_leaves_once(self):
+        rng = random.Random(9)
+        for _ in range(200):
+            words = gen_cases.random_event(rng)
+            result = Engine(TABLE).event(words)
+            self.assertEqual(sum(jet.pt for jet in result.jets), sum(c.pt for c in result.candidates))
+            self.assertEqual(len(result.steps), len(result.candidates))
+            for step in result.steps:
+                self.assertLess(step.repairs, 32)
+                self.assertNotEqual((step.kind, step.winner), ("merge", step.loser))
+
+
+if __name__ == "__main__":
+    unittest.main()
