@@ -26,13 +26,13 @@ def float_antikt(candidates, radius=RADIUS):
     while particles:
         best = None
         for a, (pt_a, eta_a, phi_a) in enumerate(particles):
-            beam = 1 / pt_a ** 2
+            beam = 1 / pt_a ** 2 if pt_a else math.inf
             if best is None or beam < best[0]:
                 best = (beam, a, None)
             for b in range(a + 1, len(particles)):
                 pt_b, eta_b, phi_b = particles[b]
                 delta = math.hypot(eta_a - eta_b, phi_a - phi_b) * ANGLE_UNIT
-                distance = min(beam, 1 / pt_b ** 2) * delta ** 2 / radius ** 2
+                distance = min(beam, 1 / pt_b ** 2 if pt_b else math.inf) * delta ** 2 / radius ** 2
                 if distance < best[0]:
                     best = (distance, a, b)
         _, a, b = best
@@ -170,9 +170,7 @@ class ClusteringTest(unittest.TestCase):
 
     def test_workload(self):
         for words in gen_cases.case_workload():
-            candidates = [Candidate.from_beat(word) for word in words]
-            if all(c.pt for c in candidates):
-                self.assert_antikt(candidates)
+            self.assert_antikt([Candidate.from_beat(word) for word in words])
 
     def test_stale_pointer(self):
         event = gen_cases.dr1_event()

@@ -1,0 +1,116 @@
+Reference model
+===============
+
+The reference model in ``model/`` computes, for a stream of candidate beats, the jet beats that Charoite-JPS must send, bit-exactly to the specification (Charoite-JPS specification). It works one region-event at a time: framing and the drop count past 32 candidates, the patch sums and the density, the table index and the pair scale of each candidate, the pair distances of the fill, the working-set load with the initial nearest neighbours, and the merge loop with select, winner-take-all merge, refresh, neighbour update, repairs and jets. Each jet is then subtracted and packed into its beat. Every tie rule of the specification is followed as written, including the reserved code 0xFFFF and the limit of a beam code to 0xFFFE.
+
+The model does not describe the handshakes, the store slots, the contention for the table port, the AHB port, the resets, the jet FIFO or the OVERRUN count. Its cycle figure is the one the budget predicts from the event's repairs, not a cycle-accurate account of the RTL.
+
+Use
+---
+
+``make cases`` regenerates the vectors in ``tests/cases/`` and ``make model-test`` runs the self-test and fails if the committed vectors differ from what the generator now writes. ``python3 -m model.charoite_model FILE.cand.hex`` prints the events, jets, repairs and predicted cycles of any candidate file. Generation is deterministic and takes well under a second.
+
+Every vector file is readable by ``$readmemh``. It opens with a ``//`` line that names the generator, followed by the record count as the first record and then one hex record a line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - records
+   * - ``table.hex``
+     - 256 entries of 32 bits (8 digits), entry n on line n after the count
+   * - ``NAME.cand.hex``
+     - candidate beats of 65 bits (17 digits), bit 64 ``s_cand_tlast`` and bits 63:0 ``s_cand_tdata``
+   * - ``NAME.jets.hex``
+     - the expected jet beats in order, 65 bits, bit 64 ``m_jet_tlast`` and bits 63:0 ``m_jet_tdata``
+   * - ``NAME.info.txt``
+     - plain text for readers, not for the bench: per event the candidate count, dropped count, density, jet count, repairs, predicted cycles, the repairs of each step and each jet before and after subtraction
+
+Cases
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - events
+   * - ``workload``
+     - 20 events of 20 to 32 candidates, with two or three hard jets (25 GeV plus a falling spectrum of mean 50 GeV) and pileup of mean 2 GeV spread across the patches
+   * - ``dr1_stale_pointer``
+     - A 100 GeV at (0, 0), B 10 GeV 0.8 away in eta, C 8 GeV 0.35 from B and 1.12 from A, with three soft candidates, in three orders and positions
+   * - ``dr8_equal_codes``
+     - a neighbour update and a select decided by the lower index at equal codes, a symmetric star, two lattices of equal candidates, a pair distance equal to the beam code and two candidates of equal pT
+   * - ``dr12_full_scale``
+     - five and 32 candidates at pT 65,535 that merge and saturate, 32 in separate patches (density 65,535, every jet clamped to 0), and a jet across four patches under full-scale pileup
+   * - ``dr4_pileup``
+     - six events that alternate between a density of 4 to 12 GeV a patch and none, each with a 185 GeV jet across three or four patches
+   * - ``single_zero_pt``
+     - one candidate of pT 0, two soft candidates far outside R, two of pT 0, and one of pT 0 beside a 30 GeV candidate
+   * - ``framing``
+     - 40 beats (8 hard beats dropped), 1 beat, 32 beats and 33 beats
+   * - ``worst_repairs``
+     - the two constructed events of the last section
+   * - ``random``
+     - 40 seeded events of 1 to 36 beats with pT, eta, phi and type over their full ranges and random values in the ignored bits
+
+Inverse-pT table
+----------------
+
+The table is built for R = 0.4 with a scale constant K = 2^55, in GeV^-2. Each index stands for the range of 21-bit pT values that map to it, and its representative pT is the middle of that range (index n below 16 is exactly n counts of 0.25 GeV). With the angle unit u = pi/720, an entry holds:
+
+- the beam code, the distance code of the integer part of K / pT^2,
+- the pair scale, K u^2 / (pT^2 R^2) rounded to the nearest value of the pair-scale format.
+
+Both are on the scale of the distance value, so that ``dr2 * S`` compared with the beam code is the anti-kt comparison of min(1/pT^2) dR^2 / R^2 with 1/pT^2. Entry 0 (pT 0) holds 0xFFFF in both fields, and entries 152 to 255 repeat entry 151. Neither code rises with the index.
+
+K = 2^55 keeps every candidate from 0.25 GeV to 16 TeV in range. The beam code of 0.25 GeV is 2^59 (code 0xC800), well below the format's limit of 2^73, and the widest pair of two 0.25 GeV candidates gives a distance of about 2^67. At 16 TeV the pair scale is about 2^14 and the beam code about 2^27, both with their full ten fraction bits. Only a merged pT of 65.5 TeV or more (index 128 on) takes the smallest pair scale, 0x0000, while its beam code still falls, so such a jet clusters within a radius narrower than R. The full-scale case shows this, where 32 candidates at 16 TeV end in two jets.
+
+The self-test checks that the model's distances for random pairs of ordinary candidates agree with floating-point anti-kt distances of the representative pT to within 2^-9, the truncation of the code and the rounding of the pair scale. It also checks that hand-made events and every workload event cluster exactly as floating-point anti-kt with winner-take-all recombination does.
+
+Cycle prediction
+----------------
+
+The predicted cycles of an event of n candidates are the sum of the budget's terms in the specification's section Cycle budget:
+
+- fill, over the tiles of ceil(n / 4) column groups, ceil(16 / LANES) lane cycles for each off-diagonal tile and ceil(6 / LANES) for each diagonal tile, plus 2,
+- working-set load, n + 4,
+- each merge step, 14 + ceil(32 / LANES) cycles, or r + 8 when its r repairs need more,
+- each jet step, 6 cycles without repairs and r + 8 with r repairs,
+- output of the last jet, 10.
+
+With four lanes and 32 candidates the fill is 130 and the load 36 cycles, as in the budget. The repairs of a merge step are the candidates that pointed at the loser. The winner's own new row minimum comes from the lane results and is not counted.
+
+Worst cases
+-----------
+
+The constructed events place hubs of falling pT (from 65,535 counts, a ratio of 0.55 or 0.6 from one to the next) on a spiral around a group of satellites. The hubs leave one at a time as jets, and nearly every remaining candidate points at the hub that leaves, so each such step repairs almost all of them. The first event's satellites have pT 0 and give the most repairs. The second event's satellites are soft and merge in 22-cycle steps after the hubs have gone, which gives the most cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - repairs
+     - 3 lanes
+     - 4 lanes
+     - 5 lanes
+     - 6 lanes
+   * - ``worst_repairs`` 0, 22 hubs and 10 satellites of pT 0
+     - 438
+     - 908
+     - 852
+     - 852
+     - 816
+   * - ``worst_repairs`` 1, 16 hubs and 16 satellites of 0.25 GeV
+     - 358
+     - 1,097
+     - 996
+     - 981
+     - 930
+   * - ``workload``, largest of its 20 events
+     - 96
+     - 810
+     - 709
+     - 694
+     - 643
+
+With four lanes every event stays within 1,050 cycles, and the budget's bound for 32 candidates is 1,033. With three lanes a merge step takes 25 cycles, the bound rises to 1,137 and the second constructed event predicts 1,097.
