@@ -239,7 +239,7 @@ class Engine:
         # ingress lookup of the pair scale
         scales = [pair_scale(self.table[table_index(c.pt)]) for c in candidates]
 
-        # fill, with stale rows and columns past the event left at the diagonal code
+        # fill, with entries past the event left at 0xFFFF, which the row minimum masks anyway
         matrix = [[NO_DISTANCE] * SLOTS for _ in range(SLOTS)]
         for r in range(count):
             for c in range(count):
