@@ -199,7 +199,7 @@ Comparisons
 
 Every comparison of the loop orders entries by distance code and then by the lower index. This holds for select, the row minimum and the neighbour update.
 
-The row minimum of candidate ``x`` is the least ``(key(c), c)`` over all 32 columns ``c``, where ``key(c)`` is ``d(x, c)`` for an active ``c`` other than ``x`` and 0xFFFF otherwise. At load every active candidate takes its row minimum as its nearest neighbour.
+The row minimum of candidate ``x`` is the least ``(key(c), c)`` over all 32 columns ``c``, where ``key(c)`` is ``d(x, c)`` for an active ``c`` other than ``x`` and 0xFFFF otherwise. At load every active candidate takes its row minimum as its nearest neighbour. A row whose keys are all 0xFFFF gives (0xFFFF, 0), so a candidate without a neighbour points at column 0, even when that column is its own or inactive, and is repaired when candidate 0 leaves.
 
 One step
 ~~~~~~~~
@@ -235,7 +235,7 @@ The patch sums of an event are the 21-bit pT sums of its candidates in each of t
 Cycle budget
 ------------
 
-The figure ``cluster_cycles`` is the largest number of core cycles, over the events of a run, from the cycle that accepts an event's last candidate (or, for an event that waited in the store, the first cycle of its fill) to the cycle that first presents its last jet beat, with the sorter never stalling. The budget is 1,050 cycles with four lanes.
+The figure ``cluster_cycles`` is the largest number of core cycles, over the events of a run, from the cycle that accepts an event's last beat, the one with ``s_cand_tlast`` (or, for an event that waited in the store, the first cycle of its fill) to the cycle that first presents its last jet beat, with the sorter never stalling. The budget is 1,050 cycles with four lanes.
 
 .. list-table:: Budget with four lanes and 32 candidates
    :header-rows: 1
@@ -253,12 +253,12 @@ The figure ``cluster_cycles`` is the largest number of core cycles, over the eve
    * - total
      - 1,033
 
-A merge step takes 22 cycles: select (3), working-set read of the pair (1), recombination (1), table index and read (3), lane issue of the merged row (8), lane latency (4) and neighbour update (2). The refresh writes of a group leave in the cycle after its lane results. A jet step takes 6 cycles. Repairs issue one row read a cycle from the fourth cycle of the step, and a repair completes four cycles after its read, so a step with ``r`` repairs takes ``max(22, r + 8)`` cycles as a merge and ``max(6, r + 8)`` as a jet. With ``n`` candidates active at the start of a step there are at most ``n - 1`` repairs, so the loop over 32 candidates takes at most the sum over ``n`` from 32 down to 1 of ``max(22, n + 7)``, which is 857 cycles. With ``LANES`` lanes the issue term is ``ceil(32 / LANES)`` cycles and the fill term scales alike.
+A merge step takes 22 cycles: select (3), working-set read of the pair (1), recombination (1), table index and read (3), lane issue of the merged row (8), lane latency (4) and neighbour update (2). The refresh writes of a group leave in the cycle after its lane results. A jet step takes 6 cycles. Repairs issue one row read a cycle from the fourth cycle of the step, and a repair completes four cycles after its read, so a merge step with ``r`` repairs takes ``max(22, r + 8)`` cycles, and a jet step takes 6 cycles without repairs and ``r + 8`` with ``r`` repairs. The winner's new row minimum comes from the lane results and is not a repair. With ``n`` candidates active at the start of a step there are at most ``n - 1`` repairs, so the loop over 32 candidates takes at most the sum over ``n`` from 32 down to 1 of ``max(22, n + 7)``, which is 857 cycles. With ``n`` candidates the fill covers the tiles of ``ceil(n / 4)`` column groups, at ``ceil(16 / LANES)`` lane cycles for an off-diagonal tile and ``ceil(6 / LANES)`` for a diagonal one, plus 2, and the load takes ``n + 4`` cycles. With ``LANES`` lanes the issue term of a merge step is ``ceil(32 / LANES)`` cycles. Three lanes make a merge step 25 cycles and the worst case about 1,137, so an engine with three lanes needs the longer event spacing, and the chip's engine count, that follow from it.
 
 Deadline
 ~~~~~~~~
 
-Legal events never need more than the budget, so the loop is never cut short. The merge controller counts the cycles from the first cycle of an event's fill to the declaration of its last jet, including cycles lost to a full jet FIFO. An event whose count exceeds 1,040 (the budget less the output latency) is counted in the OVERRUN register. A stalling sorter is the only cause, and the event's jets are still exact.
+With four or more lanes, legal events never need more than the budget, so the loop is never cut short. The merge controller counts the cycles from the first cycle of an event's fill to the declaration of its last jet, including cycles lost to a full jet FIFO. An event whose count exceeds 1,040 (the budget less the output latency) is counted in the OVERRUN register. A stalling sorter is the only cause, and the event's jets are still exact.
 
 Shared resources
 ----------------
