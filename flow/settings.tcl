@@ -1,0 +1,81 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set out_dir build/flow
+set top charoite
+
+# libraries
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {R L SL} { string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set macro_masters {fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32}
+set macro_lefs [lmap macro $macro_masters { string cat $platform/lef/$macro.lef }]
+set slow_libs {}
+foreach group {INVBUF SIMPLE AO OA SEQ} {
+  foreach vt {RVT LVT SLVT} {
+    lappend slow_libs [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] 0]
+  }
+}
+set macro_libs [lmap macro $macro_masters { string cat $platform/lib/NLDM/$macro.lib }]
+set func_sdc constraints/charoite.func.sdc
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* SDFL*}
+
+# floorplan
+set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+set core_margin 1.08
+set core_sites 3348
+set core_rows 444
+set band_height 36.0
+set macro_halo 1.0
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Macros by master and by their order among instances of that master, with the lower-left corner in um from the die
+# origin. Pins are on the macros' west edge, so MY turns them east.
+set macro_table {
+  fakeregfile_128x64 0   3.00  42.00 MY
+  fakeregfile_128x64 1   3.00  81.60 MY
+  fakeram7_256x32    0  28.00  58.00 MY
+  fakeregfile_64x64  0  46.00  47.00 MY
+  fakeregfile_64x64  1  46.00  83.00 MY
+  fakeregfile_64x64  2  62.36  47.00 MY
+  fakeregfile_64x64  3  62.36  83.00 MY
+  fakeregfile_64x64  4 112.00  47.00 R0
+  fakeregfile_64x64  5 112.00  83.00 R0
+  fakeregfile_64x64  6 128.36  47.00 R0
+  fakeregfile_64x64  7 128.36  83.00 R0
+}
+
+# pins, two tracks apart
+set side_layers {M4 M6}
+set end_layers {M5 M7}
+set track_step 2
+set band_pin_start 0.2
+set candidate_pin_centre 78.0
+set jet_pin_centre 160.0
+
+# broadcast stage columns at the west and east edges of the band
+set band_column_width 12.0
+
+# power grid
+set rail_width 0.018
+set strap_width 1.2
+set strap_spacing 1.5
+set strap_pitch 5.4
+set strap_offset 2.0
+set macro_strap_width 0.504
+set macro_strap_pitch 4.0
+set upper_cut_pitch 0.114
+
+# scan
+set scan_chains 8
+set scan_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set lockup_latch DLLx1_ASAP7_75t_R
+
+# placement
+set signal_layers M2-M7
+set place_density 0.62
+set place_seed 1
+
+# timing repair
+set setup_margin 0
+set hold_margin 10
