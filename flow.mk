@@ -66,10 +66,15 @@ early: $(FLOW_DIR)/place.odb
 	signoff run signoff/charoite.toml --early $(FLOW_DIR)/place.def
 
 check-floorplan: $(FLOW_DIR)/place.odb
-	python3 scripts/check_floorplan.py $(FLOW_DIR)/place.def $(FLOW_DIR)/place.v
+	python3 scripts/check_floorplan.py $(FLOW_DIR)/place.def
 
+# the bad floorplan must fail, and for its turned macro and misplaced pin
 check-floorplan-bad:
-	! python3 scripts/check_floorplan.py tests/cases/floorplan_bad/place.def tests/cases/floorplan_bad/place.v
+	mkdir -p $(FLOW_DIR)
+	! python3 scripts/check_floorplan.py tests/cases/floorplan_bad/place.def > $(FLOW_DIR)/floorplan_bad.txt
+	cat $(FLOW_DIR)/floorplan_bad.txt
+	grep -q '^FAIL macros' $(FLOW_DIR)/floorplan_bad.txt
+	grep -q '^FAIL pins: bcast_in\[0\] is on the east edge' $(FLOW_DIR)/floorplan_bad.txt
 
 eqcheck: $(FLOW_DIR)/place.odb $(RTL_LIST)
 	$(EQUIVALENCE) $(FLOW_DIR)/place.v $(RTL_LIST) $(FLOW_DIR)/equivalence

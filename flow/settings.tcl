@@ -28,6 +28,9 @@ set band_height 36.0
 set macro_halo 1.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
+set utilisation_window {40 50}
+set matrix_channel 8.0
+set slvt_share_limit 28
 
 # Macros by master and by their order among instances of that master, with the lower-left corner in um from the die
 # origin. Pins are on the macros' west edge, so MY turns them east.
@@ -36,13 +39,13 @@ set macro_table {
   fakeregfile_128x64 1   3.00  81.60 MY
   fakeram7_256x32    0  28.00  58.00 MY
   fakeregfile_64x64  0  46.00  47.00 MY
-  fakeregfile_64x64  1  46.00  83.00 MY
+  fakeregfile_64x64  1  46.00  83.30 MY
   fakeregfile_64x64  2  62.36  47.00 MY
-  fakeregfile_64x64  3  62.36  83.00 MY
+  fakeregfile_64x64  3  62.36  83.30 MY
   fakeregfile_64x64  4 112.00  47.00 R0
-  fakeregfile_64x64  5 112.00  83.00 R0
+  fakeregfile_64x64  5 112.00  83.30 R0
   fakeregfile_64x64  6 128.36  47.00 R0
-  fakeregfile_64x64  7 128.36  83.00 R0
+  fakeregfile_64x64  7 128.36  83.30 R0
 }
 
 # pins, two tracks apart
