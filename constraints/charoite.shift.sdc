@@ -24,9 +24,8 @@ set_timing_derate -late -cell_delay 1.10 $memory_cells
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
-set_load 3 [get_ports {s_cand_tready bcast_out[*]}]
-set_load 10 [get_ports {m_jet_tdata[*] m_jet_tvalid m_jet_tlast}]
-set_load 5 [get_ports {hrdata[*] hreadyout hresp scan_out[*]}]
+# the tester loads every output alike in shift
+set_load 5 [all_outputs]
 
 # budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
