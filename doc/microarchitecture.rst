@@ -3,7 +3,7 @@ Clustering core microarchitecture
 
 The clustering core is four modules that the top ``charoite`` instantiates side by side: ``merge_ctrl``, ``pair_fill``, ``pair_matrix`` and, inside ``pair_fill``, ``LANES`` copies of ``dist_lane``. ``merge_ctrl`` sequences events through fill, load and the merge loop, and holds the working set. ``pair_fill`` reads an event's candidates from the store, runs the distance lanes for the fill and for the merge loop's refresh, and keeps the tile registers. ``pair_matrix`` holds the eight ``sram_matrix`` banks, schedules their writes, and reduces a row read to its minimum. The function is in the specification (Charoite-JPS specification, sections Clustering and Matrix organisation).
 
-Every module runs on ``clk`` with the synchronous active-low reset ``rst_n``. ``scan_en`` drives the test enable of every ``clock_gate``. ``LANES`` (3 to 6, default 4) must be the same on the three modules that take it, and ``Q`` below is ``ceil(32 / LANES)``.
+Every module runs on ``clk`` with the synchronous active-low reset ``rst_n``. ``merge_ctrl`` and ``pair_fill`` take ``scan_en`` for the test enable of their clock gates, and ``pair_matrix`` has none. ``LANES`` (3 to 6, default 4) must be the same on the three modules that take it, and ``Q`` below is ``ceil(32 / LANES)``.
 
 Ports
 -----
@@ -107,7 +107,7 @@ Ports to the rest of the block keep the names of the specification and of the pe
    * - ``min_valid``, ``min_row``, ``min_dist``, ``min_index``
      - in
      - 1, 5, 16, 5
-     - row minimum, five cycles after the read
+     - row minimum, four cycles after the read
 
 ``pair_fill``
 ~~~~~~~~~~~~~
