@@ -17,6 +17,8 @@ repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
 
+global_connect
+
 write_db $out_dir/place.odb
 write_def $out_dir/place.def
 write_verilog -remove_cells [list $tap_cell] $out_dir/place.v

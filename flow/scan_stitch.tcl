@@ -1,5 +1,6 @@
 source flow/load.tcl
 read_db $out_dir/global_place.odb
+source flow/timing.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -157,5 +158,14 @@ if {$longest > 1.1 * $shortest} {
   error "chains of $shortest to $longest flops"
 }
 puts "scan chains: $shortest to $longest flops"
+
+global_connect
+
+# with the scan inputs joined, every endpoint has a constraint
+with_output_to_variable unconstrained { check_setup -unconstrained_endpoints }
+if {$unconstrained ne ""} {
+  puts $unconstrained
+  error "unconstrained endpoints"
+}
 
 write_db $out_dir/scan_stitch.odb

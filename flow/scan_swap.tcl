@@ -39,4 +39,6 @@ foreach inst [$block getInsts] {
   error "[$inst getName] ($master_name) has no scan twin"
 }
 
+global_connect
+
 write_db $out_dir/scan_swap.odb
