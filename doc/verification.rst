@@ -1,0 +1,100 @@
+Verification
+============
+
+Charoite-JPS is verified at its top level by a self-checking testbench written from the specification (Charoite-JPS specification) and the interface description (Charoite-JPS interface), against the jet beats that the reference model computes for each case in ``tests/cases/``. The bench sees the design only at its ports.
+
+Testbench
+---------
+
+The bench's top module is ``charoite_tb`` in ``tb/charoite_tb.sv``. It holds the design once, as ``dut``, with its default parameters, and four helpers, each in its own file:
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - file
+     - role
+   * - ``cand_source``
+     - ``tb/cand_source.sv``
+     - candidate stream master: offers beats, holds each until it is taken, and withdraws it when ``rst_n`` falls
+   * - ``jet_sink``
+     - ``tb/jet_sink.sv``
+     - jet stream slave: drives ``m_jet_tready`` (always, at random, held low or for a counted number of beats) and compares every beat with the expected packets
+   * - ``ahb_master``
+     - ``tb/ahb_master.sv``
+     - AHB-Lite master with back-to-back accesses, a model of a second slave with wait states, and the response checks
+   * - ``bcast_check``
+     - ``tb/bcast_check.sv``
+     - random data on ``bcast_in`` every cycle and the two-cycle check of ``bcast_out``
+
+The runs themselves are tasks in ``tb/charoite_tests.svh``, which the top module includes. One run is selected with ``+test=NAME``. The clock period is taken from ``+period_ns`` (1.25 ns), and ``hclk`` runs at 5.0 ns with its rising edge 0.8 ns after a ``clk`` edge, so the two clocks never share an edge. Inputs change 0.1 ns (``clk``) or 0.2 ns (``hclk``) after an edge, and outputs are sampled 50 ps before the next one, so each check sees what the design's flops see. ``+trace`` prints every AHB access.
+
+Every run starts by pulsing both resets, waits for the first OKAY access, and, except in ``registers``, writes the 256 table entries of ``tests/cases/table.hex`` back to back over AHB before setting CTRL.ENABLE. No output is judged before a reset has acted, and the broadcast only from the third edge, so the bench also runs from a random start state.
+
+Checks in every cycle
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - check
+   * - ``s_cand_tready``
+     - falls within 10 ps of ``rst_n`` falling, stays low until the second ``clk`` edge after it rises, never unknown, low for a first beat while CTRL.ENABLE is known to be 0; every beat is taken within 4,000 cycles, or 20,000 where the store is expected to be full
+   * - ``m_jet_tvalid``, ``m_jet_tdata``, ``m_jet_tlast``
+     - ``m_jet_tvalid`` falls with ``rst_n`` and stays low through the reset, never rises with no jet due, and does not fall before its beat is taken; data and ``tlast`` hold while waiting; every beat equals the next expected one, bits 63:0 and ``tlast``
+   * - ``hreadyout``, ``hresp``
+     - high and low outside a data phase of ours (after IDLE and BUSY transfers, without ``hsel``, during another slave's wait states, and from the second ``hclk`` edge of a fabric reset); in a data phase only wait, OKAY, or the two-cycle ERROR; the expected response for every access; at least two wait states before an OKAY
+   * - ``hrdata``
+     - the expected value, under a mask, when a read ends OKAY; zero in both ERROR cycles and when a write ends
+   * - ``bcast_out``
+     - equal to ``bcast_in`` two ``clk`` edges earlier, through every reset
+
+Register reads taken while traffic runs are held to what the ports have shown: EVENTS between the packets completed before the access and the events taken by its end, DROPPED likewise, STATUS.IDLE clear while an event was in the block for the whole access and STATUS equal to 0x3 when nothing was, STATUS.STORED not zero while an event was being received, and OVERRUN within the run's bounds. Once traffic has drained, CTRL, STATUS, EVENTS, DROPPED and OVERRUN are read and compared exactly.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus
+     - what it shows
+   * - ``workload``
+     - the 20 events of ``workload``, one every 1,080 cycles, beats back to back, the sorter always ready, a few register reads
+     - prints ``FIGURE cluster_cycles N`` (last beat taken to last jet first presented) and fails above 1,050; OVERRUN = 0 and EVENTS = 20 at the end
+   * - ``review``
+     - each event of ``dr1_stale_pointer``, ``dr8_equal_codes``, ``dr12_full_scale``, ``single_zero_pt`` and ``worst_repairs`` alone; six pairs of events whose second is offered 110 to 170 cycles after the first one's last beat; a chain of events from ``dr4_pileup`` and ``random`` sent back to back and then each as the one before it is loaded
+     - DR-1, DR-3 (through the jets), DR-8, DR-12, a single pT-0 candidate, two soft far-apart candidates and the worst repairs, each within 1,050 cycles; DR-2 (arrival during a working-set load); DR-4 (back-to-back events of different pileup); refresh writes against the next event's fill
+   * - ``framing``
+     - the ``framing`` events (40 and 33 beats, 32, one) alone; then twelve events of 24 to 32 candidates back to back
+     - DROPPED after each event; with the first event clustered and nine stored, STATUS.STORED reads 8 while the tenth event's first beat waits, and that beat is not taken before the first event's last jet; every event's jets use its own density
+   * - ``enable``
+     - CTRL.ENABLE cleared after eight beats of an event; the next event offered while disabled; disabled again with three events stored
+     - the rest of the event is taken and clustered; the next first beat is held until re-enabled; STATUS reads 0x3 and the table opens once idle; stored events finish
+   * - ``registers``
+     - reset values; all 256 entries written and read back; entries 152 to 255 and walking ones; CTRL's reserved bits; writes to the read-only registers; every size but a word; misaligned, unmapped and reserved (0x100 to 0x13C) offsets, reads and writes; IDLE, BUSY and second-slave transfers between ours; table accesses while enabled and idle, while running, and while disabled but busy
+     - the response and data of every access, and that no ERROR access changed a register or an entry
+   * - ``backpressure``
+     - ten events at the chip's rate with the sorter ready 30 to 99% of cycles; eight events with the most jets while the sorter stops for 9,000 cycles; a core reset
+     - jets exact under backpressure with OVERRUN = 0; OVERRUN between 1 and 8 after the stall; counters back to 0 after the reset
+   * - ``reset_core``
+     - ``rst_n`` low for about four ``hclk`` periods with twelve beats of an event taken, and again with one jet of a packet taken and the next waiting; a beat offered from the first cycle after each reset; an access during each reset and one whose address phase is at the first ``hclk`` edge after it
+     - DR-6: ready and valid fall with the pin and stay low, the event and the packet are abandoned and not continued, CTRL, STATUS and the counters are back to their reset values, the table is kept; DR-7: ERROR during the reset and at the first edge after it, then OKAY
+   * - ``reset_short``
+     - ``rst_n`` low for 1 ns between two ``hclk`` edges: during a read with an event in the block, with the bus idle and an access at the next ``hclk`` edge, during a table write, and at four points of an event
+     - DR-7: ERROR for the access in flight and for the one at the first edge after the reset, then OKAY with STATUS.READY set; the table write lands or not and nothing else changes; the core state is reset each time
+   * - ``reset_fabric``
+     - ``hresetn`` low during a read, during a write, with the bus idle, for 40 cycles, and during a table write, while eight events are clustered
+     - the access in flight is cut, ``hreadyout`` is high and ``hresp`` low during the reset, the access at the first cycle after the reset ends OKAY, CTRL and the table keep their values, and the core's jets and EVENTS are exact
+   * - ``random``
+     - the 40 events of ``random`` at random spacing (back to back, after a random wait, or after draining), idle cycles between beats, random ready, random bits 63:39 of each beat, register reads at random times
+     - jets exact, live register bounds, exact registers at the end
+
+The broadcast check runs in every run, so it also covers the core resets of ``reset_core``, ``reset_short`` and ``backpressure``.
+
+Misses
+~~~~~~
+
+``tb/pending`` lists each run that fails on the current RTL, under the key ``charoite:bench:test=NAME``, with the failing case. It is empty when every run passes.
