@@ -42,6 +42,8 @@ module merge_ctrl #(
   output logic [5:0]           fill_count,
   output logic                 fill_buffer,
   input  logic                 fill_done,
+  input  logic                 fill_read_done,
+  input  logic [7:0]           fill_rows_done,
   input  logic                 fill_rd_en,
   input  logic [3:0]           fill_rd_pair,
 
@@ -129,6 +131,7 @@ module merge_ctrl #(
   logic [20:0] fill_density_q;
   logic [10:0] fill_cycles;
   logic        fill_waited;
+  logic        fill_loaded;
 
   loop_state_t loop_state;
   logic [2:0]  loop_slot;
@@ -140,6 +143,10 @@ module merge_ctrl #(
   logic [6:0]  step_cycle;
 
   logic        load_begin;
+  logic        load_ready;
+  logic [5:0]  load_row;
+  logic        row_group_ready;
+  logic        reads_clear;
   logic        loading;
   logic        stepping;
   logic        stall_now;
@@ -186,6 +193,7 @@ module merge_ctrl #(
   logic [4:0]  result_row_q;
   logic [20:0] result_q;
 
+  logic [LANES-1:0] repair_before_lane;
   logic [20:0] accumulator;
   logic [20:0] accumulator_next;
 
@@ -214,6 +222,7 @@ module merge_ctrl #(
       fill_density_q <= '0;
       fill_cycles <= '0;
       fill_waited <= 1'b0;
+      fill_loaded <= 1'b0;
     end else begin
       if (fill_start) begin
         fill_busy <= 1'b1;
@@ -230,17 +239,26 @@ module merge_ctrl #(
 
       if (fill_done) begin
         fill_busy <= 1'b0;
-        filled_valid <= 1'b1;
+        filled_valid <= !fill_loaded && !load_begin;
       end else if (load_begin) begin
         filled_valid <= 1'b0;
+      end
+
+      if (fill_done) begin
+        fill_loaded <= 1'b0;
+      end else if (load_begin) begin
+        fill_loaded <= fill_busy;
       end
     end
   end
 
   // loop sequence
-  assign load_end = loading && (load_cycle == loop_count + 6'd4);
+  // the load may start while the fill still writes the matrix, once the fill has read the
+  // store, because each row read waits for its row group
+  assign load_end = loading && (load_cycle >= loop_count + 6'd4) && (load_row == loop_count) && reads_clear;
   assign loop_finish = step_end && (last_declared || (jet_declaring && jet_last));
-  assign load_begin = filled_valid && ((loop_state == LOOP_IDLE) || loop_finish);
+  assign load_ready = filled_valid || (fill_busy && !fill_loaded && fill_read_done);
+  assign load_begin = load_ready && ((loop_state == LOOP_IDLE) || loop_finish);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -295,7 +313,18 @@ module merge_ctrl #(
   assign store_rd_pair = load_read ? load_cycle[3:0] : fill_rd_pair;
 
   // load schedule
-  assign load_row_read = loading && (load_cycle < loop_count);
+  assign row_group_ready = !(fill_busy && fill_loaded) || fill_rows_done[load_row[4:2]];
+  assign load_row_read = loading && (load_row < loop_count) && row_group_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_row <= '0;
+    end else if (load_begin) begin
+      load_row <= '0;
+    end else if (load_row_read) begin
+      load_row <= load_row + 6'd1;
+    end
+  end
   assign load_data = loading && (load_cycle >= 6'd2) && (load_cycle - 6'd2 < load_pairs);
   assign load_data_pair = 5'(load_cycle - 6'd2);
   assign load_index = loading && (load_cycle >= 6'd2) && (load_cycle - 6'd2 < loop_count);
@@ -480,17 +509,18 @@ module merge_ctrl #(
       end else if (repair_issue) begin
         repair_pending <= repair_pending & ~(32'd1 << repair_row);
       end
-      repair_flight <= {repair_flight[3:0], repair_issue};
+      repair_flight <= {repair_flight[3:0], row_rd_en};
     end
   end
 
-  assign repairs_clear = (repair_pending == '0) && (repair_flight[3:0] == '0);
+  assign reads_clear = !row_rd_en && (repair_flight[3:0] == '0);
+  assign repairs_clear = (repair_pending == '0) && reads_clear;
 
   assign step_end = stepping && (step_cycle >= 7'd3) && repairs_clear && (merge_q ? (step_cycle >= 7'(MERGE_LAST)) : ((step_cycle >= 7'(JET_LAST)) && (jet_declared || jet_declaring)));
 
   // row reads of the load and of the repairs share the matrix read port
   assign row_rd_en = load_row_read || repair_issue;
-  assign row_rd_row = load_row_read ? load_cycle[4:0] : repair_row;
+  assign row_rd_row = load_row_read ? load_row[4:0] : repair_row;
   assign row_rd_mask = active_bits & ~(32'd1 << row_rd_row) & ~((stepping && merge_q) ? (32'd1 << winner_q) : 32'd0);
 
   always_ff @(posedge clk) begin
@@ -568,6 +598,10 @@ module merge_ctrl #(
     end
   end
 
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_repair_order
+    assign repair_before_lane[lane] = (result_q < {lane_code[16*lane +: 16], winner_q});
+  end
+
   // working-set entries
   for (genvar x = 0; x < 32; x++) begin : g_entry
     localparam int LANE = x % LANES;
@@ -583,7 +617,8 @@ module merge_ctrl #(
     logic        repair_hit;
     logic        write_neighbour;
     logic [20:0] lane_candidate;
-    logic [20:0] after_lane;
+    logic        take_lane;
+    logic        take_repair;
     logic [20:0] neighbour_next;
     logic        position_clock;
     logic        pt_clock;
@@ -609,19 +644,23 @@ module merge_ctrl #(
     assign repair_hit = result_valid_q && (result_row_q == 5'(x));
     assign write_neighbour = neutral || merged_final || lane_hit || repair_hit;
 
-    // a neighbour that is the merged slot takes the new distance, any other only a nearer one
+    // a neighbour that is the merged slot takes the new distance, any other only a nearer one;
+    // the three comparisons run side by side so that the update is one comparator deep
     assign lane_candidate = {lane_code[16*LANE +: 16], winner_q};
-    assign after_lane = (lane_hit && ((neighbour_q[4:0] == winner_q) || (lane_candidate < neighbour_q))) ? lane_candidate : neighbour_q;
+    assign take_lane = lane_hit && ((neighbour_q[4:0] == winner_q) || (lane_candidate < neighbour_q));
+    assign take_repair = repair_hit && (take_lane ? repair_before_lane[LANE] : (result_q < neighbour_q));
 
     always_comb begin
       if (neutral) begin
         neighbour_next = NEUTRAL;
       end else if (merged_final) begin
         neighbour_next = accumulator;
-      end else if (repair_hit && (result_q < after_lane)) begin
+      end else if (take_repair) begin
         neighbour_next = result_q;
+      end else if (take_lane) begin
+        neighbour_next = lane_candidate;
       end else begin
-        neighbour_next = after_lane;
+        neighbour_next = neighbour_q;
       end
     end
 

@@ -9,6 +9,8 @@ module pair_fill #(
   input  logic [5:0]           fill_count,
   input  logic                 fill_buffer,
   output logic                 fill_done,
+  output logic                 fill_read_done,
+  output logic [7:0]           fill_rows_done,
 
   output logic                 fill_rd_en,
   output logic [3:0]           fill_rd_pair,
@@ -340,6 +342,31 @@ module pair_fill #(
   end
 
   assign fill_done = active && !fill_start && !pending_valid && !loaded && !tile_busy[0] && !tile_busy[1] && !tile_busy[2] && !tile_busy[3];
+
+  // the store is free after the last request, and a row group is complete once every
+  // tile up to the group's last one has been written
+  logic [5:0] oldest_open;
+
+  assign fill_read_done = active && !fetch_valid && !fetch_second;
+
+  always_comb begin
+    oldest_open = pending_valid ? pending_number : 6'd63;
+    if (loaded && (current_cycle == '0)) begin
+      oldest_open = current_number;
+    end
+    for (int tile = 0; tile < TILES; tile++) begin
+      if (tile_busy[tile] && (tile_number[tile] < oldest_open)) begin
+        oldest_open = tile_number[tile];
+      end
+    end
+  end
+
+  for (genvar group = 0; group < 8; group++) begin : g_rows_done
+    logic [6:0] last_number;
+
+    assign last_number = 7'(group + 1) * 7'({1'b0, last_group} + 7'd1) - 7'(1 + group * (group + 1) / 2);
+    assign fill_rows_done[group] = !active || (3'(group) > last_group) || (last_number < {1'b0, oldest_open});
+  end
 
   // lane operands, pairs in row order inside a tile
   function automatic logic [3:0] diagonal_pair(input int index);
