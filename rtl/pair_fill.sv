@@ -56,6 +56,8 @@ module pair_fill #(
   logic        return_high [2];
   logic        fetch_begin;
   logic        high_arriving;
+  logic        fetch_early;
+  logic        early_fetch;
   logic        next_full;
 
   logic        pending_valid;
@@ -127,7 +129,10 @@ module pair_fill #(
   assign pending_reuse = pending_diagonal && (pending_row != 3'd0);
   assign high_arriving = return_valid[1] && return_high[1];
   assign next_full = (next_state == NEXT_FULL) || ((next_state == NEXT_FILLING) && high_arriving);
-  assign fetch_begin = fetch_valid && !fetch_second && ((next_state == NEXT_EMPTY) || (next_full && load_now && !pending_reuse));
+  // while no tile is loaded, the pending tile takes the next group in the cycle its upper pair
+  // arrives, so the following group can be requested before that
+  assign fetch_early = (next_state == NEXT_FILLING) && !high_arriving && !loaded && pending_valid && !pending_reuse;
+  assign fetch_begin = fetch_valid && !fetch_second && !early_fetch && ((next_state == NEXT_EMPTY) || fetch_early || (next_full && load_now && !pending_reuse));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -184,9 +189,21 @@ module pair_fill #(
     end else if (fill_start || fetch_begin) begin
       next_state <= NEXT_FILLING;
     end else if (load_now && !pending_reuse) begin
-      next_state <= NEXT_EMPTY;
+      next_state <= early_fetch ? NEXT_FILLING : NEXT_EMPTY;
     end else if (high_arriving) begin
       next_state <= NEXT_FULL;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      early_fetch <= 1'b0;
+    end else if (fill_start) begin
+      early_fetch <= 1'b0;
+    end else if (fetch_begin && fetch_early) begin
+      early_fetch <= 1'b1;
+    end else if (load_now && !pending_reuse) begin
+      early_fetch <= 1'b0;
     end
   end
 
