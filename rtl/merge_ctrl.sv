@@ -333,15 +333,19 @@ module merge_ctrl #(
   assign load_beam_slot = 5'(load_cycle - 6'd5);
 
   // table port
+  logic merged_index;
+
+  assign merged_index = stepping && merge_q && (step_cycle == 7'd4);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       table_req <= 1'b0;
       table_index <= '0;
     end else begin
-      table_req <= load_index || (stepping && merge_q && (step_cycle == 7'd4));
+      table_req <= load_index || merged_index;
       if (load_index) begin
         table_index <= index_of((load_index_slot == 5'd0) ? {5'b00000, store_rd_even[15:0]} : ws_pt[load_index_slot]);
-      end else begin
+      end else if (merged_index) begin
         table_index <= index_of(sum_q);
       end
     end
