@@ -26,13 +26,8 @@ module pair_matrix #(
   output logic [4:0]           min_index
 );
 
-  logic [15:0] column_view [32];
-  logic [15:0] row_buffer [32];
-  logic [31:0] column_now;
-  logic [7:0]  group_done;
   logic [2:0]  merged_group;
   logic [1:0]  merged_lane;
-
   logic [3:0]  column_pending [8];
   logic [7:0]  earlier_step;
   logic [7:0]  row_word_now;
@@ -59,36 +54,55 @@ module pair_matrix #(
   assign merged_group = refresh_row[4:2];
   assign merged_lane = refresh_row[1:0];
 
-  // refresh results by column
-  for (genvar column = 0; column < 32; column++) begin : g_column
-    localparam int STEP = column / LANES;
-    localparam int LANE = column % LANES;
-
-    assign column_now[column] = lane_refresh && (lane_step == 4'(STEP));
-    assign column_view[column] = column_now[column] ? lane_code[16*LANE +: 16] : row_buffer[column];
-
-    always_ff @(posedge clk) begin
-      if (column_now[column]) begin
-        row_buffer[column] <= lane_code[16*LANE +: 16];
-      end
-    end
-  end
-
-  for (genvar group = 0; group < 8; group++) begin : g_group
-    localparam int LAST_STEP = (4 * group + 3) / LANES;
-
-    assign group_done[group] = lane_refresh && (lane_step == 4'(LAST_STEP));
-  end
-
-  // refresh and fill writes by bank
+  // Bank b takes column group b ^ (w >> 2) of the merged row. Each bank keeps its own four
+  // refresh results, so that its writes need no selection across the row.
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
-    logic [2:0] group;
-    logic [3:0] row_lanes;
-    logic [3:0] column_first;
-    logic [3:0] pending_next;
+    logic [2:0]  group;
+    logic [3:0]  arriving;
+    logic [15:0] arrival [4];
+    logic [15:0] held [4];
+    logic [63:0] row_word;
+    logic [3:0]  row_lanes;
+    logic [3:0]  column_first;
+    logic [3:0]  pending_next;
 
     assign group = bank[2:0] ^ merged_group;
-    assign row_word_now[bank] = group_done[group];
+
+    for (genvar entry = 0; entry < 4; entry++) begin : g_entry
+      logic [4:0] column;
+      logic [3:0] step;
+      logic [3:0] lane;
+
+      assign column = {group, entry[1:0]};
+      assign step = 4'(column / 5'(LANES));
+      assign lane = 4'(column % 5'(LANES));
+      assign arriving[entry] = lane_refresh && (lane_step == step);
+
+      always_comb begin
+        arrival[entry] = lane_code[15:0];
+        for (int source = 1; source < LANES; source++) begin
+          if (lane == 4'(source)) begin
+            arrival[entry] = lane_code[16*source +: 16];
+          end
+        end
+      end
+
+      logic [15:0] held_q;
+
+      always_ff @(posedge clk) begin
+        if (arriving[entry]) begin
+          held_q <= arrival[entry];
+        end
+      end
+
+      assign held[entry] = held_q;
+
+      assign row_word[16*entry +: 16] = arriving[entry] ? arrival[entry] : held[entry];
+    end
+
+    // the row word leaves with the group's last result, and the column entries follow one a
+    // cycle, skipping the diagonal
+    assign row_word_now[bank] = arriving[3];
     assign row_lanes = (group == merged_group) ? ~(4'b0001 << merged_lane) : 4'b1111;
     assign column_now_bank[bank] = (column_pending[bank] != '0);
 
@@ -103,12 +117,10 @@ module pair_matrix #(
 
     assign column_first = column_now_bank[bank] ? (4'b0001 << column_entry[bank]) : 4'b0000;
 
-    // the row word leaves with the group's last results, and the column entries follow
-    // one a cycle, skipping the diagonal
     always_comb begin
       pending_next = column_pending[bank] & ~column_first;
       if (row_word_now[bank]) begin
-        pending_next = (group == merged_group) ? ~(4'b0001 << merged_lane) : 4'b1111;
+        pending_next = row_lanes;
       end
     end
 
@@ -128,11 +140,11 @@ module pair_matrix #(
       bank_wr_en[bank] = row_word_now[bank] || column_now_bank[bank] || fill_wr_valid[bank];
       if (row_word_now[bank]) begin
         bank_wr_addr[bank] = {loop_buffer, refresh_row};
-        bank_wr_data[bank] = {column_view[4*group+3], column_view[4*group+2], column_view[4*group+1], column_view[4*group]};
+        bank_wr_data[bank] = row_word;
         bank_wr_lanes[bank] = row_lanes;
       end else if (column_now_bank[bank]) begin
         bank_wr_addr[bank] = {loop_buffer, group, column_entry[bank]};
-        bank_wr_data[bank] = {4{row_buffer[{group, column_entry[bank]}]}};
+        bank_wr_data[bank] = {4{held[column_entry[bank]]}};
         bank_wr_lanes[bank] = 4'b0001 << merged_lane;
       end else begin
         bank_wr_addr[bank] = fill_wr_addr[6*bank +: 6];
