@@ -21,9 +21,9 @@ module dist_lane (
   logic [5:0]         exponent_q;
   logic [4:0]         leading;
   logic [6:0]         position;
-  logic [31:0]        product_q2;
-  logic [4:0]         leading_q;
+  logic               zero_q;
   logic [6:0]         position_q;
+  logic [9:0]         mantissa_q;
   logic [31:0]        normalised;
   logic [6:0]         code_exponent;
   logic [15:0]        code_next;
@@ -56,7 +56,7 @@ module dist_lane (
     exponent_q <= scale_q[15:10];
   end
 
-  // leading one and exponent
+  // leading one, exponent and mantissa
   always_comb begin
     leading = '0;
     for (int bit_index = 0; bit_index < 32; bit_index++) begin
@@ -66,26 +66,27 @@ module dist_lane (
     end
   end
 
-  assign position = {2'b00, leading} + {1'b0, exponent_q};
-
-  always_ff @(posedge clk) begin
-    product_q2 <= product_q;
-    leading_q <= leading;
-    position_q <= position;
-  end
-
   // a nonzero product is at least 1024, so the position is never below 10 and the
   // ten bits under the leading one always exist
-  assign normalised = product_q2 << (5'd31 - leading_q);
+  assign position = {2'b00, leading} + {1'b0, exponent_q};
+  assign normalised = product_q << (5'd31 - leading);
+
+  always_ff @(posedge clk) begin
+    zero_q <= (product_q == '0);
+    position_q <= position;
+    mantissa_q <= normalised[30:21];
+  end
+
+  // code
   assign code_exponent = position_q - 7'd9;
 
   always_comb begin
-    if (product_q2 == '0) begin
+    if (zero_q) begin
       code_next = '0;
     end else if (position_q > 7'd72) begin
       code_next = 16'hFFFF;
     end else begin
-      code_next = {code_exponent[5:0], normalised[30:21]};
+      code_next = {code_exponent[5:0], mantissa_q};
     end
   end
 

@@ -151,12 +151,13 @@ module merge_ctrl #(
   logic        stepping;
   logic        stall_now;
   logic        load_read;
+  logic        load_reading;
+  logic [15:0] odd_pt;
   logic [5:0]  load_pairs;
   logic        load_row_read;
   logic        load_data;
   logic [4:0]  load_data_pair;
   logic        load_index;
-  logic [4:0]  load_index_slot;
   logic        load_beam;
   logic [4:0]  load_beam_slot;
   logic        load_end;
@@ -203,9 +204,12 @@ module merge_ctrl #(
   assign jet_declaring = jet_valid && jet_ready;
 
   // fill start
+  // The load reads a pair every other cycle, so that each candidate's pT reaches the table
+  // index in the cycle of its table request.
   assign load_pairs = (loop_count + 6'd1) >> 1;
-  assign load_read = loading && (load_cycle < load_pairs);
-  assign fill_start = ready_valid && !fill_busy && !filled_valid && !load_read;
+  assign load_reading = loading && (load_cycle < {load_pairs[4:0], 1'b0});
+  assign load_read = load_reading && !load_cycle[0];
+  assign fill_start = ready_valid && !fill_busy && !filled_valid && !load_reading;
   assign ready_take = fill_start;
   assign density_slot = ready_slot;
   assign fill_count = ready_count;
@@ -310,7 +314,7 @@ module merge_ctrl #(
   // store port, shared by the fill and the load
   assign store_rd_en = load_read || fill_rd_en;
   assign store_rd_slot = load_read ? loop_slot : fill_slot_q;
-  assign store_rd_pair = load_read ? load_cycle[3:0] : fill_rd_pair;
+  assign store_rd_pair = load_read ? load_cycle[4:1] : fill_rd_pair;
 
   // load schedule
   assign row_group_ready = !(fill_busy && fill_loaded) || fill_rows_done[load_row[4:2]];
@@ -325,15 +329,20 @@ module merge_ctrl #(
       load_row <= load_row + 6'd1;
     end
   end
-  assign load_data = loading && (load_cycle >= 6'd2) && (load_cycle - 6'd2 < load_pairs);
-  assign load_data_pair = 5'(load_cycle - 6'd2);
+  assign load_data = loading && (load_cycle >= 6'd2) && !load_cycle[0] && (load_cycle < {load_pairs[4:0], 1'b0} + 6'd2);
+  assign load_data_pair = 5'(load_cycle[5:1] - 5'd1);
   assign load_index = loading && (load_cycle >= 6'd2) && (load_cycle - 6'd2 < loop_count);
-  assign load_index_slot = 5'(load_cycle - 6'd2);
   assign load_beam = loading && (load_cycle >= 6'd5) && (load_cycle - 6'd5 < loop_count);
   assign load_beam_slot = 5'(load_cycle - 6'd5);
 
   // table port
   logic merged_index;
+
+  always_ff @(posedge clk) begin
+    if (load_data) begin
+      odd_pt <= store_rd_odd[15:0];
+    end
+  end
 
   assign merged_index = stepping && merge_q && (step_cycle == 7'd4);
 
@@ -344,7 +353,7 @@ module merge_ctrl #(
     end else begin
       table_req <= load_index || merged_index;
       if (load_index) begin
-        table_index <= index_of((load_index_slot == 5'd0) ? {5'b00000, store_rd_even[15:0]} : ws_pt[load_index_slot]);
+        table_index <= index_of({5'b00000, load_cycle[0] ? odd_pt : store_rd_even[15:0]});
       end else if (merged_index) begin
         table_index <= index_of(sum_q);
       end
@@ -402,6 +411,9 @@ module merge_ctrl #(
   logic [31:0] points_to_selected;
   logic [31:0] points_to_partner;
   logic        pair_read;
+  logic [4:0]  kept;
+  logic [9:0]  kept_eta;
+  logic [9:0]  kept_phi;
 
   assign selected_pt = ws_pt[select_index];
   assign partner_pt = ws_pt[select_partner];
@@ -409,6 +421,11 @@ module merge_ctrl #(
   assign partner_mask = ws_mask[select_partner];
   assign winner_is_selected = (selected_pt > partner_pt) || ((selected_pt == partner_pt) && (select_index < select_partner));
   assign winner = winner_is_selected ? select_index : select_partner;
+
+  // the axis that stays: the jet's, or the winner's for the refresh
+  assign kept = select_merge ? winner : select_index;
+  assign kept_eta = ws_eta[kept];
+  assign kept_phi = ws_phi[kept];
   assign loser = winner_is_selected ? select_partner : select_index;
   assign pair_read = stepping && (step_cycle == 7'd2);
 
@@ -469,8 +486,8 @@ module merge_ctrl #(
       if (pair_read && !select_merge) begin
         jet_valid <= 1'b1;
         jet_pt <= selected_pt;
-        jet_eta <= ws_eta[select_index];
-        jet_phi <= ws_phi[select_index];
+        jet_eta <= kept_eta;
+        jet_phi <= kept_phi;
         jet_area <= ones(selected_mask);
         jet_last <= select_last;
         jet_density <= loop_density;
@@ -554,9 +571,12 @@ module merge_ctrl #(
       refresh_issue <= 1'b0;
       refresh_step <= '0;
     end else begin
+      if (pair_read && select_merge) begin
+        refresh_merged[19:0] <= {kept_phi, kept_eta};
+      end
       if (merged_entry) begin
         refresh_row <= winner_q;
-        refresh_merged <= {table_data[31:16], ws_phi[winner_q], ws_eta[winner_q]};
+        refresh_merged[35:20] <= table_data[31:16];
       end
       refresh_issue <= stepping && merge_q && (step_cycle >= 7'd7) && (step_cycle < 7'(7 + STEPS));
       refresh_step <= 4'(step_cycle - 7'd7);
@@ -646,7 +666,7 @@ module merge_ctrl #(
     assign merged_final = stepping && merge_q && (step_cycle == 7'(MERGE_LAST)) && (winner_q == 5'(x));
     assign lane_hit = lane_refresh && (lane_step == 4'(STEP)) && active_bits[x] && (winner_q != 5'(x));
     assign repair_hit = result_valid_q && (result_row_q == 5'(x));
-    assign write_neighbour = neutral || merged_final || lane_hit || repair_hit;
+    assign write_neighbour = neutral || merged_final || take_lane || take_repair;
 
     // a neighbour that is the merged slot takes the new distance, any other only a nearer one;
     // the three comparisons run side by side so that the update is one comparator deep
@@ -661,10 +681,8 @@ module merge_ctrl #(
         neighbour_next = accumulator;
       end else if (take_repair) begin
         neighbour_next = result_q;
-      end else if (take_lane) begin
-        neighbour_next = lane_candidate;
       end else begin
-        neighbour_next = neighbour_q;
+        neighbour_next = lane_candidate;
       end
     end
 
