@@ -184,7 +184,7 @@ module merge_ctrl #(
   logic [31:0] repair_pending;
   logic        repair_issue;
   logic [4:0]  repair_row;
-  logic [4:0]  repair_flight;
+  logic [3:0]  repair_flight;
   logic        repairs_clear;
   logic        jet_declaring;
   logic        jet_declared;
@@ -204,8 +204,8 @@ module merge_ctrl #(
   assign jet_declaring = jet_valid && jet_ready;
 
   // fill start
-  // The load reads a pair every other cycle, so that each candidate's pT reaches the table
-  // index in the cycle of its table request.
+  // the load reads a pair every other cycle, so that each candidate's pT reaches the table
+  // index in the cycle of its table request
   assign load_pairs = (loop_count + 6'd1) >> 1;
   assign load_reading = loading && (load_cycle < {load_pairs[4:0], 1'b0});
   assign load_read = load_reading && !load_cycle[0];
@@ -295,7 +295,9 @@ module merge_ctrl #(
           loop_cycles <= loop_cycles + 11'd1;
         end
         loop_waited <= loop_waited || stall_now;
-        load_cycle <= load_cycle + 6'd1;
+        if (loading && (load_cycle != '1)) begin
+          load_cycle <= load_cycle + 6'd1;
+        end
       end
 
       if (load_end || step_end) begin
@@ -329,6 +331,7 @@ module merge_ctrl #(
       load_row <= load_row + 6'd1;
     end
   end
+
   assign load_data = loading && (load_cycle >= 6'd2) && !load_cycle[0] && (load_cycle < {load_pairs[4:0], 1'b0} + 6'd2);
   assign load_data_pair = 5'(load_cycle[5:1] - 5'd1);
   assign load_index = loading && (load_cycle >= 6'd2) && (load_cycle - 6'd2 < loop_count);
@@ -530,11 +533,11 @@ module merge_ctrl #(
       end else if (repair_issue) begin
         repair_pending <= repair_pending & ~(32'd1 << repair_row);
       end
-      repair_flight <= {repair_flight[3:0], row_rd_en};
+      repair_flight <= {repair_flight[2:0], row_rd_en};
     end
   end
 
-  assign reads_clear = !row_rd_en && (repair_flight[3:0] == '0);
+  assign reads_clear = !row_rd_en && (repair_flight == '0);
   assign repairs_clear = (repair_pending == '0) && reads_clear;
 
   assign step_end = stepping && (step_cycle >= 7'd3) && repairs_clear && (merge_q ? (step_cycle >= 7'(MERGE_LAST)) : ((step_cycle >= 7'(JET_LAST)) && (jet_declared || jet_declaring)));

@@ -54,8 +54,8 @@ module pair_matrix #(
   assign merged_group = refresh_row[4:2];
   assign merged_lane = refresh_row[1:0];
 
-  // Bank b takes column group b ^ (w >> 2) of the merged row. Each bank keeps its own four
-  // refresh results, so that its writes need no selection across the row.
+  // bank b takes column group b ^ (w >> 2) of the merged row and keeps its own four
+  // results, so that its writes need no selection across the row
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
     logic [2:0]  group;
     logic [3:0]  arriving;
