@@ -72,6 +72,14 @@ Ports to the rest of the block keep the names of the specification and of the pe
      - in
      - 1
      - pulse after the fill's last matrix write
+   * - ``fill_read_done``
+     - in
+     - 1
+     - the fill has issued its last store read
+   * - ``fill_rows_done``
+     - in
+     - 8
+     - one bit a row group: every matrix word of rows ``4g`` to ``4g + 3`` is written
    * - ``fill_rd_en``, ``fill_rd_pair``
      - in
      - 1, 4
@@ -123,6 +131,10 @@ Ports to the rest of the block keep the names of the specification and of the pe
      - in, in, in, out
      - 1, 6, 1, 1
      - as at ``merge_ctrl``
+   * - ``fill_read_done``, ``fill_rows_done``
+     - out
+     - 1, 8
+     - as at ``merge_ctrl``, all ones in ``fill_rows_done`` while no fill runs
    * - ``fill_rd_en``, ``fill_rd_pair``
      - out
      - 1, 4
@@ -199,3 +211,190 @@ Ports to the rest of the block keep the names of the specification and of the pe
      - distance code, from the output register four cycles after the input register
 
 A lane operand packs the pair scale in bits 35:20, phi in 19:10 and eta in 9:0.
+
+Event sequence
+--------------
+
+At most two events are in the core at once, one in the fill and one in the load or the merge loop, and they use different matrix buffers. ``merge_ctrl`` starts a fill (``fill_start`` and ``ready_take`` in the same cycle) when ``ready_valid`` is high, no fill runs, no filled event waits for its load, and no load is issuing store reads. The fill buffer toggles with every fill, and the event's density is taken from ``density`` in that cycle.
+
+The load of an event starts once the previous event has left the merge loop and the event's fill has issued its last store read (``fill_read_done``). The fill may still be writing the matrix then. The load issues its row reads in order, and a row read waits until ``fill_rows_done`` shows the row's group complete. ``slot_release`` pulses in the last load cycle, and the first step starts in the next cycle.
+
+``merge_ctrl`` counts the cycles of each event from the first cycle of its fill, in which the count is 0, and saturates the count at 2,047. ``event_done`` pulses in the cycle that declares the event's last jet, and ``overrun`` pulses with it when the count in that cycle exceeds 1,040.
+
+Fill
+----
+
+The fill computes the tiles ``(i, j)`` with ``i <= j < T``, where ``T`` is ``ceil(count / 4)``, in the order ``(0, 0), (0, 1), ..., (0, T - 1), (1, 1), (1, 2), ...``. Tiles of one row ``i`` use the different banks ``i ^ j``, so successive tiles write different banks, and the diagonal tile that starts a row follows a tile of another bank.
+
+Four candidate registers of four candidates each hold the operands. The row register holds group ``i``, the column register group ``j``, and the next-column register is filled from the store two reads (candidates ``4j`` to ``4j + 3``) ahead of its use. The next-row register takes the same group as the column register when tile ``(i, i + 1)`` starts, so a diagonal tile after the first needs no store read. The store is read for group 0 and then once for each off-diagonal tile, which is 72 reads for 32 candidates. The upper pair of a group can be taken in the cycle it arrives from the store.
+
+A tile issues its pairs in row order, ``LANES`` a cycle, in the lane cycles that the refresh leaves free. An off-diagonal tile takes ``ceil(16 / LANES)`` lane cycles and a diagonal tile, which computes only its six pairs above the diagonal, ``ceil(6 / LANES)``. The first lane cycle of a tile takes one of four tile registers, and the fill waits while none is free. The results are written into the tile register five cycles after their issue, with the transposed entries of a diagonal tile and 0xFFFF on its diagonal.
+
+A tile register writes its tile's words to bank ``i ^ j``: the four row words (address ``{buffer, 4i + k}``, columns ``4j`` to ``4j + 3``), each as soon as its row is complete, and then the four column words (address ``{buffer, 4j + k}``, columns ``4i`` to ``4i + 3``). A diagonal tile writes its four row words once all its results are in. Each tile register requests its bank with ``fill_wr_valid``, and a tile register waits while an older tile register of the same bank still has words to write, so that each bank gets at most one request. ``fill_done`` pulses when every tile has been issued and every tile register has written its last word.
+
+Row group ``g`` is complete when every tile up to ``(g, T - 1)`` in the fill order has been written, since those are the only tiles that write rows ``4g`` to ``4g + 3``.
+
+Distance lanes
+--------------
+
+A lane registers its two operands and computes, in four stages, the differences and their squares with the smaller pair scale, the product of the squared distance and ``1024 + S[9:0]``, the leading one of the product and the code exponent, and the normalised mantissa with the saturation to 0xFFFF. The code appears in the lane's output register five cycles after the operands are presented. A nonzero product is at least 1,024, so the code needs no special case below 2,048 other than zero.
+
+``pair_fill`` presents the refresh operands in every cycle with ``refresh_issue`` and the fill's operands otherwise. A tag pipeline beside the lanes marks each result as refresh (``lane_refresh`` with its ``lane_step``), fill (with the tile register and the tile's lane cycle), or empty.
+
+Matrix
+------
+
+``pair_matrix`` holds eight ``sram_matrix`` banks. Every row read presents ``{loop_buffer, row}`` to all eight banks. Each bank's write port takes, in this order of priority, the row word of a refresh group completing in this cycle, a pending column entry of a refresh group, and the fill's request, which ``fill_wr_grant`` accepts.
+
+Refresh writes follow the lane results. Column ``c`` of the merged row arrives in result cycle ``c / LANES`` on lane ``c % LANES`` and is kept in a 32-entry row buffer. When the last column of group ``g`` arrives, bank ``g ^ (w >> 2)`` writes the row word ``{buffer, w}`` in that cycle, taking the group's newest columns straight from the lanes, with the lane of column ``w`` masked when ``g`` is the merged slot's own group. In the following cycles the same bank writes the column entries ``{buffer, 4g + k}`` with the lane mask of ``w & 3``, one a cycle, skipping row ``w``. A bank thus writes at most five words a step. ``step_start`` marks every pending column entry as earlier, and ``refresh_hold`` is high while any earlier entry is pending.
+
+A row read goes through four register stages: the banks' output registers, the minimum of each bank's four masked entries, the minimum over the eight banks, and the output registers ``min_*``. An entry takes part when its bit in ``row_rd_mask`` is set and reads as 0xFFFF otherwise. Entries compare as ``{code, column}``, so ties go to the lower column, and a row with every entry masked gives ``(0xFFFF, 0)``.
+
+Merge controller
+----------------
+
+The working set is 32 entries of flops, each with five clock gates: eta and phi, pT and patch mask, pair scale, beam code, and the nearest neighbour. The active bits are ungated. An entry's nearest neighbour is the 21-bit value ``{code, index}``, and the neutral value ``{0xFFFF, 31}`` orders after every row minimum.
+
+Load
+~~~~
+
+The load of ``n`` candidates runs these actions, counted from its first cycle ``c = 0``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - action
+   * - before 0
+     - active bits set for slots 0 to ``n - 1``, every nearest neighbour set to the neutral value
+   * - ``2p`` (``p < ceil(n / 2)``)
+     - store read of pair ``p``
+   * - ``2p + 2``
+     - entries ``2p`` and ``2p + 1`` take pT, eta, phi, pair scale and patch mask
+   * - ``k + 2`` (``k < n``)
+     - table index of candidate ``k``, from the even store word or the odd pT kept from the cycle before
+   * - ``k + 5``
+     - entry ``k`` takes the limited beam code
+   * - one a cycle from 0
+     - row read of each row ``r < n`` once its group is written, mask of the active slots but ``r``
+   * - read + 5
+     - entry ``r`` takes the row minimum
+   * - ``n + 4`` or later
+     - last cycle, with ``slot_release``, when every beam code and row minimum is in
+
+Step
+~~~~
+
+Each step runs this schedule, with ``Q = ceil(32 / LANES)``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - action
+   * - 0
+     - select: keys ``min(nn_dist, beam)`` (0xFFFF for inactive slots) and three tree levels
+   * - 1
+     - select: last two levels, giving ``i``, ``j = nn_idx_i``, merge or jet, and whether ``i`` is the last active slot
+   * - 2
+     - pair read: pT of ``i`` and ``j``, winner and loser, summed pT, mask union, repair set; the loser (or ``i``) leaves the active set, the repaired slots and the winner take the neutral value, and a jet is registered on the jet port
+   * - 3
+     - first repair read; the winner takes its pT and mask
+   * - 4
+     - table index of the summed pT
+   * - 5
+     - table request
+   * - 7
+     - table entry: the winner takes the pair scale and limited beam code, and the refresh operand is registered
+   * - 8 to ``7 + Q``
+     - refresh issue, columns ``LANES * (cycle - 8)`` onwards
+   * - 13 to ``12 + Q``
+     - refresh results: neighbour updates of the active slots, running row minimum of the winner, refresh row words
+   * - ``13 + Q``
+     - the winner takes its row minimum
+
+A repair issues one row read a cycle from cycle 3, lowest slot first, while ``refresh_hold`` is low, with the mask of the active slots less the row itself and, in a merge, less the winner. The row minimum reaches the entry five cycles after the read, at the end of which the entry takes the lower of its value and the minimum. In a merge the winner's column is masked in the read and comes from the lanes instead, so the result equals the row minimum after the refresh, whichever of the two arrives first.
+
+A refresh result for an active slot ``x`` other than the winner replaces ``x``'s nearest neighbour when that neighbour is the winner, and otherwise when ``{code, w}`` orders before it. A repaired slot holds the neutral value until its first candidate, so the same rule gives it the lower of the two candidates.
+
+A merge step ends in its cycle ``13 + Q`` at the earliest and a jet step in its cycle 5 at the earliest. Neither ends before every repair read has completed, and a jet step not before its jet is declared. A step with ``r`` repairs (``r > 0``) therefore takes ``max(14 + Q, r + 8)`` cycles as a merge and ``max(6, r + 8)`` as a jet, and a step without repairs ``14 + Q`` or 6. The refresh writes of a merge end in cycle 2 of the next step, so ``refresh_hold`` never delays a repair when the lanes finish on time.
+
+Cycle figures
+-------------
+
+These figures were measured in simulation of the four units with the reference model's cases, with the sorter never stalling. The fill and the first select are counted from the fill's first cycle, and the worst loop is the specification's bound with every step at its largest number of repairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - 3
+     - 4
+     - 5
+     - 6
+   * - merge step without repairs
+     - 25
+     - 22
+     - 21
+     - 20
+   * - fill of 32 candidates
+     - 199
+     - 145
+     - 145
+     - 141
+   * - load of 32 candidates
+     - 37
+     - 37
+     - 37
+     - 37
+   * - first select of 32 candidates
+     - 212
+     - 160
+     - 160
+     - 157
+   * - worst loop before the last jet step
+     - 880
+     - 835
+     - 822
+     - 810
+   * - worst last declaration
+     - 1,095
+     - 998
+     - 985
+     - 970
+
+With four lanes the worst event declares its last jet 998 cycles after its fill starts, 42 cycles inside the deadline of 1,040. With three lanes the worst event passes the deadline.
+
+Assertions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - name
+     - property
+   * - ``merge_ctrl``
+     - ``merge_pairs_two_slots``
+     - a merge never pairs a slot with itself
+   * - ``merge_ctrl``
+     - ``merge_partner_active``
+     - the partner of a merge is active
+   * - ``merge_ctrl``
+     - ``repair_waits_for_refresh``
+     - no repair read issues while ``refresh_hold`` is high
+   * - ``merge_ctrl``
+     - ``deadline_needs_stall``
+     - with four lanes or more, an event passes the deadline only if its fill started behind another event or a jet waited for ``jet_ready``
+   * - ``pair_matrix``
+     - ``repair_after_refresh``
+     - a row read never reads a row with a pending column entry of an earlier step
+   * - ``pair_matrix``
+     - ``one_group_per_bank``
+     - a bank never has a refresh row word and a pending column entry in one cycle
+   * - ``pair_fill``
+     - ``lanes_ahead_of_fill``
+     - the fill never issues in a refresh cycle
+   * - ``pair_fill``
+     - ``store_returns_have_room``
+     - a store word for the fill always finds the next-column register waiting for it
