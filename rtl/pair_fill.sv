@@ -129,6 +129,7 @@ module pair_fill #(
   assign pending_reuse = pending_diagonal && (pending_row != 3'd0);
   assign high_arriving = return_valid[1] && return_high[1];
   assign next_full = (next_state == NEXT_FULL) || ((next_state == NEXT_FILLING) && high_arriving);
+
   // while no tile is loaded, the pending tile takes the next group in the cycle its upper pair
   // arrives, so the following group can be requested before that
   assign fetch_early = (next_state == NEXT_FILLING) && !high_arriving && !loaded && pending_valid && !pending_reuse;
