@@ -1,0 +1,12 @@
+# The delay cells are barred from ordinary use, but one HB4xp67 holds a path as long as three BUFx2 do, so hold
+# repair takes them. That cut the broadcast inputs' hold buffers, which crowded the west column, to one a bit.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# setup, then hold at both corners
+proc repair_setup_and_hold {} {
+  global setup_margin hold_margin hold_cells
+  repair_timing -setup -setup_margin $setup_margin
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $hold_cells
+}
