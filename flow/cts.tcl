@@ -36,7 +36,27 @@ repair_clock_nets
 # Each clock pin of the memories loads 25 fF, so one memory on a register leaf slowed that leaf by 70 ps. A buffer
 # for each memory, fed from the net that feeds the nearest leaf buffer, keeps the memory at the registers' depth
 # of the tree.
-proc leaf_buffers {} {
+
+# whether a buffer hangs on the clock port through buffers alone, with no clock gate ahead of it
+proc ungated {inst clock_net} {
+  set net [[$inst findITerm A] getNet]
+  while {$net ne $clock_net} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 1
+}
+
+# leaf buffers of the clock's tree
+proc leaf_buffers {clock_net} {
   set leaves {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} continue
@@ -44,7 +64,9 @@ proc leaf_buffers {} {
     if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
     foreach iterm [$output getITerms] {
       if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-        lappend leaves $inst
+        if {[ungated $inst $clock_net]} {
+          lappend leaves $inst
+        }
         break
       }
     }
@@ -54,7 +76,7 @@ proc leaf_buffers {} {
 
 set db [ord::get_db]
 set memory_buffer [$db findMaster BUFx12f_ASAP7_75t_L]
-set leaves [leaf_buffers]
+set leaves [leaf_buffers $clock_net]
 set memory_pins [dict create]
 foreach iterm $memory_clock_pins {
   dict lappend memory_pins [$iterm getInst] $iterm
