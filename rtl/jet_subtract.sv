@@ -1,0 +1,174 @@
+module jet_subtract #(
+  parameter int DEPTH = 8
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        jet_valid,
+  output logic        jet_ready,
+  input  logic [20:0] jet_pt,
+  input  logic [9:0]  jet_eta,
+  input  logic [9:0]  jet_phi,
+  input  logic [5:0]  jet_area,
+  input  logic        jet_last,
+  input  logic [20:0] jet_density,
+
+  output logic [63:0] m_jet_tdata,
+  output logic        m_jet_tvalid,
+  output logic        m_jet_tlast,
+  input  logic        m_jet_tready,
+
+  output logic        busy
+);
+
+  localparam int POINTER = $clog2(DEPTH);
+
+  typedef struct packed {
+    logic [5:0]  area;
+    logic [9:0]  phi;
+    logic [9:0]  eta;
+    logic [15:0] pt;
+    logic        last;
+  } beat_t;
+
+  logic                accept;
+  logic                taken_valid;
+  logic [20:0]         taken_pt;
+  logic [9:0]          taken_eta;
+  logic [9:0]          taken_phi;
+  logic [5:0]          taken_area;
+  logic                taken_last;
+  logic [20:0]         taken_density;
+
+  logic                product_valid;
+  logic [26:0]         product;
+  logic [20:0]         product_pt;
+  logic [9:0]          product_eta;
+  logic [9:0]          product_phi;
+  logic [5:0]          product_area;
+  logic                product_last;
+
+  logic [27:0]         difference;
+  beat_t               result;
+  beat_t               entry [DEPTH];
+  logic [POINTER-1:0]  write_pointer;
+  logic [POINTER-1:0]  read_pointer;
+  logic [POINTER:0]    fifo_count;
+  logic [POINTER:0]    held;
+  logic [POINTER:0]    held_next;
+  logic                fifo_pop;
+  logic                out_valid;
+  beat_t               out_beat;
+
+  // capture at the handshake
+  assign accept = jet_valid & jet_ready;
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      taken_pt <= jet_pt;
+      taken_eta <= jet_eta;
+      taken_phi <= jet_phi;
+      taken_area <= jet_area;
+      taken_last <= jet_last;
+      taken_density <= jet_density;
+    end
+  end
+
+  // density times area
+  always_ff @(posedge clk) begin
+    product <= taken_density * taken_area;
+    product_pt <= taken_pt;
+    product_eta <= taken_eta;
+    product_phi <= taken_phi;
+    product_area <= taken_area;
+    product_last <= taken_last;
+  end
+
+  // subtraction, clamped at zero and saturated at 16 bits
+  assign difference = {7'd0, product_pt} - {1'b0, product};
+
+  always_comb begin
+    result.area = product_area;
+    result.phi = product_phi;
+    result.eta = product_eta;
+    result.last = product_last;
+    if (difference[27]) begin
+      result.pt = '0;
+    end else if (difference[26:16] != '0) begin
+      result.pt = '1;
+    end else begin
+      result.pt = difference[15:0];
+    end
+  end
+
+  // jet fifo, one clock gate an entry
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
+    logic  entry_clk;
+    beat_t value;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (product_valid & (write_pointer == POINTER'(slot))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= result;
+    end
+
+    assign entry[slot] = value;
+  end
+
+  // held counts the jets between the handshake and the output register, so the fifo never overflows
+  assign fifo_pop = (fifo_count != '0) & (!out_valid | m_jet_tready);
+  assign held_next = held + {{POINTER{1'b0}}, accept} - {{POINTER{1'b0}}, fifo_pop};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken_valid <= 1'b0;
+      product_valid <= 1'b0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      fifo_count <= '0;
+      held <= '0;
+      jet_ready <= 1'b0;
+    end else begin
+      taken_valid <= accept;
+      product_valid <= taken_valid;
+      if (product_valid) begin
+        write_pointer <= write_pointer + POINTER'(1);
+      end
+      if (fifo_pop) begin
+        read_pointer <= read_pointer + POINTER'(1);
+      end
+      fifo_count <= fifo_count + {{POINTER{1'b0}}, product_valid} - {{POINTER{1'b0}}, fifo_pop};
+      held <= held_next;
+      jet_ready <= held_next < (POINTER+1)'(DEPTH);
+    end
+  end
+
+  // stream master
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else if (fifo_pop) begin
+      out_valid <= 1'b1;
+    end else if (m_jet_tready) begin
+      out_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_pop) begin
+      out_beat <= entry[read_pointer];
+    end
+  end
+
+  assign m_jet_tvalid = out_valid & rst_n;
+  assign m_jet_tlast = out_beat.last;
+  assign m_jet_tdata = {22'd0, out_beat.area, out_beat.phi, out_beat.eta, out_beat.pt};
+  assign busy = held != '0 | out_valid;
+
+endmodule
