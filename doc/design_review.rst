@@ -1,0 +1,120 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and reviewed a second time later from the same two documents. Each finding below gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Test names are the testbench's runs (``+test=NAME``) and the model's cases (``tests/cases/NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A jet step repaired nobody. With A at 100 GeV, B at 10 GeV 0.8 away in eta and C at 8 GeV 0.35 from B (R = 0.4), A leaves as a jet, B keeps pointing at A's empty slot and is merged into it, instead of B and C forming an 18 GeV jet.
+     - serious
+     - Every candidate whose neighbour has left, absorbed or declared a jet, is repaired from its row with inactive columns masked.
+     - case ``dr1_stale_pointer`` in run ``review``; the model's jets on ``workload``
+   * - DR-2
+     - A store word cannot hold a candidate and its whole table entry (71 bits against 64), and re-reading the single-port table during the fill would cost 256 reads.
+     - serious
+     - The store word holds the pair scale (55 bits in all). The 32 beam codes are read at the working-set load while ingress waits behind its skid buffer.
+     - run ``review``, an event arriving during another event's working-set load
+   * - DR-3
+     - The fill's diagonal tiles wrote d(r, r) = 0, so every row's minimum was itself and select merged candidate 0 with itself.
+     - serious
+     - The diagonal holds 0xFFFF, and the row-minimum tree masks the row's own column.
+     - assertion in ``merge_ctrl`` that a merge never pairs a slot with itself; model comparison on every case
+   * - DR-4
+     - One set of patch sums and one density served overlapping events, so event N's jets were subtracted with N+1's density.
+     - serious
+     - The median unit copies the sums at the event's end and keeps a density for each store slot, and the density travels with the working set.
+     - case ``dr4_pileup`` in run ``review``
+   * - DR-5
+     - Constructed events with 250 to 330 repairs were costed at up to 1,088 cycles.
+     - serious
+     - Superseded by the second review's case 2: with repairs overlapped as specified the worst case is 1,033 cycles, so merging is never cut short and the deadline only counts overruns.
+     - ``FIGURE cluster_cycles`` of run ``workload`` and OVERRUN = 0; case ``worst_repairs``
+   * - DR-6
+     - A core reset in mid-traffic split events, because a registered ``s_cand_tready`` was still high at the first reset edge.
+     - serious
+     - ``rst_n`` is the streams' ARESETn, and ``s_cand_tready`` and ``m_jet_tvalid`` are forced low from the reset's asynchronous assertion.
+     - run ``reset_core``
+   * - DR-7
+     - The AHB bridge learnt of a core reset only through a synchronised ready flag, so a 1 ns reset between ``hclk`` edges was missed and an access completed OKAY.
+     - serious
+     - A core-reset flag on ``hclk``, set asynchronously by ``rst_n``, cleared after the ready indication crosses. Every access while it is set, or in flight when it sets, ends with ERROR.
+     - runs ``reset_short`` and ``reset_core``
+   * - DR-8
+     - The neighbour update took the merged candidate only when strictly nearer, while the row-minimum tree took the lower index on a tie, so the RTL merged a different pair from the model.
+     - serious
+     - Every comparison orders by distance code and then by the lower index.
+     - case ``dr8_equal_codes`` in run ``review``
+   * - DR-9
+     - 640 broadcast pins two tracks apart on M4 and M6 need 35.1 um of edge, and a 30 um band held 546.
+     - serious
+     - The band is 36 um high.
+     - the floorplan check (pin sides and spacing) on the placed design
+   * - DR-10
+     - An outline sized from the first synthesis put the placed base at 53.7% and the final drop at 56.8%.
+     - serious
+     - The outline is sized from a placed trial with scan, the clock tree and hold repair in.
+     - utilization after the clock tree, recorded in runs/
+   * - DR-11
+     - A fill with one tile buffered took 438 cycles after the last beat, not 115.
+     - minor
+     - Tiles are ordered across banks and double-buffered, and the budget says 130.
+     - the fill's cycle count in run ``workload``
+   * - DR-12
+     - Five full-scale candidates merged to 19 bits and a jet wrapped in its 16-bit field.
+     - minor
+     - pT and patch sums are 21 bits inside, the jet pT saturates at 0xFFFF, and the logarithmic table index covers every 21-bit pT.
+     - case ``dr12_full_scale`` in run ``review``
+   * - DR-13
+     - The reset synchronisers need an asynchronous flop with no scan twin, and the broadcast flops carry scan data in shift.
+     - minor
+     - The reset synchronisers' stages are the named exceptions to scan, and the two-cycle rule holds in functional mode.
+     - the scan shift simulation through every chain; the floorplan and scan check
+   * - DR-14
+     - With 4 um channels and 2 um halos the outer matrix banks had no rows for their read registers and hold buffers.
+     - minor
+     - Channels of at least 8 um.
+     - congestion map and cell density beside the matrix pins at placement
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SR-1
+     - A lone candidate with pT 0 has beam code 0xFFFF, equal to the all-masked row minimum, so it merged with a masked slot and no jet with ``tlast`` left. Two soft candidates far outside R had a saturated pair distance equal to their beam code and merged.
+     - serious
+     - 0xFFFF is reserved for no neighbour or an overflowed distance and never merges. Beam codes are limited to 0xFFFE when read from the table.
+     - case ``single_zero_pt`` in run ``review``
+   * - SR-2
+     - The plan cut merging short at a deadline, giving two jets where anti-kt gives one, although the stated repair overlap bounds every legal event at 1,033 cycles.
+     - serious
+     - Repairs overlap as specified, the worst case is derived in the specification, and the deadline only counts overruns in OVERRUN.
+     - case ``worst_repairs``; run ``backpressure`` for OVERRUN
+   * - SR-3
+     - Repair reads of one step could overtake the previous step's refresh writes when fill writes of the next event were queued ahead of them.
+     - serious
+     - Refresh writes go before fill writes, and a repair read waits while a refresh write is pending.
+     - assertion in ``pair_matrix``; back-to-back events in run ``review``
+   * - SR-4
+     - A store slot could be reused while its event's jets still needed the slot's density.
+     - serious
+     - The density is copied into the working set at load, and only then is the slot released.
+     - twelve events back to back in run ``framing``, each with its own density
