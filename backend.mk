@@ -1,0 +1,117 @@
+BACKEND_COMMON = flow/settings.tcl flow/load_corners.tcl flow/constraints.tcl flow/stage_report.tcl flow/repair.tcl \
+  $(FUNC_SDC)
+POST_CTS = $(BACKEND_COMMON) flow/post_cts.tcl
+PLATFORM = $(FLOW_HOME)/platforms/asap7
+VIEWS_DIR = $(FLOW_DIR)/views
+CORNERS = SS TT FF
+
+.PHONY: cts route eco finish gds views route-picture
+
+# clock tree, routing and ECO, each from the database of the one before
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/place.odb flow/cts.tcl $(BACKEND_COMMON) flow/post_cts.tcl
+	$(call run_stage,cts)
+
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/cts.odb flow/route.tcl $(POST_CTS)
+	$(call run_stage,route)
+
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb flow/eco.tcl $(POST_CTS)
+	$(call run_stage,eco)
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.odb flow/finish.tcl flow/settings.tcl
+	$(call run_stage,finish)
+
+cts: $(FLOW_DIR)/cts.odb
+route: $(FLOW_DIR)/route.odb
+eco: $(FLOW_DIR)/eco.odb
+finish: $(FLOW_DIR)/final.odb
+
+# GDS from the kit's cell layouts; the memories have none and stay empty
+CELL_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32,$(PLATFORM)/lef/$(macro).lef)
+CELL_GDS = $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd layout_def=$(FLOW_DIR)/final.def -rd out=$@ -rd lyt=$(PLATFORM)/KLayout/asap7.lyt \
+	  -rd lefs="$(CELL_LEFS)" -rd gds="$(CELL_GDS)" -rd allow_empty='fake.*' > $(FLOW_DIR)/gds.log 2>&1 \
+	  || (tail -20 $(FLOW_DIR)/gds.log; exit 1)
+
+gds: $(FLOW_DIR)/final.gds
+
+# hand-off views, the abstract and parasitics first, then one session for each corner's Liberty
+$(VIEWS_DIR)/charoite.spef: $(FLOW_DIR)/final.odb flow/views.tcl $(BACKEND_COMMON)
+	mkdir -p $(VIEWS_DIR)
+	VIEW=abstract $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/abstract.log 2>&1 || (tail -20 $(VIEWS_DIR)/abstract.log; exit 1)
+
+$(VIEWS_DIR)/charoite.model.sdc: $(FUNC_SDC)
+	mkdir -p $(VIEWS_DIR)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/charoite_%.lib: $(VIEWS_DIR)/charoite.spef $(VIEWS_DIR)/charoite.model.sdc flow/views.tcl
+	VIEW=$* $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/$*.log 2>&1 || (tail -20 $(VIEWS_DIR)/$*.log; exit 1)
+
+$(VIEWS_DIR)/charoite.gds: $(FLOW_DIR)/final.gds
+	cp $< $@
+
+$(VIEWS_DIR)/charoite.v: $(FLOW_DIR)/final.odb
+	cp $(FLOW_DIR)/final.v $@
+
+views: $(foreach corner,$(CORNERS),$(VIEWS_DIR)/charoite_$(corner).lib) $(VIEWS_DIR)/charoite.gds $(VIEWS_DIR)/charoite.v
+
+# picture of the routed block for the README
+doc/layout.png: $(FLOW_DIR)/final.odb flow/route_picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/route_picture.tcl > $(FLOW_DIR)/route_picture.log 2>&1 \
+	  || (tail -20 $(FLOW_DIR)/route_picture.log; exit 1)
+
+route-picture: doc/layout.png
+
+# own checks, each with a bad input that must fail
+TECH_LEF = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+MEMORY_MODELS = rtl/models/fakeregfile_128x64.sv rtl/models/fakeregfile_64x64.sv rtl/models/fakeram7_256x32.sv
+CHECKS_DIR = $(FLOW_DIR)/checks
+
+.PHONY: backend-checks check-clock-tree check-slvt check-layers xprop-sim scan-shift-sim
+.PHONY: check-clock-tree-bad check-slvt-bad check-layers-bad xprop-sim-bad scan-shift-sim-bad
+
+backend-checks: check-clock-tree check-slvt check-layers xprop-sim scan-shift-sim
+
+check-clock-tree: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/charoite.spef scripts/check_clock_tree.tcl
+	mkdir -p $(CHECKS_DIR)
+	status=0; for corner in $(CORNERS); do \
+	  CORNER=$$corner DEF=$(FLOW_DIR)/final.def SPEF=$(VIEWS_DIR)/charoite.spef SDC=$(FUNC_SDC) \
+	    openroad -exit -no_init scripts/check_clock_tree.tcl > $(CHECKS_DIR)/clock_tree_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|clock) ' $(CHECKS_DIR)/clock_tree_$$corner.log || status=1; \
+	done; exit $$status
+
+check-clock-tree-bad:
+	mkdir -p $(CHECKS_DIR)
+	SPEF=$(CHECKS_DIR)/skewed.spef $(LAYOUT) tests/cases/clock_tree_skewed/spef.tcl > $(CHECKS_DIR)/skewed_spef.log 2>&1
+	! CORNER=SS DEF=tests/cases/clock_tree_skewed/skewed.def SPEF=$(CHECKS_DIR)/skewed.spef \
+	  SDC=tests/cases/clock_tree_skewed/skewed.sdc openroad -exit -no_init scripts/check_clock_tree.tcl \
+	  > $(CHECKS_DIR)/clock_tree_bad.log 2>&1
+	grep '^FAIL clock clk corner SS' $(CHECKS_DIR)/clock_tree_bad.log
+
+check-slvt: $(FLOW_DIR)/final.odb
+	python3 scripts/check_slvt.py $(FLOW_DIR)/final.v
+
+check-slvt-bad:
+	! python3 scripts/check_slvt.py tests/cases/slvt_bad/charoite.v
+
+check-layers: $(FLOW_DIR)/final.odb
+	python3 scripts/check_layers.py $(FLOW_DIR)/final.def $(TECH_LEF)
+
+check-layers-bad:
+	! python3 scripts/check_layers.py tests/cases/layers_bad/final.def $(TECH_LEF)
+
+xprop-sim: $(RTL_LIST) tb/xprop_tb.sv
+	python3 scripts/xprop_sim.py --simulator "$(SIMULATOR)" --work $(CHECKS_DIR)/xprop $(MODEL_SOURCES) $(shell cat $(RTL_LIST))
+
+xprop-sim-bad:
+	! python3 scripts/xprop_sim.py --simulator "$(SIMULATOR)" --work $(CHECKS_DIR)/xprop_bad tests/cases/xprop_bad/charoite.sv
+
+scan-shift-sim: $(FLOW_DIR)/final.odb tb/scan_shift_tb.sv
+	python3 scripts/scan_shift_sim.py --simulator "$(SIMULATOR)" --netlist $(FLOW_DIR)/final.v \
+	  --chains $(FLOW_DIR)/scan_chains.txt --work $(CHECKS_DIR)/scan $(MEMORY_MODELS)
+
+scan-shift-sim-bad:
+	! python3 scripts/scan_shift_sim.py --simulator "$(SIMULATOR)" --netlist tests/cases/scan_cut/charoite.v \
+	  --chains tests/cases/scan_cut/scan_chains.txt --work $(CHECKS_DIR)/scan_cut
