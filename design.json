@@ -1,0 +1,107 @@
+{
+  "top": "charoite",
+  "files": [
+    "rtl/models/fakeregfile_128x64.sv",
+    "rtl/models/fakeregfile_64x64.sv",
+    "rtl/models/fakeram7_256x32.sv",
+    "rtl/models/ICGx1_ASAP7_75t_R.sv",
+    "rtl/models/DFFASRHQNx1_ASAP7_75t_R.sv",
+    "rtl/wrappers/clock_gate.sv",
+    "rtl/wrappers/sync_cell.sv",
+    "rtl/wrappers/reset_sync.sv",
+    "rtl/wrappers/sram_store.sv",
+    "rtl/wrappers/sram_matrix.sv",
+    "rtl/wrappers/sram_table.sv",
+    "rtl/bcast_pipe.sv",
+    "rtl/invpt_table.sv",
+    "rtl/cand_store.sv",
+    "rtl/cand_ingress.sv",
+    "rtl/patch_accum.sv",
+    "rtl/median_sort.sv",
+    "rtl/dist_lane.sv",
+    "rtl/pair_fill.sv",
+    "rtl/pair_matrix.sv",
+    "rtl/merge_ctrl.sv",
+    "rtl/jet_subtract.sv",
+    "rtl/cfg_regs.sv",
+    "rtl/ahb_bridge.sv",
+    "rtl/charoite.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "hclk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "charoite_tb",
+    "files": [
+      "tb/cand_source.sv",
+      "tb/jet_sink.sv",
+      "tb/ahb_master.sv",
+      "tb/bcast_check.sv",
+      "tb/charoite_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 5,
+    "plusargs": [
+      "+test=workload",
+      "+test=review",
+      "+test=framing",
+      "+test=enable",
+      "+test=registers",
+      "+test=backpressure",
+      "+test=reset_core",
+      "+test=reset_short",
+      "+test=reset_fabric",
+      "+test=random"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/charoite_model.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/charoite.func.sdc",
+      "constraints/charoite.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cluster_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
