@@ -89,6 +89,7 @@ proc output_net {inst pin} {
 }
 
 set lockup_master [$db findMaster $lockup_latch]
+set output_buffer [$db findMaster $scan_out_buffer]
 set report [open $out_dir/scan_chains.txt w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set ordered [lsort -command {apply {{a b} {
@@ -128,20 +129,34 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set previous_domain $domain
   }
 
-  # the chain's last output takes the place of the tied-off scan output
-  set port [$block findBTerm "scan_out\[$chain\]"]
-  set tied_net [$port getNet]
-  $port disconnect
-  $port connect $previous_net
-  foreach iterm [$tied_net getITerms] {
-    set cell [$iterm getInst]
-    if {[string match TIE* [[$cell getMaster] getName]]} {
-      odb::dbInst_destroy $cell
+  # a buffer from the chain's last output replaces the constant on the scan output, with the tie cells and buffers
+  # that made it
+  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set net $port_net
+  while {$net ne "NULL"} {
+    set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }]
+    set loads [expr {[llength [$net getITerms]] - [llength $drivers] + [llength [$net getBTerms]]}]
+    if {[llength $drivers] != 1 || ($net ne $port_net && $loads > 1)} break
+    set cell [lindex $drivers 0]
+    set master_name [[$cell getMaster] getName]
+    if {![regexp {^(TIE|BUF)} $master_name]} {
+      error "scan_out\[$chain\] is driven by $master_name"
     }
+    set next [expr {[string match BUF* $master_name] ? [[$cell findITerm A] getNet] : "NULL"}]
+    odb::dbInst_destroy $cell
+    if {$net ne $port_net && [llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+    set net $next
   }
-  if {[llength [$tied_net getITerms]] == 0 && [llength [$tied_net getBTerms]] == 0} {
-    odb::dbNet_destroy $tied_net
+  if {[llength [$port_net getITerms]] != 0} {
+    error "scan_out\[$chain\] still has a driver"
   }
+  set buffer [odb::dbInst_create $block $output_buffer "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $previous_net
+  [$buffer findITerm Y] connect $port_net
+  $buffer setLocation {*}[$previous_inst getLocation]
+  $buffer setPlacementStatus PLACED
   puts $report "chain $chain flops $length domains [join $domains ,] last [$previous_inst getName]"
 }
 close $report

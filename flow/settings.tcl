@@ -22,8 +22,8 @@ set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
 set core_margin 1.08
-set core_sites 3348
-set core_rows 444
+set core_sites 3793
+set core_rows 503
 set band_height 36.0
 set macro_halo 1.0
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -35,17 +35,17 @@ set slvt_share_limit 28
 # Macros by master and by their order among instances of that master, with the lower-left corner in um from the die
 # origin. Pins are on the macros' west edge, so MY turns them east.
 set macro_table {
-  fakeregfile_128x64 0   3.00  42.00 MY
-  fakeregfile_128x64 1   3.00  81.60 MY
-  fakeram7_256x32    0  28.00  58.00 MY
-  fakeregfile_64x64  0  46.00  47.00 MY
-  fakeregfile_64x64  1  46.00  83.30 MY
-  fakeregfile_64x64  2  62.36  47.00 MY
-  fakeregfile_64x64  3  62.36  83.30 MY
-  fakeregfile_64x64  4 112.00  47.00 R0
-  fakeregfile_64x64  5 112.00  83.30 R0
-  fakeregfile_64x64  6 128.36  47.00 R0
-  fakeregfile_64x64  7 128.36  83.30 R0
+  fakeregfile_128x64 0   3.00  48.00 MY
+  fakeregfile_128x64 1   3.00  87.60 MY
+  fakeram7_256x32    0  24.00  65.00 MY
+  fakeregfile_64x64  0  40.00  55.00 MY
+  fakeregfile_64x64  1  40.00  91.50 MY
+  fakeregfile_64x64  2  56.36  55.00 MY
+  fakeregfile_64x64  3  56.36  91.50 MY
+  fakeregfile_64x64  4 142.26  55.00 R0
+  fakeregfile_64x64  5 142.26  91.50 R0
+  fakeregfile_64x64  6 158.62  55.00 R0
+  fakeregfile_64x64  7 158.62  91.50 R0
 }
 
 # pins, two tracks apart
@@ -53,8 +53,8 @@ set side_layers {M4 M6}
 set end_layers {M5 M7}
 set track_step 2
 set band_pin_start 0.2
-set candidate_pin_centre 78.0
-set jet_pin_centre 160.0
+set candidate_pin_centre 85.0
+set jet_pin_centre 185.0
 
 # broadcast stage columns at the west and east edges of the band
 set band_column_width 12.0
@@ -73,6 +73,7 @@ set upper_cut_pitch 0.114
 set scan_chains 8
 set scan_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set lockup_latch DLLx1_ASAP7_75t_R
+set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # placement
 set signal_layers M2-M7

@@ -31,3 +31,11 @@ slow corner with ideal clocks until the clock tree is built.
      - not routed
      - not run
      - not measured
+   * - outline_trial
+     - placement
+     - 35.2
+     - 0
+     - -5.9
+     - not routed
+     - not run
+     - 11,772

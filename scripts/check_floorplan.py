@@ -381,7 +381,7 @@ def check_chains(layout, library, settings, checks):
                     cell = master(inst)
                     if pin == "SI" or cell.startswith("DLL") and pin == "D":
                         reached.append((inst, pin))
-                    elif cell.startswith(("BUF", "HB")) and pin == "A":
+                    elif cell.startswith(("BUF", "INV", "HB")) and pin == "A":
                         frontier.append(pins_of[inst].get("Y"))
             if output_reached and not reached:
                 ended = True
