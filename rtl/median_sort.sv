@@ -21,6 +21,7 @@ module median_sort (
   logic         column_valid;
   logic         column_last;
   logic [31:0]  column;
+  logic [31:0]  column_next;
   logic [31:0]  mask;
   logic [4:0]   rank;
   logic [20:0]  result;
@@ -43,6 +44,13 @@ module median_sort (
   end
 
   // radix select of the sixteenth smallest, one bit a cycle from the top
+  for (genvar patch = 0; patch < 32; patch++) begin : g_column
+    logic [31:0] widened;
+
+    assign widened = {11'd0, held[21*patch +: 21]};
+    assign column_next[patch] = widened[select_bit];
+  end
+
   assign zero_members = mask & ~column;
 
   always_comb begin
@@ -83,9 +91,7 @@ module median_sort (
       if (!column_last) begin
         select_bit <= select_bit - 5'd1;
         column_last <= select_bit == 5'd0;
-        for (int patch = 0; patch < 32; patch++) begin
-          column[patch] <= held[21*patch + 32'(select_bit)];
-        end
+        column <= column_next;
       end
       if (column_valid) begin
         mask <= take_zero ? zero_members : mask & column;
