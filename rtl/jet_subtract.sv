@@ -58,8 +58,10 @@ module jet_subtract #(
   logic [POINTER:0]    held;
   logic [POINTER:0]    held_next;
   logic                fifo_pop;
+  beat_t               fifo_head;
   logic                out_valid;
-  beat_t               out_beat;
+  logic                out_last;
+  logic [41:0]         out_fields;
 
   // capture at the handshake
   assign accept = jet_valid & jet_ready;
@@ -121,6 +123,8 @@ module jet_subtract #(
     assign entry[slot] = value;
   end
 
+  assign fifo_head = entry[read_pointer];
+
   // held counts the jets between the handshake and the output register, so the fifo never overflows
   assign fifo_pop = (fifo_count != '0) & (!out_valid | m_jet_tready);
   assign held_next = held + {{POINTER{1'b0}}, accept} - {{POINTER{1'b0}}, fifo_pop};
@@ -150,11 +154,14 @@ module jet_subtract #(
   end
 
   // stream master
+  // tlast is reset as well, so that no control output is unknown after reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
+      out_last <= 1'b0;
     end else if (fifo_pop) begin
       out_valid <= 1'b1;
+      out_last <= fifo_head.last;
     end else if (m_jet_tready) begin
       out_valid <= 1'b0;
     end
@@ -162,13 +169,13 @@ module jet_subtract #(
 
   always_ff @(posedge clk) begin
     if (fifo_pop) begin
-      out_beat <= entry[read_pointer];
+      out_fields <= {fifo_head.area, fifo_head.phi, fifo_head.eta, fifo_head.pt};
     end
   end
 
   assign m_jet_tvalid = out_valid & rst_n;
-  assign m_jet_tlast = out_beat.last;
-  assign m_jet_tdata = {22'd0, out_beat.area, out_beat.phi, out_beat.eta, out_beat.pt};
+  assign m_jet_tlast = out_last;
+  assign m_jet_tdata = {22'd0, out_fields};
   assign busy = held != '0 | out_valid;
 
 endmodule
