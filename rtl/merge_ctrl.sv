@@ -607,7 +607,7 @@ module merge_ctrl #(
     for (int lane = 0; lane < LANES; lane++) begin
       column = 6'(lane_step * LANES + lane);
       candidate = NEUTRAL;
-      if (column < 6'd32) begin
+      if ((32 % LANES == 0) || (column < 6'd32)) begin
         candidate[4:0] = column[4:0];
         candidate[20:5] = (active_bits[column[4:0]] && (column[4:0] != winner_q)) ? lane_code[16*lane +: 16] : 16'hFFFF;
         if (candidate < accumulator_next) begin
