@@ -39,3 +39,35 @@ slow corner with ideal clocks until the clock tree is built.
      - not routed
      - not run
      - 11,772
+   * - cts_memory_clocks
+     - clock tree, 18,000-cell trial
+     - 47.6
+     - 0
+     - 10.0
+     - not routed
+     - not run
+     - 6,416
+   * - hold_delay_cells
+     - clock tree, 49,000-cell trial
+     - 21.2
+     - 0
+     - 10.0
+     - not routed
+     - not run
+     - 12,233
+   * - route_trial_congestion
+     - global route, 49,000-cell trial, stopped
+     - 27.5 (tree)
+     - 0 (tree)
+     - 10.0 (tree)
+     - 4,790 tracks
+     - not run
+     - 12,087
+   * - route_trial_congestion
+     - detailed route, scratch placement changes
+     - 9.7
+     - 0
+     - 8.9
+     - 1,764 tracks over the reserve
+     - 0
+     - 12,363
