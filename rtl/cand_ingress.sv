@@ -1,6 +1,7 @@
 module cand_ingress (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        enable,
 
   input  logic [63:0] s_cand_tdata,
@@ -81,8 +82,8 @@ module cand_ingress (
   beat_t       write_beat;
 
   // port framing
-  // the reset synchroniser's output forces tready low from the moment rst_n falls
-  assign s_cand_tready = ready_q & rst_n;
+  // the port's reset synchroniser forces tready low from the moment rst_n falls
+  assign s_cand_tready = ready_q & port_rst_n;
   assign accept = s_cand_tvalid & s_cand_tready;
   assign alloc = accept & port_first;
   assign first_next = accept ? s_cand_tlast : port_first;

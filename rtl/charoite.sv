@@ -36,6 +36,7 @@ module charoite #(
 );
 
   logic                core_rst_n;
+  logic                port_rst_n;
   logic                enable;
 
   logic                alloc;
@@ -143,6 +144,13 @@ module charoite #(
     .rst_n       (core_rst_n)
   );
 
+  // a second synchroniser drives only the stream ports' forcing, so that its path to the pins stays short
+  reset_sync u_port_reset (
+    .clk         (clk),
+    .async_rst_n (rst_n),
+    .rst_n       (port_rst_n)
+  );
+
   // broadcast
   bcast_pipe u_bcast (
     .clk       (clk),
@@ -154,6 +162,7 @@ module charoite #(
   cand_ingress u_ingress (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .port_rst_n     (port_rst_n),
     .enable         (enable),
     .s_cand_tdata   (s_cand_tdata),
     .s_cand_tvalid  (s_cand_tvalid),
@@ -368,6 +377,7 @@ module charoite #(
   jet_subtract u_jets (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .port_rst_n   (port_rst_n),
     .scan_en      (scan_en),
     .jet_valid    (jet_valid),
     .jet_ready    (jet_ready),

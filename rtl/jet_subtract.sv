@@ -3,6 +3,7 @@ module jet_subtract #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
 
   input  logic        jet_valid,
@@ -56,7 +57,12 @@ module jet_subtract #(
   logic [POINTER-1:0]  read_pointer;
   logic [POINTER:0]    fifo_count;
   logic [POINTER:0]    held;
-  logic [POINTER:0]    held_next;
+  logic                pop_taken;
+  logic                pop_kept;
+  logic [POINTER:0]    held_taken;
+  logic [POINTER:0]    held_kept;
+  logic [POINTER:0]    count_taken;
+  logic [POINTER:0]    count_kept;
   logic                fifo_pop;
   beat_t               fifo_head;
   logic                out_valid;
@@ -126,8 +132,14 @@ module jet_subtract #(
   assign fifo_head = entry[read_pointer];
 
   // held counts the jets between the handshake and the output register, so the fifo never overflows
-  assign fifo_pop = (fifo_count != '0) & (!out_valid | m_jet_tready);
-  assign held_next = held + {{POINTER{1'b0}}, accept} - {{POINTER{1'b0}}, fifo_pop};
+  // m_jet_tready arrives late, so both outcomes of the sorter's cycle are counted ahead and it only selects
+  assign pop_taken = fifo_count != '0;
+  assign pop_kept = pop_taken & !out_valid;
+  assign fifo_pop = m_jet_tready ? pop_taken : pop_kept;
+  assign held_taken = held + {{POINTER{1'b0}}, accept} - {{POINTER{1'b0}}, pop_taken};
+  assign held_kept = held + {{POINTER{1'b0}}, accept} - {{POINTER{1'b0}}, pop_kept};
+  assign count_taken = fifo_count + {{POINTER{1'b0}}, product_valid} - {{POINTER{1'b0}}, pop_taken};
+  assign count_kept = fifo_count + {{POINTER{1'b0}}, product_valid} - {{POINTER{1'b0}}, pop_kept};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -147,9 +159,9 @@ module jet_subtract #(
       if (fifo_pop) begin
         read_pointer <= read_pointer + POINTER'(1);
       end
-      fifo_count <= fifo_count + {{POINTER{1'b0}}, product_valid} - {{POINTER{1'b0}}, fifo_pop};
-      held <= held_next;
-      jet_ready <= held_next < (POINTER+1)'(DEPTH);
+      fifo_count <= m_jet_tready ? count_taken : count_kept;
+      held <= m_jet_tready ? held_taken : held_kept;
+      jet_ready <= m_jet_tready ? held_taken < (POINTER+1)'(DEPTH) : held_kept < (POINTER+1)'(DEPTH);
     end
   end
 
@@ -173,7 +185,7 @@ module jet_subtract #(
     end
   end
 
-  assign m_jet_tvalid = out_valid & rst_n;
+  assign m_jet_tvalid = out_valid & port_rst_n;
   assign m_jet_tlast = out_last;
   assign m_jet_tdata = {22'd0, out_fields};
   assign busy = held != '0 | out_valid;
