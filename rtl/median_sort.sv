@@ -27,6 +27,7 @@ module median_sort (
   logic [20:0]  result;
   logic [31:0]  zero_members;
   logic [5:0]   zeros;
+  logic [6:0]   excess;
   logic         take_zero;
   logic [20:0]  result_next;
   logic [20:0]  slot_density [8];
@@ -60,7 +61,9 @@ module median_sort (
     end
   end
 
-  assign take_zero = {1'b0, rank} <= zeros;
+  // rank counts from zero, so one subtraction gives both the comparison and the rank among the ones
+  assign excess = {2'd0, rank} - {1'b0, zeros};
+  assign take_zero = excess[6];
   assign result_next = {result[19:0], !take_zero};
   assign density_done = busy & column_valid & column_last;
   assign ready = !busy;
@@ -86,7 +89,7 @@ module median_sort (
       select_bit <= 5'd20;
       column_last <= 1'b0;
       mask <= '1;
-      rank <= 5'd16;
+      rank <= 5'd15;
     end else if (busy) begin
       if (!column_last) begin
         select_bit <= select_bit - 5'd1;
@@ -95,7 +98,7 @@ module median_sort (
       end
       if (column_valid) begin
         mask <= take_zero ? zero_members : mask & column;
-        rank <= take_zero ? rank : rank - zeros[4:0];
+        rank <= take_zero ? rank : excess[4:0];
         result <= result_next;
       end
     end
