@@ -1,8 +1,9 @@
 #!/bin/sh
-# usage: tools/equivalence.sh NETLIST RTL_LIST WORK_DIR
+# usage: tools/equivalence.sh NETLIST RTL_LIST WORK_DIR, with synthesis stages in synth/stages beside NETLIST
 set -e
 netlist=$1
 rtl_list=$2
+stages=$(dirname "$netlist")/synth/stages
 mkdir -p "$3/in"
 work=$(realpath "$3")
 platform=$FLOW_HOME/platforms/asap7/lib/NLDM
@@ -21,6 +22,8 @@ done
 gatesyn ref --top charoite $(for lib in $libs; do printf -- '--lib %s ' "$lib"; done) \
   --remove-port scan_out -o "$work/in/ref.v" $(cat "$rtl_list") > "$work/ref.log" 2>&1
 python3 scripts/drop_output.py "$netlist" scan_out > "$work/in/net.v"
+rm -rf "$work/in/stages"
+cp -r "$stages" "$work/in/stages"
 
 # scan held off; the two clocks make the pulse rule unusable, so crossings go unchecked here
 {
@@ -37,7 +40,10 @@ python3 scripts/drop_output.py "$netlist" scan_out > "$work/in/net.v"
     first=0
   done
   echo "]"
-  echo "mode: replace"
+  echo "mode: reset"
+  echo "reset: {rst_n: 0, hresetn: 0}"
+  echo "reset_cycles: 4"
+  echo "hints: ['in/stages']"
   echo "golden_x: free"
   echo "coarse_cells: true"
   echo "clock: ['clk', 'hclk']"
