@@ -4,8 +4,6 @@
     "rtl/models/fakeregfile_128x64.sv",
     "rtl/models/fakeregfile_64x64.sv",
     "rtl/models/fakeram7_256x32.sv",
-    "rtl/models/ICGx1_ASAP7_75t_R.sv",
-    "rtl/models/DFFASRHQNx1_ASAP7_75t_R.sv",
     "rtl/wrappers/clock_gate.sv",
     "rtl/wrappers/sync_cell.sv",
     "rtl/wrappers/reset_sync.sv",
