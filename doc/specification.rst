@@ -183,7 +183,7 @@ An event is the sequence of beats up to and including the one with ``s_cand_tlas
 1. Ingress takes a free store slot at the event's first beat, looks up each candidate's pair scale in the table, writes the candidate to the store and adds its pT to its patch sum.
 2. At the last beat the median unit copies the 32 patch sums and computes the density. The event then joins the queue of ready events with its slot and candidate count.
 3. The fill takes the oldest ready event when the matrix buffer of that event (buffer 0 and 1 alternate by event) is free, reads its candidates and writes every pair distance into the buffer.
-4. The merge controller loads the working set, when the previous event has left the merge loop and the fill is complete: the candidates, their beam codes from the table, their patch masks, the event's density, and every candidate's nearest neighbour from the buffer's row reads. The store slot is then released.
+4. The merge controller loads the working set once the previous event has left the merge loop and the fill has read the store, and reads each row of the matrix once the fill has written that row's group: the candidates, their beam codes from the table, their patch masks, the event's density, and every candidate's nearest neighbour from the buffer's row reads. The store slot is then released.
 5. The merge loop runs until no candidate is active. Each jet goes to the subtraction unit with the density copied at load, and the last jet of the event carries ``tlast``.
 6. The subtraction unit subtracts, clamps, queues and sends the jet.
 
@@ -242,23 +242,21 @@ The figure ``cluster_cycles`` is the largest number of core cycles, over the eve
 
    * - phase
      - cycles
-   * - fill, 28 off-diagonal tiles of four lane cycles and 8 diagonal tiles of two, plus latency
-     - 130
-   * - working-set load: candidates, 32 beam codes, 32 row reads and minima, pipelined
-     - 36
+   * - fill (28 off-diagonal tiles of four lane cycles and 8 diagonal tiles of two) overlapped with the working-set load (candidates, 32 beam codes, 32 row reads and minima)
+     - 160
    * - merge loop, worst case with every possible repair (below)
      - 857
    * - subtraction and output of the last jet
      - 10
    * - total
-     - 1,033
+     - 1,027
 
 A merge step takes 22 cycles: select (3), working-set read of the pair (1), recombination (1), table index and read (3), lane issue of the merged row (8), lane latency (4) and neighbour update (2). The refresh writes of a group leave in the cycle after its lane results. A jet step takes 6 cycles. Repairs issue one row read a cycle from the fourth cycle of the step, and a repair completes four cycles after its read, so a merge step with ``r`` repairs takes ``max(22, r + 8)`` cycles, and a jet step takes 6 cycles without repairs and ``r + 8`` with ``r`` repairs. The winner's new row minimum comes from the lane results and is not a repair. With ``n`` candidates active at the start of a step there are at most ``n - 1`` repairs, so the loop over 32 candidates takes at most the sum over ``n`` from 32 down to 1 of ``max(22, n + 7)``, which is 857 cycles. With ``n`` candidates the fill covers the tiles of ``ceil(n / 4)`` column groups, at ``ceil(16 / LANES)`` lane cycles for an off-diagonal tile and ``ceil(6 / LANES)`` for a diagonal one, plus 2, and the load takes ``n + 4`` cycles. With ``LANES`` lanes the issue term of a merge step is ``ceil(32 / LANES)`` cycles. Three lanes make a merge step 25 cycles and the worst case about 1,137, so an engine with three lanes needs the longer event spacing, and the chip's engine count, that follow from it.
 
 Deadline
 ~~~~~~~~
 
-With four or more lanes, legal events never need more than the budget, so the loop is never cut short. The merge controller counts the cycles from the first cycle of an event's fill to the declaration of its last jet, including cycles lost to a full jet FIFO. An event whose count exceeds 1,040 (the budget less the output latency) is counted in the OVERRUN register. A stalling sorter is the only cause, and the event's jets are still exact.
+With four or more lanes, legal events never need more than the budget, so the loop is never cut short. The merge controller keeps a count for each event that is 0 in the first cycle of its fill and rises by one each cycle, including cycles lost to a full jet FIFO. An event whose count exceeds 1,040 (the budget less the output latency) in the cycle that declares its last jet is counted in the OVERRUN register. With events at least 1,080 cycles apart a stalling sorter is the only cause. An event sent back to back with the one before it starts its fill while that one still merges, so it can be counted too. In every case the event's jets are still exact.
 
 Shared resources
 ----------------
