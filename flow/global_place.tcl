@@ -8,56 +8,56 @@ unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# the net on the far side of a buffer or an inverter
-proc through_buffer {net direction} {
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![regexp {^(BUF|INV)} [$master getName]]} continue
-    if {$direction eq "forward" && [$iterm isInputSignal]} {
-      return [[[$iterm getInst] findITerm Y] getNet]
-    }
-    if {$direction eq "backward" && [$iterm isOutputSignal]} {
-      return [[[$iterm getInst] findITerm A] getNet]
-    }
-  }
-  return ""
-}
-
-# broadcast flops found from the ports, stage one loads from bcast_in and stage two drives bcast_out
-proc port_flops {pattern direction pin} {
+# broadcast cells found from the ports: stage one loads from bcast_in and stage two drives bcast_out, each with the
+# buffers and inverters between it and its pin
+proc port_cells {pattern direction pin} {
   global block
-  set flops {}
+  set cells {}
   foreach bterm [$block getBTerms] {
     if {![string match $pattern [$bterm getName]]} continue
     set net [$bterm getNet]
     while {$net ne ""} {
+      set next ""
       foreach iterm [$net getITerms] {
-        if {[string match SDFH* [[[$iterm getInst] getMaster] getName]] && [$iterm getMTerm] ne "NULL"
-            && [[$iterm getMTerm] getName] eq $pin} {
-          lappend flops [$iterm getInst]
+        set inst [$iterm getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[string match SDFH* $master_name] && [[$iterm getMTerm] getName] eq $pin} {
+          lappend cells $inst
+        } elseif {[regexp {^(BUF|INV)} $master_name]} {
+          if {$direction eq "forward" && [$iterm isInputSignal]} {
+            lappend cells $inst
+            set next [[$inst findITerm Y] getNet]
+          } elseif {$direction eq "backward" && [$iterm isOutputSignal]} {
+            lappend cells $inst
+            set next [[$inst findITerm A] getNet]
+          }
         }
       }
-      set net [through_buffer $net $direction]
+      set net $next
     }
   }
-  return $flops
+  return $cells
 }
 
-proc column_region {name flops x_low x_high} {
+proc column_region {name cells x_low x_high} {
   global block dbu core_margin band_height
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region [expr {round($x_low * $dbu)}] [expr {round($core_margin * $dbu)}] \
     [expr {round($x_high * $dbu)}] [expr {round($band_height * $dbu)}]
   set group [odb::dbGroup_create $region $name]
-  foreach flop $flops {
-    $group addInst $flop
+  foreach cell $cells {
+    $group addInst $cell
   }
-  puts "$name: [llength $flops] flops"
+  puts "$name: [llength $cells] cells"
 }
 
 set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
-column_region bcast_west [port_flops bcast_in* forward D] $core_margin [expr {$core_margin + $band_column_width}]
-column_region bcast_east [port_flops bcast_out* backward QN] [expr {$die_width - $core_margin - $band_column_width}] \
+
+# The bus takes about half of the band's M4 and M6 tracks, so logic between the columns is held to a lower density.
+create_blockage -region [list [expr {$core_margin + $band_column_width}] $core_margin \
+  [expr {$die_width - $core_margin - $band_column_width}] $band_height] -max_density $band_density
+column_region bcast_west [port_cells bcast_in* forward D] $core_margin [expr {$core_margin + $band_column_width}]
+column_region bcast_east [port_cells bcast_out* backward QN] [expr {$die_width - $core_margin - $band_column_width}] \
   [expr {$die_width - $core_margin}]
 
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed

@@ -5,6 +5,14 @@ source flow/timing.tcl
 # shift paths are repaired too
 unset_case_analysis [get_ports scan_en]
 
+# The band's density limit only steers global placement, and it would fail the row check over the band's taps.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # buffering and legal rows
 estimate_parasitics -placement
 repair_design

@@ -57,7 +57,8 @@ set candidate_pin_centre 85.0
 set jet_pin_centre 185.0
 
 # broadcast stage columns at the west and east edges of the band
-set band_column_width 12.0
+set band_column_width 20.0
+set band_density 40
 
 # power grid
 set rail_width 0.018

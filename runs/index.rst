@@ -71,3 +71,11 @@ slow corner with ideal clocks until the clock tree is built.
      - 1,764 tracks over the reserve
      - 0
      - 12,363
+   * - band_congestion
+     - placement, trial global route
+     - 40.2
+     - 0
+     - -3.7
+     - 1,025
+     - not run
+     - 11,814
