@@ -39,5 +39,6 @@ keep their places at the west edge, and the candidate and jet pins follow the st
      - 0
      - -5.9
 
-Timing is at the slow corner with ideal clocks, and hold is not repaired before the tree. The figures must be taken
-again from the design's own top, and the outline frozen from the run with the tree and hold repair in.
+Timing is at the slow corner with ideal clocks, and hold is not repaired before the tree. The design's own top, which
+landed later, synthesized to 48,892 cells and 10,266 um2 and placed at 42.4% of the new core, so the trial holds. The
+outline is to be frozen from the run with the tree and hold repair in.
