@@ -56,4 +56,13 @@ repair_antennas -ratio_margin 10
 detailed_route -output_drc $out_dir/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 check_antennas -report_file $out_dir/reports/antenna.rpt
 
+# The database is kept with any violations left, so that the later stages and sign-off show them.
+set channel [open $out_dir/reports/route_drc.rpt]
+set violations [regexp -all {violation type:} [read $channel]]
+close $channel
+set summary [open $out_dir/reports/route_summary.txt w]
+puts $summary "drc_violations $violations"
+close $summary
+puts "detailed route violations: $violations"
+
 write_db $out_dir/route.odb
