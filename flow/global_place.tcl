@@ -63,3 +63,4 @@ column_region bcast_east [port_cells bcast_out* backward QN] [expr {$die_width -
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
 write_db $out_dir/global_place.odb
+write_def $out_dir/global_place.def

@@ -184,3 +184,4 @@ if {$unconstrained ne ""} {
 }
 
 write_db $out_dir/scan_stitch.odb
+write_def $out_dir/scan_stitch.def

@@ -42,3 +42,4 @@ foreach inst [$block getInsts] {
 global_connect
 
 write_db $out_dir/scan_swap.odb
+write_def $out_dir/scan_swap.def
