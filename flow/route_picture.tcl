@@ -7,7 +7,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $out_dir/final.def
 
 # signal wires and cells, without the supply straps and the fillers
-save_image -resolution 0.25 \
+save_image -resolution 0.3 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Layers/M8 false} \

@@ -63,7 +63,7 @@ def main():
     work = Path(options.work)
     work.mkdir(parents=True, exist_ok=True)
     cycles = max(expected.values()) + 200
-    command = shlex.split(options.simulator) + ["-nospecify"] + cell_models(work) + options.models + \
+    command = shlex.split(options.simulator) + cell_models(work) + options.models + \
         [options.netlist, "tb/scan_shift_tb.sv", "--top", "scan_shift_tb", f"+cycles={cycles}"]
     log = work / "scan_shift.log"
     with open(log, "w") as output:
