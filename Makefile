@@ -1,1 +1,31 @@
 include flow.mk
+include backend.mk
+include model/model.mk
+
+SIGNOFF_CONFIG = signoff/charoite.toml
+SIGNOFF_DIR = build/signoff
+
+.PHONY: all bench ci ci-checks own-checks own-checks-bad signoff handoff
+
+all: handoff
+
+# testbench, coverage and mutants on the RTL
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/bench
+
+# every landing: the RTL checks, the flow through placement, equivalence, the early sign-off and the floorplan check
+ci: model-test bench place eqcheck early check-floorplan ci-checks
+
+ci-checks: check-floorplan-bad xprop-sim xprop-sim-bad
+
+# the project's own checks on the finished layout, and each on an input that must fail
+own-checks: check-floorplan check-clock-tree check-slvt check-layers xprop-sim scan-shift-sim
+
+own-checks-bad: check-floorplan-bad check-clock-tree-bad check-slvt-bad check-layers-bad xprop-sim-bad scan-shift-sim-bad
+
+# whole sign-off from a clean checkout: every stage to GDS, the command, then the own checks
+signoff: $(FLOW_DIR)/final.gds views
+	signoff run $(SIGNOFF_CONFIG) -j 8
+	$(MAKE) own-checks
+
+handoff: views $(FLOW_DIR)/final.gds
