@@ -69,10 +69,8 @@ TECH_LEF = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 MEMORY_MODELS = rtl/models/fakeregfile_128x64.sv rtl/models/fakeregfile_64x64.sv rtl/models/fakeram7_256x32.sv
 CHECKS_DIR = $(FLOW_DIR)/checks
 
-.PHONY: backend-checks check-clock-tree check-slvt check-layers xprop-sim scan-shift-sim
+.PHONY: check-clock-tree check-slvt check-layers xprop-sim scan-shift-sim
 .PHONY: check-clock-tree-bad check-slvt-bad check-layers-bad xprop-sim-bad scan-shift-sim-bad
-
-backend-checks: check-clock-tree check-slvt check-layers xprop-sim scan-shift-sim
 
 check-clock-tree: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/charoite.spef scripts/check_clock_tree.tcl
 	mkdir -p $(CHECKS_DIR)

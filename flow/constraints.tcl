@@ -1,12 +1,15 @@
-# A constraint that matches nothing stops the stage. The fast libraries lack some arcs of XOR and XNOR cells, which
-# the timer reports (STA-1122) when it first builds its graph, so that warning is let through.
-with_output_to_variable messages { read_sdc $func_sdc }
-puts -nonewline $messages
-foreach line [split $messages \n] {
-  if {[regexp {WARNING STA-} $line] && ![regexp {STA-1122} $line]} {
-    error "the constraints name objects that do not exist: $line"
+# a constraint that names nothing stops the stage
+proc read_constraints {sdc mode} {
+  with_output_to_variable messages { read_sdc -mode $mode $sdc }
+  puts -nonewline $messages
+  foreach line [split $messages \n] {
+    if {[regexp {WARNING STA-.*( not found| does nothing)} $line]} {
+      error "the constraints of $sdc name objects that do not exist: $line"
+    }
   }
 }
+
+read_constraints $func_sdc func
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 

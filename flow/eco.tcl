@@ -17,9 +17,11 @@ extract_routed $out_dir/route.spef
 write_stage_report route
 
 # An ECO round repairs what the routed wires still break, and routes only the nets it touched.
-set setup_wns [sta::worst_slack_scene [sta::find_scene SS] max]
-set hold_wns [sta::worst_slack_scene [sta::find_scene FF] min]
-if {$setup_wns < 0 || $hold_wns < 0} {
+set worst_slack 0
+foreach scene [sta::scenes] {
+  set worst_slack [expr {min($worst_slack, [sta::worst_slack_scene $scene max], [sta::worst_slack_scene $scene min])}]
+}
+if {$worst_slack < 0} {
   global_route -start_incremental
   repair_design
   repair_setup_and_hold

@@ -60,7 +60,7 @@ check_antennas -report_file $out_dir/reports/antenna.rpt
 set channel [open $out_dir/reports/route_drc.rpt]
 set violations [regexp -all {violation type:} [read $channel]]
 close $channel
-set summary [open $out_dir/reports/route_summary.txt w]
+set summary [open $out_dir/reports/detailed_route_summary.txt w]
 puts $summary "drc_violations $violations"
 close $summary
 puts "detailed route violations: $violations"

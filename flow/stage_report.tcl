@@ -1,6 +1,6 @@
 # timing, area and clock figures of a stage, one report file each and a summary
 proc write_stage_report {stage} {
-  global out_dir corners
+  global out_dir
   set reports $out_dir/reports
   file mkdir $reports
 
@@ -13,11 +13,11 @@ proc write_stage_report {stage} {
   report_design_area > $reports/${stage}_area.rpt
 
   set summary [open $reports/${stage}_summary.txt w]
-  foreach corner $corners {
-    set scene [sta::find_scene $corner]
-    puts $summary "setup_wns_${corner}_ps [sta::format_time [sta::worst_slack_scene $scene max] 1]"
-    puts $summary "setup_tns_${corner}_ps [sta::format_time [sta::total_negative_slack_scene_cmd $scene max] 1]"
-    puts $summary "hold_wns_${corner}_ps [sta::format_time [sta::worst_slack_scene $scene min] 1]"
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    puts $summary "setup_wns_${name}_ps [sta::format_time [sta::worst_slack_scene $scene max] 1]"
+    puts $summary "setup_tns_${name}_ps [sta::format_time [sta::total_negative_slack_scene_cmd $scene max] 1]"
+    puts $summary "hold_wns_${name}_ps [sta::format_time [sta::worst_slack_scene $scene min] 1]"
   }
   set block [ord::get_db_block]
   set cells 0
