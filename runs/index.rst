@@ -79,3 +79,11 @@ slow corner with ideal clocks until the clock tree is built.
      - 1,025
      - not run
      - 11,814
+   * - lanes_choice
+     - synthesis at three, four and five lanes
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 10,252 (four lanes, synthesized)
