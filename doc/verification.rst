@@ -29,6 +29,8 @@ The bench's top module is ``charoite_tb`` in ``tb/charoite_tb.sv``. It holds the
 
 The runs themselves are tasks in ``tb/charoite_tests.svh``, which the top module includes. One run is selected with ``+test=NAME``. The clock period is taken from ``+period_ns`` (1.25 ns), and ``hclk`` runs at 5.0 ns with its rising edge 0.8 ns after a ``clk`` edge, so the two clocks never share an edge. Inputs change 0.1 ns (``clk``) or 0.2 ns (``hclk``) after an edge, and outputs are sampled 50 ps before the next one, so each check sees what the design's flops see. ``+trace`` prints every AHB access.
 
+Most vectors come from the reference model's generator (Reference model). The ``stress`` and ``wide`` cases, and the table ``wide.table.hex`` with R = 8, are written by ``tb/make_stress.py``, which builds the events and takes their jets from the same model (``python3 tb/make_stress.py`` rewrites them).
+
 Every run starts by pulsing both resets, waits for the first OKAY access, and, except in ``registers``, writes the 256 table entries of ``tests/cases/table.hex`` back to back over AHB before setting CTRL.ENABLE. No output is judged before a reset has acted, and the broadcast only from the third edge, so the bench also runs from a random start state.
 
 Checks in every cycle
@@ -77,8 +79,8 @@ Runs
      - reset values; all 256 entries written and read back; entries 152 to 255 and walking ones; CTRL's reserved bits; writes to the read-only registers; every size but a word; misaligned, unmapped and reserved (0x100 to 0x13C) offsets, reads and writes; IDLE, BUSY and second-slave transfers between ours; table accesses while enabled and idle, while running, and while disabled but busy
      - the response and data of every access, and that no ERROR access changed a register or an entry
    * - ``backpressure``
-     - ten events at the chip's rate with the sorter ready 30 to 99% of cycles; eight events with the most jets while the sorter stops for 9,000 cycles; a core reset
-     - jets exact under backpressure with OVERRUN = 0; OVERRUN between 1 and 8 after the stall; counters back to 0 after the reset
+     - ten events at the chip's rate with the sorter ready 30 to 99% of cycles; one small event whose jets wait in the FIFO for 1,500 cycles; eight events with the most jets while the sorter stops for 9,000 cycles; a core reset
+     - jets exact under backpressure with OVERRUN = 0; STATUS.IDLE clear while only the jet FIFO holds jets; OVERRUN between 1 and 8 after the stall; counters back to 0 after the reset
    * - ``reset_core``
      - ``rst_n`` low for about four ``hclk`` periods with twelve beats of an event taken, and again with one jet of a packet taken and the next waiting; a beat offered from the first cycle after each reset; an access during each reset and one whose address phase is at the first ``hclk`` edge after it
      - DR-6: ready and valid fall with the pin and stay low, the event and the packet are abandoned and not continued, CTRL, STATUS and the counters are back to their reset values, the table is kept; DR-7: ERROR during the reset and at the first edge after it, then OKAY
@@ -89,8 +91,8 @@ Runs
      - ``hresetn`` low during a read, during a write, with the bus idle, for 40 cycles, and during a table write, while eight events are clustered
      - the access in flight is cut, ``hreadyout`` is high and ``hresp`` low during the reset, the access at the first cycle after the reset ends OKAY, CTRL and the table keep their values, and the core's jets and EVENTS are exact
    * - ``random``
-     - the 40 events of ``random`` at random spacing (back to back, after a random wait, or after draining), idle cycles between beats, random ready, random bits 63:39 of each beat, register reads at random times
-     - jets exact, live register bounds, exact registers at the end
+     - the 40 events of ``random`` at random spacing (back to back, after a random wait, or after draining), idle cycles between beats, random ready, random bits 63:39 of each beat, register reads at random times; the 52 ``stress`` events in bursts of four; the table of ``wide.table.hex`` and the six ``wide`` events
+     - jets exact, live register bounds, exact registers after each part; ties between equal distance codes on every slot, repairs around hubs, a last beat held while the median unit sorts the previous event, and jet areas of 16 to 32 patches
 
 The broadcast check runs in every run, so it also covers the core resets of ``reset_core``, ``reset_short`` and ``backpressure``.
 
