@@ -581,15 +581,19 @@ module pair_fill #(
   end
 
   // one request for each bank
+  // the fields sit at fixed positions, because a field placed at a variable offset becomes a
+  // part-select with a negative offset in the netlist, which a simulator reads as zero
   always_comb begin
     fill_wr_valid = '0;
     fill_wr_addr = '0;
     fill_wr_data = '0;
-    for (int tile = 0; tile < TILES; tile++) begin
-      if (tile_request[tile]) begin
-        fill_wr_valid[tile_bank[tile]] = 1'b1;
-        fill_wr_addr[6*tile_bank[tile] +: 6] = tile_address[tile];
-        fill_wr_data[64*tile_bank[tile] +: 64] = tile_word[tile];
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int tile = 0; tile < TILES; tile++) begin
+        if (tile_request[tile] && (tile_bank[tile] == 3'(bank))) begin
+          fill_wr_valid[bank] = 1'b1;
+          fill_wr_addr[6*bank +: 6] = tile_address[tile];
+          fill_wr_data[64*bank +: 64] = tile_word[tile];
+        end
       end
     end
   end
