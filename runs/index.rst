@@ -87,3 +87,19 @@ slow corner with ideal clocks until the clock tree is built.
      - not routed
      - not run
      - 10,252 (four lanes, synthesized)
+   * - route_real_netlist
+     - global route, stopped by the overflow rule
+     - 20.7
+     - 0
+     - 10.0
+     - 624 tracks over the reserve
+     - not run
+     - 12,182
+   * - route_real_netlist
+     - final, GDS and views, scratch placement changes
+     - 14.2
+     - 0
+     - 6.7
+     - 1,222 tracks over the reserve
+     - 2
+     - 12,342
