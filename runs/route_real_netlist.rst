@@ -59,3 +59,8 @@ failure is a placement matter::
 The own checks passed on the scratch layout: clock tree at SS, TT and FF (clk insertion 247 to 273 ps at SS, skew
 26 ps, port registers within 11 ps of the mean), SLVT share 6.9%, layers, the four-state reset simulation and the
 shift through all eight chains.
+
+.. figure:: route_real_netlist.png
+
+   The scratch layout after routing, without the supply straps and fillers: the broadcast band along the south
+   edge, the store and table on the west edge, and the wires of the merge core over the matrix banks.
