@@ -7,7 +7,7 @@ module bcast_pipe (
   logic [639:0] west_stage;
   logic [639:0] east_stage;
 
-  // no reset, so the latency holds through a core reset
+  // no reset, because the latency must hold through a core reset
   always_ff @(posedge clk) begin
     west_stage <= bcast_in;
     east_stage <= west_stage;

@@ -113,7 +113,7 @@ module cand_ingress (
   end
 
   // skid buffer
-  // tready is a register, so it predicts whether the next beat opens an event and whether a slot is free for it
+  // tready is registered and predicts whether the next beat opens an event and finds a free slot
   assign head_load = !head_valid | pop;
   assign skid_valid_next = skid_valid ? !head_load : accept & !head_load;
 

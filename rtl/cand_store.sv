@@ -43,7 +43,7 @@ module cand_store (
   logic [63:0] odd_rd_data;
 
   // slot ring
-  // events are allocated, made ready, taken and released in arrival order, so the slots form a ring
+  // slots are allocated, made ready, taken and released in arrival order, which makes them a ring
   assign held_next = held + {3'd0, alloc} - {3'd0, slot_release};
   assign slot_free_next = !held_next[3];
   assign oldest_slot = alloc_slot - held[2:0];

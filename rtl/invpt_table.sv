@@ -45,7 +45,7 @@ module invpt_table (
     .rd_data (ram_rd_data)
   );
 
-  // the macro holds its output between reads, so the register loads every cycle
+  // the register loads every cycle because the macro holds its output between reads
   always_ff @(posedge clk) begin
     table_data <= ram_rd_data;
   end

@@ -131,8 +131,8 @@ module jet_subtract #(
 
   assign fifo_head = entry[read_pointer];
 
-  // held counts the jets between the handshake and the output register, so the fifo never overflows
-  // m_jet_tready arrives late, so both outcomes of the sorter's cycle are counted ahead and it only selects
+  // held counts the jets between the handshake and the output register and keeps the fifo from overflowing
+  // both outcomes of the sorter's cycle are counted ahead, and the late m_jet_tready only selects one
   assign pop_taken = fifo_count != '0;
   assign pop_kept = pop_taken & !out_valid;
   assign fifo_pop = m_jet_tready ? pop_taken : pop_kept;
@@ -166,7 +166,7 @@ module jet_subtract #(
   end
 
   // stream master
-  // tlast is reset as well, so that no control output is unknown after reset
+  // tlast has a reset too, to keep every control output known after reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;

@@ -61,7 +61,7 @@ module median_sort (
     end
   end
 
-  // rank counts from zero, so one subtraction gives both the comparison and the rank among the ones
+  // counting the rank from zero lets one subtraction give both the comparison and the rank among the ones
   assign excess = {2'd0, rank} - {1'b0, zeros};
   assign take_zero = excess[6];
   assign result_next = {result[19:0], !take_zero};
