@@ -74,10 +74,14 @@ CHECKS_DIR = $(FLOW_DIR)/checks
 
 check-clock-tree: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/charoite.spef scripts/check_clock_tree.tcl
 	mkdir -p $(CHECKS_DIR)
+	for corner in $(CORNERS); do \
+	  (CORNER=$$corner DEF=$(FLOW_DIR)/final.def SPEF=$(VIEWS_DIR)/charoite.spef SDC=$(FUNC_SDC) \
+	    openroad -exit -no_init scripts/check_clock_tree.tcl > $(CHECKS_DIR)/clock_tree_$$corner.log 2>&1; \
+	    echo $$? > $(CHECKS_DIR)/clock_tree_$$corner.status) & \
+	done; wait
 	status=0; for corner in $(CORNERS); do \
-	  CORNER=$$corner DEF=$(FLOW_DIR)/final.def SPEF=$(VIEWS_DIR)/charoite.spef SDC=$(FUNC_SDC) \
-	    openroad -exit -no_init scripts/check_clock_tree.tcl > $(CHECKS_DIR)/clock_tree_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|clock) ' $(CHECKS_DIR)/clock_tree_$$corner.log || status=1; \
+	  test "$$(cat $(CHECKS_DIR)/clock_tree_$$corner.status)" = 0 || status=1; \
 	done; exit $$status
 
 check-clock-tree-bad:
