@@ -38,7 +38,7 @@ First review
    * - DR-5
      - Constructed events with 250 to 330 repairs were costed at up to 1,088 cycles.
      - serious
-     - Superseded by the second review's case 2: with repairs overlapped as specified the worst case is 1,027 cycles, so merging is never cut short and the deadline only counts overruns.
+     - Superseded by the second review's case 2: with repairs overlapped as specified the worst case is 1,047 cycles from the last beat, so merging is never cut short and the deadline only counts overruns.
      - ``FIGURE cluster_cycles`` of run ``workload`` and OVERRUN = 0; case ``worst_repairs``
    * - DR-6
      - A core reset in mid-traffic split events, because a registered ``s_cand_tready`` was still high at the first reset edge.

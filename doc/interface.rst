@@ -139,8 +139,7 @@ A beat transfers when ``s_cand_tvalid`` and ``s_cand_tready`` are both high at a
 
 - while ``rst_n`` is low and until the core reset has released,
 - at the first beat of an event while CTRL.ENABLE is 0 or all eight store slots are held,
-- for a beat whose table lookup lost to the merge controller,
-- for a last beat while the median unit still holds the previous event's sums.
+- while ingress holds two beats, which happens when a beat's table lookup loses to the merge controller or a last beat waits for the median unit to finish with the previous event's sums. ``s_cand_tready`` is registered behind a two-entry skid buffer, so it falls one cycle after such a stall begins.
 
 Clearing CTRL.ENABLE in the middle of an event lets that event finish. Its remaining beats are accepted.
 
@@ -159,7 +158,7 @@ In functional mode ``bcast_out[n]`` equals ``bcast_in[n]`` as sampled two rising
 AHB-Lite slave
 --------------
 
-A transfer starts in an address phase with ``hsel``, ``hready`` and ``htrans[1]`` high at a rising edge of ``hclk``. Its write data is taken in the data phase. The data phase ends with ``hreadyout`` high. Every access crosses to the core domain, so an OKAY access has wait states (about six ``hclk`` cycles). IDLE and BUSY transfers, and cycles without ``hsel``, get a zero-wait OKAY.
+A transfer starts in an address phase with ``hsel``, ``hready`` and ``htrans[1]`` high at a rising edge of ``hclk``. Its write data is taken in the data phase. The data phase ends with ``hreadyout`` high. Every OKAY access crosses to the core domain, so it has wait states (four to six ``hclk`` cycles). Size, alignment, map and core-reset errors are answered on ``hclk`` without crossing. IDLE and BUSY transfers, and cycles without ``hsel``, get a zero-wait OKAY.
 
 An ERROR response takes two cycles: ``hresp`` high with ``hreadyout`` low, then ``hresp`` high with ``hreadyout`` high. ``hrdata`` is zero on an ERROR and on every write. An access gets ERROR when:
 
@@ -167,7 +166,7 @@ An ERROR response takes two cycles: ``hresp`` high with ``hreadyout`` low, then 
 - ``haddr[1:0]`` is not zero,
 - the offset is not mapped, including the reserved range 0x100 to 0x13C,
 - it addresses the table while CTRL.ENABLE is 1 or STATUS.IDLE is 0,
-- the bridge's core-reset flag is set when the access starts or sets while it is in flight.
+- the bridge's core-reset flag is set when the access starts, or sets before the access's last data-phase cycle. An access whose last cycle, with ``hreadyout`` high, has begun ends OKAY.
 
 A write that gets ERROR because of the core-reset flag may or may not have taken effect. So may a write in flight when ``hresetn`` asserts. Every other ERROR leaves the registers and the table unchanged.
 

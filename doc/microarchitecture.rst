@@ -219,7 +219,7 @@ At most two events are in the core at once, one in the fill and one in the load 
 
 The load of an event starts once the previous event has left the merge loop and the event's fill has issued its last store read (``fill_read_done``). The fill may still be writing the matrix then. The load issues its row reads in order, and a row read waits until ``fill_rows_done`` shows the row's group complete. ``slot_release`` pulses in the last load cycle, and the first step starts in the next cycle.
 
-``merge_ctrl`` counts the cycles of each event from the first cycle of its fill, in which the count is 0, and saturates the count at 2,047. ``event_done`` pulses in the cycle that declares the event's last jet, and ``overrun`` pulses with it when the count in that cycle exceeds 1,040.
+``merge_ctrl`` counts the cycles of each event from the first cycle of its fill, in which the count is 0, and saturates the count at 2,047. ``event_done`` pulses in the cycle that declares the event's last jet, and ``overrun`` pulses with it when the count in that cycle exceeds 1,020.
 
 Fill
 ----
@@ -363,7 +363,7 @@ These figures were measured in simulation of the four units with the reference m
      - 985
      - 970
 
-With four lanes the worst event declares its last jet 998 cycles after its fill starts, 42 cycles inside the deadline of 1,040. With three lanes the worst event passes the deadline.
+With four lanes the worst event declares its last jet 998 cycles after its fill starts, 22 cycles inside the deadline of 1,020. With three lanes the worst event passes the deadline.
 
 Assertions
 ----------

@@ -113,4 +113,4 @@ The constructed events place hubs of falling pT (from 65,535 counts, a ratio of 
      - 694
      - 643
 
-With four lanes every event stays within 1,050 cycles, and the bound for 32 candidates is 1,033 with the fill and load costed apart (1,027 with the overlap that the design has). With three lanes a merge step takes 25 cycles, the bound rises to 1,137 and the second constructed event predicts 1,097.
+With four lanes every event stays within 1,050 cycles, and the bound for 32 candidates is 1,033 with the fill and load costed apart (1,047 from the last beat with the overlap, the ready latency and the output that the design has). With three lanes a merge step takes 25 cycles, the bound rises to 1,137 and the second constructed event predicts 1,097.

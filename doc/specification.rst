@@ -242,21 +242,23 @@ The figure ``cluster_cycles`` is the largest number of core cycles, over the eve
 
    * - phase
      - cycles
+   * - last beat to event ready (store write and median)
+     - 26
    * - fill (28 off-diagonal tiles of four lane cycles and 8 diagonal tiles of two) overlapped with the working-set load (candidates, 32 beam codes, 32 row reads and minima)
      - 160
    * - merge loop, worst case with every possible repair (below)
      - 857
    * - subtraction and output of the last jet
-     - 10
+     - 4
    * - total
-     - 1,027
+     - 1,047
 
 A merge step takes 22 cycles: select (3), working-set read of the pair (1), recombination (1), table index and read (3), lane issue of the merged row (8), lane latency (4) and neighbour update (2). The refresh writes of a group leave in the cycle after its lane results. A jet step takes 6 cycles. Repairs issue one row read a cycle from the fourth cycle of the step, and a repair completes four cycles after its read, so a merge step with ``r`` repairs takes ``max(22, r + 8)`` cycles, and a jet step takes 6 cycles without repairs and ``r + 8`` with ``r`` repairs. The winner's new row minimum comes from the lane results and is not a repair. With ``n`` candidates active at the start of a step there are at most ``n - 1`` repairs, so the loop over 32 candidates takes at most the sum over ``n`` from 32 down to 1 of ``max(22, n + 7)``, which is 857 cycles. With ``n`` candidates the fill covers the tiles of ``ceil(n / 4)`` column groups, at ``ceil(16 / LANES)`` lane cycles for an off-diagonal tile and ``ceil(6 / LANES)`` for a diagonal one, plus 2, and the load takes ``n + 4`` cycles. With ``LANES`` lanes the issue term of a merge step is ``ceil(32 / LANES)`` cycles. Three lanes make a merge step 25 cycles and the worst case about 1,137, so an engine with three lanes needs the longer event spacing, and the chip's engine count, that follow from it.
 
 Deadline
 ~~~~~~~~
 
-With four or more lanes, legal events never need more than the budget, so the loop is never cut short. The merge controller keeps a count for each event that is 0 in the first cycle of its fill and rises by one each cycle, including cycles lost to a full jet FIFO. An event whose count exceeds 1,040 (the budget less the output latency) in the cycle that declares its last jet is counted in the OVERRUN register. With events at least 1,080 cycles apart a stalling sorter is the only cause. An event sent back to back with the one before it starts its fill while that one still merges, so it can be counted too. In every case the event's jets are still exact.
+With four or more lanes, legal events never need more than the budget, so the loop is never cut short. The merge controller keeps a count for each event that is 0 in the first cycle of its fill and rises by one each cycle, including cycles lost to a full jet FIFO. An event whose count exceeds 1,020 (the budget less the 26 cycles to the event's ready and the 4 of the output) in the cycle that declares its last jet is counted in the OVERRUN register. With events at least 1,080 cycles apart a stalling sorter is the only cause. An event sent back to back with the one before it starts its fill while that one still merges, so it can be counted too. In every case the event's jets are still exact.
 
 Shared resources
 ----------------
@@ -280,7 +282,7 @@ Requests that meet on one resource resolve as follows.
      - the fill of an event starts only after the previous event's load has read the store, so the two never overlap.
    * - median unit
      - an event's last beat while the previous event's sums are still being sorted
-     - ingress holds the last beat until the median unit has taken the previous copy.
+     - ingress holds the last beat until the median unit has finished with the previous copy.
    * - distance lanes
      - refresh of the merge loop, fill of the next event
      - the refresh wins, and the fill issues in the lane cycles that the loop leaves free.
@@ -373,7 +375,7 @@ Clocking
 
 The two clocks are asynchronous. The only crossings are the bridge's request and acknowledge, each through a two-flop ``sync_cell``, with address, data and write data held stable from before the request until after the acknowledge, and the core's ready indication, which crosses to ``hclk`` through a ``sync_cell``. The core-reset flag on ``hclk`` is set asynchronously by ``rst_n``.
 
-Clock gates are ICG cells behind ``clock_gate``, with the test enable on ``scan_en``. They gate the working-set entries, the patch accumulators, the registers, the fill's tile registers and the jet FIFO. The broadcast pipeline is not gated.
+Clock gates are ICG cells behind ``clock_gate``, with the test enable on ``scan_en``. They gate the working-set entries, the patch accumulators, the median unit's copy of the sums, the registers, the fill's tile registers and the jet FIFO. The broadcast pipeline is not gated.
 
 Test
 ----

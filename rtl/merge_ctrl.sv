@@ -71,7 +71,7 @@ module merge_ctrl #(
   localparam int STEPS = (32 + LANES - 1) / LANES;
   localparam int MERGE_LAST = 13 + STEPS;
   localparam int JET_LAST = 5;
-  localparam logic [10:0] DEADLINE = 11'd1040;
+  localparam logic [10:0] DEADLINE = 11'd1020;
   localparam logic [20:0] NEUTRAL = {16'hFFFF, 5'd31};
 
   typedef enum logic [1:0] {
