@@ -2,7 +2,7 @@
 # repair takes them. That cut the broadcast inputs' hold buffers, which crowded the west column, to one a bit.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
-# setup, then hold at both corners
+# setup, then hold, in every scene of both modes
 proc repair_setup_and_hold {} {
   global setup_margin hold_margin hold_cells
   repair_timing -setup -setup_margin $setup_margin

@@ -6,7 +6,8 @@ source flow/stage_report.tcl
 source flow/repair.tcl
 
 # Global routes must leave no gcell edge over its capacity. The router ends without an error where it judges the
-# overflow small enough for detailed routing, so its congestion report is counted.
+# overflow small enough for detailed routing, so the edges in its congestion report are counted. It writes that
+# report only when some edge overflows, so the file is removed before each call.
 set congestion_report $out_dir/reports/congestion.rpt
 proc check_overflow {} {
   global congestion_report
