@@ -29,8 +29,8 @@ On that layout sign-off's timing (``--only slack,electrical``) first found 43 ho
 66 ps, from the AHB bridge's request registers (hclk, 67 ps of tree at the fast corner) into the core's access
 registers (clk, 177 ps). Shift mode times the two clocks together, and the stages had repaired hold in the
 functional mode alone, where those paths are false for hold. With the shift SDC read into a mode of its own, repair
-added 361 hold cells and sign-off passed every slack item in both modes at the three corners. Its one electrical
-failure is a placement matter::
+added 361 hold cells, and sign-off then passed all 42 slack items (setup +30.7 ps, hold +6.5 ps, both modes at the
+three corners) and all 16 clock items. Its one electrical failure is a placement matter::
 
     fail port_buffers: 59 ports meet logic with no buffer or pad between: haddr[0], haddr[10], haddr[11], ...
 
