@@ -10,11 +10,13 @@ edge over the capacity that is left after the 25% reserve::
     [INFO GRT-9011] Tightest area (60.4, 42.2) (62.7, 44.5) um: 100% of what detailed routing can fill
     Error: route.tcl, 28 global routes overflow on 552 gcell edges, listed in build/flow/reports/congestion.rpt
 
-Most of the overflow is on M2 (271 tracks) and M3 (143). It lies in the channels that feed the outer matrix banks:
-the pins of banks 6 and 7 face the 8 um channel between the two east bank columns, and all their nets reach it
-through the 8.5 um gap between banks 4 and 5 (x = 142 to 150 um, y = 83 to 91 um), as the west outer banks do through
-their own gaps. The rest lies in the west broadcast column. Cutting the reserve to 15% on M4 to M7 alone left 285
-tracks over, nearly all on M2 and M3 at the same gap, so the reserve was kept.
+Most of the overflow is on M2 (271 tracks) and M3 (143), beside the east matrix banks and in the west broadcast
+column. The cause was the power grid more than the floorplan: the stacks from the M2 rails to the M9 straps were
+as wide as the straps and took the M3, M5 and M7 tracks under every strap. With the placement stage's narrower
+stacks (three cuts, a 4.32 um M9 pitch, M8 straps of their own) and the macros on the track grid, the same netlist
+left 57 tracks over, 41 of them on M6 in the 8.5 um gap between matrix banks 4 and 5. Widening the channels between
+the bank columns and between the banks of a column to 12 um left 64, so the channels were kept. Cutting the reserve
+to 15% on M4 to M7 alone, on the old grid, left 285 tracks over, so the 25% reserve was kept too.
 
 Past that rule, in a scratch run, detailed routing stopped at once, because the macros still stand off the M4 track
 grid (``place_macro -exact``)::
