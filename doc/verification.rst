@@ -29,7 +29,7 @@ The bench's top module is ``charoite_tb`` in ``tb/charoite_tb.sv``. It holds the
 
 The runs themselves are tasks in ``tb/charoite_tests.svh``, which the top module includes. One run is selected with ``+test=NAME``. The clock period is taken from ``+period_ns`` (1.25 ns), and ``hclk`` runs at 5.0 ns with its rising edge 0.8 ns after a ``clk`` edge, so the two clocks never share an edge. Inputs change 0.1 ns (``clk``) or 0.2 ns (``hclk``) after an edge, and outputs are sampled 50 ps before the next one, so each check sees what the design's flops see. ``+trace`` prints every AHB access.
 
-Most vectors come from the reference model's generator (Reference model). The ``stress`` and ``wide`` cases, and the table ``wide.table.hex`` with R = 8, are written by ``tb/make_stress.py``, which builds the events and takes their jets from the same model (``python3 tb/make_stress.py`` rewrites them).
+Most vectors come from the reference model's generator (Reference model). The ``stress`` and ``wide`` cases, and the table ``wide.table.hex`` with R = 8, are written by ``tb/make_stress.py``, which builds the events and takes their jets from the same model (``python3 tb/make_stress.py`` rewrites them). So are the ``scrambled`` case and its table, the R = 0.4 table with entries 1 to 151 shuffled. With a table whose pair scale and beam code never rise with pT, a merged candidate never moves away from anyone, and a nearest neighbour left stale by a faulty update almost never changes the jets (one event in several hundred, and never for the last slot in a search of 100,000 small events). The shuffled table lets a merged candidate move away, so the update of each slot's nearest neighbour shows in the jets.
 
 Every run starts by pulsing both resets, waits for the first OKAY access, and, except in ``registers``, writes the 256 table entries of ``tests/cases/table.hex`` back to back over AHB before setting CTRL.ENABLE. No output is judged before a reset has acted, and the broadcast only from the third edge, so the bench also runs from a random start state.
 
@@ -91,8 +91,8 @@ Runs
      - ``hresetn`` low during a read, during a write, with the bus idle, for 40 cycles, and during a table write, while eight events are clustered
      - the access in flight is cut, ``hreadyout`` is high and ``hresp`` low during the reset, the access at the first cycle after the reset ends OKAY, CTRL and the table keep their values, and the core's jets and EVENTS are exact
    * - ``random``
-     - the 40 events of ``random`` at random spacing (back to back, after a random wait, or after draining), idle cycles between beats, random ready, random bits 63:39 of each beat, register reads at random times; the 52 ``stress`` events in bursts of four; the table of ``wide.table.hex`` and the six ``wide`` events
-     - jets exact, live register bounds, exact registers after each part; ties between equal distance codes on every slot, repairs around hubs, a last beat held while the median unit sorts the previous event, and jet areas of 16 to 32 patches
+     - the 40 events of ``random`` at random spacing (back to back, after a random wait, or after draining), idle cycles between beats, random ready, random bits 63:39 of each beat, register reads at random times; the 52 ``stress`` events in bursts of four; the table of ``wide.table.hex`` and the six ``wide`` events; the table of ``scrambled.table.hex`` and the 40 ``scrambled`` events
+     - jets exact, live register bounds, exact registers after each part; ties between equal distance codes, repairs around hubs, a last beat held while the median unit sorts the previous event, jet areas of 16 to 32 patches, and the neighbour update of every slot
 
 The broadcast check runs in every run, so it also covers the core resets of ``reset_core``, ``reset_short`` and ``backpressure``.
 
