@@ -62,12 +62,19 @@ set band_density 40
 
 # power grid
 set rail_width 0.018
-set strap_width 1.2
-set strap_spacing 1.5
-set strap_pitch 5.4
-set strap_offset 2.0
+set m9_width 0.96
+set m9_spacing 1.2
+set m9_pitch 4.32
+set m9_offset 3.0
+set stack_cut_columns 3
+set m8_width 0.4
+set m8_pitch 2.16
 set macro_strap_width 0.504
 set macro_strap_pitch 4.0
+set macro_m8_width 1.2
+set macro_m8_spacing 1.5
+set macro_m8_pitch 5.4
+set macro_m8_offset 2.0
 set upper_cut_pitch 0.114
 
 # scan
