@@ -26,7 +26,8 @@ foreach {master index x y orientation} $macro_table {
     error "no instance $index of $master"
   }
   set x [expr {$core_margin + round(($x - $core_margin) / $site_width) * $site_width}]
-  set y [expr {$core_margin + round(($y - $core_margin) / $row_height) * $row_height}]
+  # the macros' M4 pins sit on the M4 track pitch from their own origin, so the origin goes on that pitch
+  set y [expr {round($y / $macro_pin_pitch) * $macro_pin_pitch}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   [$block findInst $name] setPlacementStatus FIRM
 }

@@ -26,6 +26,7 @@ set core_sites 3793
 set core_rows 503
 set band_height 36.0
 set macro_halo 1.0
+set macro_pin_pitch 0.048
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set utilisation_window {40 50}
@@ -87,6 +88,7 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 set signal_layers M2-M7
 set place_density 0.62
 set place_seed 1
+set port_buffer BUFx2_ASAP7_75t_R
 
 # timing repair
 set setup_margin 0
