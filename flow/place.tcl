@@ -13,6 +13,34 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+# port buffers
+# A port that meets logic gets a buffer of its own, so that its load and drive are known to the parent. Ports that
+# meet only buffers, inverters and registers, such as the broadcast bus, are left as they are.
+proc port_needs_buffer {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV|SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set port_buffer_count 0
+foreach bterm [$block getBTerms] {
+  if {![port_needs_buffer $bterm]} continue
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_in -net_name port_in
+  } else {
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_out -net_name port_out
+  }
+  incr port_buffer_count
+}
+puts "port buffers: $port_buffer_count"
+
 # buffering and legal rows
 estimate_parasitics -placement
 repair_design
