@@ -58,8 +58,13 @@ set candidate_pin_centre 85.0
 set jet_pin_centre 185.0
 
 # broadcast stage columns at the west and east edges of the band
-set band_column_width 20.0
+set band_column_width 24.0
 set band_density 40
+set column_density 45
+
+# channels between memories, and the density of logic in them
+set channel_width_limit 12.0
+set channel_density 30
 
 # power grid
 set rail_width 0.018
@@ -86,9 +91,14 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # placement
 set signal_layers M2-M7
-set place_density 0.62
+set place_density 0.58
 set place_seed 1
 set port_buffer BUFx2_ASAP7_75t_R
+
+# global routing reserve
+# M6 is the only horizontal layer over the memories, and carries no pin access, so it keeps a smaller reserve.
+set route_reserve 0.25
+set m6_route_reserve 0.10
 
 # timing repair
 set setup_margin 0
