@@ -32,10 +32,73 @@ add_pdn_stripe -grid macros -layer M5 -width $macro_strap_width -pitch $macro_st
 add_pdn_stripe -grid macros -layer M8 -width $macro_m8_width -spacing $macro_m8_spacing -pitch $macro_m8_pitch \
   -offset $macro_m8_offset
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $upper_cut_pitch
+# The stacks from M5 to M8 cross the M6 tracks over the memories, where the wires to the memories' pins and the
+# merge core's wires run, so they are kept to three rows of cuts like the rails' stacks.
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $upper_cut_pitch -max_rows $stack_cut_columns
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch $upper_cut_pitch
 
 pdngen
+
+# doubled M8 to M9 vias
+# Where an M8 strap crosses an M9 strap of its net, the rail below it also carries a stack, and pdngen puts the
+# stack's top via inside the strap's via with its cuts off the strap via's grid, which gives cut shorts and cut
+# spacing errors on V8. The stack's via is removed there, and its M8 landing joins the strap. Strap vias are filed
+# under every row that they span, to find them quickly.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_pitch [expr {round($row_height * $dbu)}]
+set via_clearance [expr {round($upper_cut_pitch * $dbu)}]
+set removed_vias 0
+set removed_boxes {}
+foreach net_name {VDD VSS} {
+  set strap_vias {}
+  set stack_vias {}
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getBlockVia]
+      if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M8"} continue
+      if {[$box getDY] * 2 < round($m8_width * $dbu)} {
+        lappend stack_vias $box
+        continue
+      }
+      for {set row [expr {[$box yMin] / $row_pitch - 1}]} {$row <= [$box yMax] / $row_pitch + 1} {incr row} {
+        dict lappend strap_vias $row [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach box $stack_vias {
+    set row [expr {([$box yMin] + [$box yMax]) / 2 / $row_pitch}]
+    if {![dict exists $strap_vias $row]} continue
+    foreach strap_via [dict get $strap_vias $row] {
+      lassign $strap_via x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 &&
+          [$box yMax] + $via_clearance > $y0 && [$box yMin] - $via_clearance < $y1} {
+        lappend removed_boxes [list [$box getSWire] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        odb::dbSBox_destroy $box
+        incr removed_vias
+        break
+      }
+    }
+  }
+}
+puts "stack vias removed under M8 strap vias: $removed_vias"
+
+# The stack's M8 landing can stick out past the end of a strap, which is a min step error, and the strap alone
+# encloses the stack's V7 cuts, so the landing goes too.
+set removed_landings 0
+foreach removed $removed_boxes {
+  lassign $removed wire x0 y0 x1 y1
+  foreach box [$wire getWires] {
+    if {[$box isVia] || [[$box getTechLayer] getName] ne "M8" || [$box getWireShapeType] ne "DRCFILL"} continue
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      odb::dbSBox_destroy $box
+      incr removed_landings
+    }
+  }
+}
+puts "stack M8 landings removed: $removed_landings"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
