@@ -96,6 +96,24 @@ Runs
 
 The broadcast check runs in every run, so it also covers the core resets of ``reset_core``, ``reset_short`` and ``backpressure``.
 
+Mutants
+~~~~~~~
+
+With the sign-off configuration's draw, the runs catch 28 of the 30 mutants drawn over all modules and all 20 drawn in control logic. The fabric reset's synchroniser is covered by a write that ``reset_fabric`` drives at the second ``hclk`` edge after ``hresetn`` rises, while the bridge is still in reset. It must not be taken, and a second stage clocked on the wrong edge lets it through. The two survivors change no port in any cycle, so no run can catch them. They are kept as known weaknesses of the check, and not listed in ``tb/pending``, because the check passes with them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - effect
+     - why it cannot be seen
+   * - ``pair_fill``, tile 1, entry (3, 0): ``!tile_diagonal[tile]`` stuck at 1 in ``write_off``
+     - the entry would also be written by a lane result of step 3 in a diagonal tile
+     - a diagonal tile takes its six pairs in two steps, and ``current_cycle`` returns to 0 at every load, so no result of step 3 reaches a diagonal tile
+   * - ``pair_matrix``: bit 0 of the reset value of one bank's ``column_pending`` inverted
+     - while the core is in reset, and at the first edge after, bank b writes a held lane code into entry (4b, 0) of matrix buffer 0
+     - the merge loop reads a row only after the fill has written every pair of its event into that buffer, which overwrites the entry, and no fill write is due that soon after a reset
+
 Misses
 ~~~~~~
 
