@@ -194,20 +194,20 @@ def main():
     faults = [name for name, (_, location) in layout.components.items() if location is None]
     checks.record("placed", [f"{name} is not placed" for name in faults], f"{len(layout.components)} components")
 
-    # macros: the table's count, R0 or MY, on the placement grid, pins facing the logic
+    # macros: the table's count, R0 or MY, on the site grid and the M4 track pitch, pins facing the logic
     faults = []
     expected = len(settings["macro_table"].split()) // 5
     if len(macros) != expected:
         faults.append(f"{len(macros)} macros for {expected} in the table")
     site_width = float(settings["site_width"])
-    row_height = float(settings["row_height"])
+    pin_pitch = float(settings["macro_pin_pitch"])
     centre = (die_x1 + die_x2) / 2
     for name, (master, (x, y, orientation)) in sorted(macros.items()):
         if orientation not in ("N", "FN"):
             faults.append(f"{name} stands at {orientation}, not R0 or MY")
         if abs(round((x - core_x1) / site_width) * site_width - (x - core_x1)) > 1e-3 or \
-           abs(round((y - core_y1) / row_height) * row_height - (y - core_y1)) > 1e-3:
-            faults.append(f"{name} at ({x}, {y}) is off the placement grid")
+           abs(round(y / pin_pitch) * pin_pitch - y) > 1e-3:
+            faults.append(f"{name} at ({x}, {y}) is off the site grid or the M4 track pitch")
         x1, _, x2, _ = box(name)
         facing = "FN" if (x1 + x2) / 2 < centre else "N"
         if orientation != facing:
