@@ -99,7 +99,7 @@ The broadcast check runs in every run, so it also covers the core resets of ``re
 Mutants
 ~~~~~~~
 
-With the sign-off configuration's draw, the runs catch 28 of the 30 mutants drawn over all modules and all 20 drawn in control logic. The fabric reset's synchroniser is covered by a write that ``reset_fabric`` drives at the second ``hclk`` edge after ``hresetn`` rises, while the bridge is still in reset. It must not be taken, and a second stage clocked on the wrong edge lets it through. The two survivors change no port in any cycle, so no run can catch them. They are kept as known weaknesses of the check, and not listed in ``tb/pending``, because the check passes with them.
+With the sign-off configuration's draw, the runs catch 28 of the 30 mutants drawn over all modules and 19 of the 20 drawn in control logic. The sign-off analysis sometimes sets the third survivor below aside and draws another in its place, which is then caught. The fabric reset's synchroniser is covered by a write that ``reset_fabric`` drives at the second ``hclk`` edge after ``hresetn`` rises, while the bridge is still in reset. It must not be taken, and a second stage clocked on the wrong edge lets it through. The three survivors change no port in any cycle, so no run can catch them. They are kept as known weaknesses of the check, and not listed in ``tb/pending``, because the check passes with them.
 
 .. list-table::
    :header-rows: 1
@@ -113,6 +113,9 @@ With the sign-off configuration's draw, the runs catch 28 of the 30 mutants draw
    * - ``pair_matrix``: bit 0 of the reset value of one bank's ``column_pending`` inverted
      - while the core is in reset, and at the first edge after, bank b writes a held lane code into entry (4b, 0) of matrix buffer 0
      - the merge loop reads a row only after the fill has written every pair of its event into that buffer, which overwrites the entry, and no fill write is due that soon after a reset
+   * - ``pair_fill``: ``fill_start`` stuck at 0 as the condition that keeps ``current_number``
+     - a load in the cycle of ``fill_start`` would copy the old ``pending_number`` into ``current_number``
+     - ``fill_start`` clears ``loaded`` in the same cycle, and ``current_number`` is read only while ``loaded`` is set, so the next load rewrites it before any read
 
 Misses
 ~~~~~~
