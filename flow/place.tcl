@@ -15,14 +15,16 @@ foreach blockage [$block getBlockages] {
 
 # port buffers
 # A port that meets logic gets a buffer of its own, so that its load and drive are known to the parent. Ports that
-# meet only buffers, inverters and registers, such as the broadcast bus, are left as they are.
+# meet only buffers, inverters and the data pins of registers, such as the broadcast bus, are left as they are.
 proc port_needs_buffer {bterm} {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
     return 0
   }
   foreach iterm [$net getITerms] {
-    if {![regexp {^(BUF|INV|SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+    set master [[[$iterm getInst] getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {!([regexp {^(BUF|INV)} $master] || ([regexp {^(SDFH|DFF)} $master] && $pin in {D SI}))} {
       return 1
     }
   }
@@ -40,6 +42,9 @@ foreach bterm [$block getBTerms] {
   incr port_buffer_count
 }
 puts "port buffers: $port_buffer_count"
+
+# Repair would size the port buffers away where a port's load is small, so they are kept as they are.
+set_dont_touch [get_cells {port_in* port_out*}]
 
 # buffering and legal rows
 estimate_parasitics -placement
