@@ -15,7 +15,8 @@ foreach blockage [$block getBlockages] {
 
 # port buffers
 # A port that meets logic gets a buffer of its own, so that its load and drive are known to the parent. Ports that
-# meet only buffers, inverters and the data pins of registers, such as the broadcast bus, are left as they are.
+# meet only buffers, inverters and the D pins of registers, such as the broadcast bus, are left as they are. A scan
+# input counts as logic, since it meets the scan multiplexer.
 proc port_needs_buffer {bterm} {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
@@ -24,7 +25,7 @@ proc port_needs_buffer {bterm} {
   foreach iterm [$net getITerms] {
     set master [[[$iterm getInst] getMaster] getName]
     set pin [[$iterm getMTerm] getName]
-    if {!([regexp {^(BUF|INV)} $master] || ([regexp {^(SDFH|DFF)} $master] && $pin in {D SI}))} {
+    if {!([regexp {^(BUF|INV)} $master] || ([regexp {^(SDFH|DFF)} $master] && $pin eq "D"))} {
       return 1
     }
   }
