@@ -333,7 +333,23 @@ A refresh of row ``w`` takes the lane results for one column group a cycle. Grou
 Floorplan
 ---------
 
-The block is one flat level. Its outline is a rectangle of aspect 1.5:1, the long side east-west, sized so that the base is near 46% utilization (cell, tap and macro area over the core) and the final drop, with about 8% more logic, is at 50%. The outline is frozen at RTL freeze from a placed trial with scan flops, the clock tree and hold repair in.
+The block is one flat level. Its outline is a rectangle of aspect 1.5:1, the long side east-west, sized so that the final drop, with about 8% more cell area than the base, is at 50% utilization (cell, tap and macro area over the core). The outline is frozen at RTL freeze from the routed base, whose cells take 9,466 um2 and macros 2,786 um2. The final drop then needs 1.08 x 9,466 + 2,786 = 13,009 um2, so a core of 26,017 um2, which ``scripts/frozen_outline.py`` rounds up to whole sites and rows.
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - item
+     - size
+   * - core
+     - 3,659 sites by 488 rows, 197.586 um by 131.760 um
+   * - margin, core to die
+     - 1.08 um on each side
+   * - die
+     - 199.746 um by 133.920 um, 26,750 um2
+   * - utilization
+     - base 47%, final drop 50%
+
+Macros stand at absolute positions from the die origin, which the frozen outline keeps, and the pins keep their places on their edges.
 
 .. list-table::
    :header-rows: 1

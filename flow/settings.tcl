@@ -22,8 +22,9 @@ set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
 set core_margin 1.08
-set core_sites 3793
-set core_rows 503
+# frozen outline, from scripts/frozen_outline.py on the routed base's sign-off figures
+set core_sites 3659
+set core_rows 488
 set band_height 36.0
 set macro_halo 1.0
 set macro_pin_pitch 0.048
