@@ -103,3 +103,19 @@ slow corner with ideal clocks until the clock tree is built.
      - 1,222 tracks over the reserve
      - 2
      - 12,342
+   * - routed_base
+     - sign-off, trial outline, run 2 at 72762d1
+     - 30.8
+     - 0
+     - 7.3
+     - 0
+     - 0
+     - 12,251
+   * - frozen_outline
+     - sign-off PASS, frozen outline, run 3 at 1478008
+     - 29.6
+     - 0
+     - 6.2
+     - 0
+     - 0
+     - 12,168
