@@ -67,3 +67,9 @@ four-state reset simulation and the shift through every chain. Each failed again
 Not checked: the DRC deck ran on a draw of the die's windows, and its 64,878 markers in rules that stock blocks also
 break were not judged. Timing, power and IR drop through the memories rest on their typical-only views and are
 estimates.
+
+.. figure:: frozen_outline_placement.png
+
+   The placement in the frozen outline, before the clock tree: the broadcast columns at the west and east ends of
+   the south band, the store and table on the west, the matrix banks either side of the merge core. The image is
+   written by ``make picture`` and scaled to 1,000 pixels wide.
