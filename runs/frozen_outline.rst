@@ -66,7 +66,10 @@ four-state reset simulation and the shift through every chain. Each failed again
 
 Not checked: the DRC deck ran on a draw of the die's windows, and its 64,878 markers in rules that stock blocks also
 break were not judged. Timing, power and IR drop through the memories rest on their typical-only views and are
-estimates.
+estimates. Sign-off's own comparison of the routed netlist with the RTL passed with a note that 194 of its 40,128
+compare points (squares in the distance lanes) rest on 20,000 random cycles rather than a proof, with ``scan_en`` held
+low. The project's equivalence run in CI proves the placed netlist equal to the RTL, and was not run on the routed
+one.
 
 .. figure:: frozen_outline_placement.png
 
