@@ -27,7 +27,11 @@ add_pdn_stripe -grid m8_straps -layer M8 -width $m8_width -spacing [expr {3 * $r
 add_pdn_connect -grid m8_straps -layers {M8 M9} -cut_pitch $upper_cut_pitch
 
 # macro grids from the M4 pins up to M9
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo [lrepeat 4 $macro_halo] -grid_over_boundary
+# Where a macro's edge minus its halo falls on a row boundary (banks 0, 2, 4 and 6 and the table), the rail there
+# touches the halo, and a grid with the full halo leaves that rail without a stack over the macro's width. The grid's
+# halo is therefore a row shorter than the placement halo below and above the macro.
+set macro_grid_halo [list $macro_halo [expr {$macro_halo - $row_height}] $macro_halo [expr {$macro_halo - $row_height}]]
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo $macro_grid_halo -grid_over_boundary
 add_pdn_stripe -grid macros -layer M5 -width $macro_strap_width -pitch $macro_strap_pitch -offset [expr {$macro_strap_pitch / 2}]
 add_pdn_stripe -grid macros -layer M8 -width $macro_m8_width -spacing $macro_m8_spacing -pitch $macro_m8_pitch \
   -offset $macro_m8_offset
