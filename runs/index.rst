@@ -119,3 +119,19 @@ slow corner with ideal clocks until the clock tree is built.
      - 0
      - 0
      - 12,168
+   * - power_grid_rails
+     - sign-off, power and IR checks, at 57dd342 and 65cfc8c
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 0
+     - not measured
+   * - base_tag
+     - sign-off PASS, clean checkout, run 4 at 65cfc8c, tagged charoite-base
+     - 26.6
+     - 0
+     - 6.4
+     - 0
+     - 0
+     - 12,169

@@ -5,7 +5,7 @@ takes a region-event of up to 32 particle candidates on a 64-bit AXI4-Stream, cl
 winner-take-all recombination, subtracts the event's pileup density times each jet's area, and streams the jets to
 the sorter. It also carries the regionizer's 640-bit candidate broadcast across the block in exactly two cycles, and
 is configured over a 32-bit AHB-Lite port. The block is built in ASAP7 for 800 MHz at the slow corner, with four
-distance lanes, eleven SRAM macros and 58,648 placed cells.
+distance lanes, eleven SRAM macros and about 58,600 placed cells.
 
 ![Routed layout](doc/layout.png)
 
@@ -14,36 +14,37 @@ banks either side of the merge core, jets leaving on the north edge.
 
 ## Targets and results
 
-Figures are from sign-off run 3 on commit 1478008 (`signoff run signoff/charoite.toml -j 8 --record`), in the
-frozen outline, unless the row says otherwise. Memory timing and power rest on typical-only macro views and are
+Figures are from sign-off run 4 of the base revision, on a clean checkout of commit 65cfc8c
+(`signoff run signoff/charoite.toml -j 8 --record`), in the frozen outline, unless the row says otherwise. Memory timing and power rest on typical-only macro views and are
 estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 1.25 ns, slack at least 0 | +29.6 ps | run 3 |
-| hold at FF | slack at least 0 | +6.2 ps | run 3 |
-| scan shift mode, 100 MHz | met in both modes | setup +4.86 ns at SS, hold +6.2 ps at FF | run 3 |
-| uncertainty | 38 ps setup, 8 ps hold | in both modes' SDC | run 3, sdc check |
-| clustering time | at most 1,050 cycles | 720 in the workload, 1,047 worst case by the model's bound | run 3 bench; specification, Cycle budget |
-| broadcast latency | exactly two cycles | two cycles under random data | run 3 bench |
-| SLVT share | at most 28% of cells | 6.7% | own check, run 3 layout |
-| static IR drop | at most 2% per rail | 1.01% VDD, 0.73% VSS | run 3 |
-| outline | 1.5:1, 50% with the final drop | 199.746 by 133.920 um, base at 47.3% | run 3; runs/routed_base.rst |
-| signal layers | M1 to M7, power on M8 and M9 | held | own check, run 3 layout |
-| pin edges | per the specification's floorplan | held | own check, run 3 layout |
-| scan | eight chains, balanced within 10% | 8 chains of 1,578 or 1,579 flops | own checks, run 3 layout |
-| DRC, LVS | no class beyond a stock block's | 0 DRC and 0 router violations, LVS clean | run 3 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | run 3 |
-| coverage | 90% of lines and branches | 100%, 100% | run 3 |
-| placed cells | about 50,000 | 58,648 (48,971 from synthesis) | run 3 |
+| core clock, setup at SS (0.63 V, 100 C) | 1.25 ns, slack at least 0 | +26.6 ps | run 4 |
+| hold at FF | slack at least 0 | +6.4 ps | run 4 |
+| scan shift mode, 100 MHz | met in both modes | setup +4.86 ns at SS, hold +6.4 ps at FF | run 4 |
+| uncertainty | 38 ps setup, 8 ps hold | in both modes' SDC | run 4, sdc check |
+| clustering time | at most 1,050 cycles | 720 in the workload, 1,047 worst case by the model's bound | run 4 bench; specification, Cycle budget |
+| broadcast latency | exactly two cycles | two cycles under random data | run 4 bench |
+| SLVT share | at most 28% of cells | 6.8% | own check, run 4 layout |
+| static IR drop | at most 2% per rail | 0.91% VDD, 0.73% VSS | run 4 |
+| outline | 1.5:1, 50% with the final drop | 199.746 by 133.920 um (26,750 um2, a goal of the limits), base at 47.3% | run 4 |
+| signal layers | M1 to M7, power on M8 and M9 | held | own check, run 4 layout |
+| pin edges | per the specification's floorplan | held | own check, run 4 layout |
+| scan | eight chains, balanced within 10% | 8 chains of 1,578 or 1,579 flops | own checks, run 4 layout |
+| DRC, LVS | no class beyond a stock block's | 0 DRC and 0 router violations, LVS clean | run 4 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | run 4 |
+| coverage | 90% of lines and branches | 100%, 100% | run 4 |
+| placed cells | about 50,000 | 58,582 (48,971 from synthesis) | run 4 |
 
 ## Status
 
-The base revision is signed off: sign-off run 3 on commit 1478008 ended with `SIGNOFF PASS charoite: 28 passed`,
-and the own checks passed on the same layout (clock trees at SS, TT and FF with `clk` skew 26.5 ps at SS, SLVT share,
-layers, the four-state reset simulation and the shift through all eight chains). Nothing is pending, so there is no
-`signoff/pending`. The run is recorded in [runs/frozen_outline.rst](runs/frozen_outline.rst) and its figures in
-`runs/signoff.csv`. `.ci/run` passed from a clean clone with an empty home in 615 s.
+The base revision is signed off: sign-off run 4, on a clean checkout of commit 65cfc8c, ended with
+`SIGNOFF PASS charoite: 28 passed`, and the own checks passed on the same layout (clock trees at SS, TT and FF with
+`clk` skew 25.8 ps at SS, SLVT share, layers, the four-state reset simulation and the shift through all eight
+chains). Nothing is pending, so there is no `signoff/pending`. The run is recorded in
+[runs/base_tag.rst](runs/base_tag.rst) and its figures in `runs/signoff.csv`. The commit that records it is tagged
+`charoite-base`, and the base is rebuilt from that tag.
 
 ## Building
 
