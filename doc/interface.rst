@@ -146,7 +146,7 @@ Clearing CTRL.ENABLE in the middle of an event lets that event finish. Its remai
 Jet stream
 ----------
 
-A jet beat transfers when ``m_jet_tvalid`` and ``m_jet_tready`` are both high at a rising edge of ``clk``. Each event gives one packet of one or more jets, in the order in which they were declared, and the last jet has ``m_jet_tlast``. Packets leave in the order of their events. ``m_jet_tvalid`` stays high until the beat transfers, and ``m_jet_tdata`` and ``m_jet_tlast`` hold meanwhile. A sorter that holds ``m_jet_tready`` low fills the jet FIFO and then stalls the merge loop, which loses no jet.
+A jet beat transfers when ``m_jet_tvalid`` and ``m_jet_tready`` are both high at a rising edge of ``clk``. Each event gives one packet of one or more jets, in the order in which they were declared, and the last jet has ``m_jet_tlast``. Packets leave in the order of their events. ``m_jet_tvalid`` stays high until the beat transfers, and ``m_jet_tdata`` and ``m_jet_tlast`` hold meanwhile. A sorter that holds ``m_jet_tready`` low fills the jet FIFO and then stalls the merge loop, which loses no jet. The fields of a jet beat are given in the specification. In the base revision bits 63:42 are zero, and in the final revision they carry the constituent count and the leading-constituent pT.
 
 ``m_jet_tvalid`` falls as ``rst_n`` falls. A packet cut by the reset is not continued afterwards.
 
@@ -164,7 +164,7 @@ An ERROR response takes two cycles: ``hresp`` high with ``hreadyout`` low, then 
 
 - ``hsize`` is not 3'b010 (only 32-bit accesses are supported),
 - ``haddr[1:0]`` is not zero,
-- the offset is not mapped, including the reserved range 0x100 to 0x13C,
+- the offset is not mapped, which in the base revision includes 0x100 to 0x13C,
 - it addresses the table while CTRL.ENABLE is 1 or STATUS.IDLE is 0,
 - the bridge's core-reset flag is set when the access starts, or sets before the access's last data-phase cycle. An access whose last cycle, with ``hreadyout`` high, has begun ends OKAY.
 
@@ -208,11 +208,11 @@ Offsets are in bytes from the slave's base. Reset values are those after ``rst_n
      - read-only
      - 0
      - events that passed the cycle deadline, modulo 2^32
-   * - 0x100 to 0x13C
-     - reserved
-     -
-     -
-     - the final drop's sixteen response factors; ERROR in the base revision
+   * - 0x100 + 4k, k = 0 to 15
+     - RESPk (final)
+     - read-write
+     - 0x400
+     - bits 11:0 FACTOR: the response factor of eta bin k, unsigned with ten fraction bits (0x400 is unity). Bits 31:12 read 0 and ignore writes. In the base revision these offsets are not mapped and get ERROR.
    * - 0x400 to 0x7FC
      - TABLE
      - read-write
@@ -220,3 +220,27 @@ Offsets are in bytes from the slave's base. Reset values are those after ``rst_n
      - entry ``(offset - 0x400) / 4``: bits 15:0 beam code, 31:16 pair scale
 
 Writes to read-only registers are ignored and get OKAY. Table entries are not reset by either reset. A table read returns the entry as last written.
+
+Response factors (final)
+------------------------
+
+The response factors can be written and read at any time, with the engine enabled and running. An OKAY write is performed in one core cycle, after its request has crossed from ``hclk``, and a read returns the value at the core cycle that performs it, so a read that follows a write to the same register returns the written bits 11:0.
+
+A jet takes the factor of its eta bin in the cycle that it enters the multiplier, two cycles ahead of the jet FIFO. A write that meets jets in flight on the same bin resolves as follows:
+
+- a jet that entered the multiplier before the core cycle that performs the write, and every jet already presented on the jet stream when the write's address phase starts, is scaled by the old factor,
+- a jet that enters the multiplier in or after the cycle that follows the write, and every jet of an event whose last candidate beat is accepted after the write's data phase has ended with OKAY, is scaled by the new factor,
+- any other jet is scaled by the old factor or the new one, each jet by one whole value, and the jets of one event may differ.
+
+Software that needs every jet of an event scaled alike writes the factors while STATUS.IDLE is 1.
+
+.. list-table:: Factors and resets
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - ``rst_n`` alone
+     - Every factor returns to 0x400. A factor write in flight when ``rst_n`` asserts, or started while the core-reset flag is set, ends with ERROR and may or may not take effect, so that factor then holds 0x400 or the written value. The first access after the core reset has released gets ERROR until the core's ready indication has crossed, and then OKAY with the values above.
+   * - ``hresetn`` alone
+     - The factors keep their values, and jets keep being scaled by them. A factor write in flight when ``hresetn`` asserts may or may not take effect. The first access after the fabric reset has released waits, with ``hreadyout`` low, until the previous handshake has returned to idle, and is then performed as usual.
+

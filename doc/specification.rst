@@ -1,7 +1,9 @@
 Charoite-JPS specification
 ==========================
 
-Charoite-JPS is the anti-kt jet clustering and pileup subtraction engine of the Level-1 trigger correlator. It takes one region-event of up to 32 particle candidates on a 64-bit AXI4-Stream, clusters the candidates into anti-kt jets with winner-take-all recombination, subtracts the event's pileup density times each jet's area, and streams the jets to the sorter. The chip carries 54 engines that take bunch crossings in turn, so each engine receives a region-event every 1,080 core cycles and must cluster it within 1,050.
+Charoite-JPS is the anti-kt jet clustering and pileup subtraction engine of the Level-1 trigger correlator. It takes one region-event of up to 32 particle candidates on a 64-bit AXI4-Stream, clusters the candidates into anti-kt jets with winner-take-all recombination, subtracts the event's pileup density times each jet's area, scales the result by a response factor chosen by the jet's eta, and streams the jets to the sorter. The chip carries 54 engines that take bunch crossings in turn, so each engine receives a region-event every 1,080 core cycles and must cluster it within 1,050.
+
+The design has two revisions in one outline. The base revision sends the subtracted pT alone. The final revision, the final drop, adds jet calibration: every jet carries its constituent count and its leading constituent's pT, and its subtracted pT is multiplied by one of sixteen response factors. Items that only the final revision has are marked (final) below.
 
 The block also carries the regionizer's 640-bit candidate broadcast from its west edge to its east edge in exactly two core cycles, and is configured over a 32-bit AHB-Lite port on the fabric clock. The ports, transfers and register map are in the interface description (Charoite-JPS interface). This document gives the function, the number formats, the algorithm and its timing, the floorplan and the clocking.
 
@@ -53,7 +55,7 @@ Every unit runs on the core clock `clk` except the AHB side of `ahb_bridge`, whi
      - working set in flops, global minimum, merge or jet, refresh, neighbour update, repairs, cycle deadline
    * - subtraction unit
      - ``jet_subtract``
-     - density times area subtracted, clamped at zero, jet FIFO, AXI4-Stream master
+     - density times area subtracted, clamped at zero, response factor applied (final), jet FIFO, AXI4-Stream master
    * - inverse-pT table
      - ``invpt_table``
      - one 256x32 single-port memory shared by ingress, merge controller and AHB
@@ -62,7 +64,7 @@ Every unit runs on the core clock `clk` except the AHB side of `ahb_bridge`, whi
      - AHB-Lite slave on ``hclk``, four-phase request and acknowledge to the core, core-reset flag
    * - registers
      - ``cfg_regs``
-     - control, status and counters in the core domain
+     - control, status, counters and the response factors (final) in the core domain
    * - broadcast pipeline
      - ``bcast_pipe``
      - two register stages, one near each edge
@@ -161,19 +163,33 @@ Jet beat
    :header-rows: 1
 
    * - bits
-     - field
+     - base
+     - final
    * - 15:0
      - subtracted pT, saturated at 0xFFFF
+     - calibrated pT, saturated at 0xFFFF
    * - 25:16
+     - eta of the jet axis
      - eta of the jet axis
    * - 35:26
      - phi of the jet axis
+     - phi of the jet axis
    * - 41:36
      - area in patches, 1 to 32
+     - area in patches, 1 to 32
    * - 47:42
-     - zero (constituent count in the final drop)
+     - zero
+     - constituent count, 1 to 32
    * - 63:48
-     - zero (leading-constituent pT in the final drop)
+     - zero
+     - leading-constituent pT, the largest input pT among the jet's constituents
+
+Response factor (final)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A response factor ``F`` is a 12-bit unsigned fixed-point number with ten fraction bits, so its value is ``F / 1024``, from 0 to 4095/1024 (just under 4) in steps of 1/1024. Unity is 0x400. Each factor register holds one factor in bits 11:0 and resets to unity.
+
+The factor is chosen by the eta of the jet axis. The ten-bit eta code is split into sixteen bins of 64 codes each, ``bin = eta[9:6] ^ 4'b1000``, so bin ``k`` holds the codes ``64k - 512`` to ``64k - 449``. Bin 0 starts at -512, bin 7 ends at -1, bin 8 starts at 0 and bin 15 ends at 511. Every eta code lies in exactly one bin, and the bin edges fall on multiples of 64.
 
 Event flow
 ----------
@@ -192,7 +208,7 @@ Events leave in arrival order, and the jets of one event leave in the order in w
 Clustering
 ----------
 
-The working set holds, for each candidate slot 0 to 31: an active bit, pT (21 bits), eta, phi, the pair scale, the beam code, the patch mask, and the nearest neighbour's index and distance code. At load, candidates 0 to n-1 are active and their pT, eta, phi and pair scale come from the store, the beam code from the table entry of their pT, and the patch mask from their patch. Slots n to 31 are inactive.
+The working set holds, for each candidate slot 0 to 31: an active bit, pT (21 bits), eta, phi, the pair scale, the beam code, the patch mask, and the nearest neighbour's index and distance code. In the final revision it also holds the constituent count (6 bits) and the leading-constituent pT (16 bits). At load, candidates 0 to n-1 are active and their pT, eta, phi and pair scale come from the store, the beam code from the table entry of their pT, and the patch mask from their patch. The constituent count is 1 and the leading-constituent pT is the candidate's own pT. Slots n to 31 are inactive.
 
 Comparisons
 ~~~~~~~~~~~
@@ -212,13 +228,14 @@ A merge of ``i`` and ``j``:
 
 - The winner ``w`` is the one with the larger pT, or the lower index when the pT are equal. The loser ``l`` becomes inactive.
 - ``w`` takes the summed pT, keeps its own eta and phi, takes the union of the two patch masks, and takes the pair scale and the limited beam code of the table entry of its new pT.
+- (final) ``w`` takes the sum of the two constituent counts and the larger of the two leading-constituent pT values. Neither takes part in any comparison of the loop, so they change no merge decision and no step's length.
 - Refresh: ``d(x, w)`` is computed for every active ``x`` other than ``w`` and written into row ``w`` and column ``w`` of the matrix.
 - ``w`` takes its new row minimum as its nearest neighbour.
 - Every other active ``x`` is updated in one of three ways. If ``nn_idx_x`` is ``l``, ``x`` is repaired. If ``nn_idx_x`` is ``w``, ``nn_dist_x`` takes the new ``d(x, w)``. Otherwise ``x`` takes ``(d(x, w), w)`` when that orders before ``(nn_dist_x, nn_idx_x)``.
 
 A jet of ``i``:
 
-- The jet is ``i``'s pT, eta, phi and the number of ones in its patch mask. ``i`` becomes inactive.
+- The jet is ``i``'s pT, eta, phi and the number of ones in its patch mask, and in the final revision its constituent count and leading-constituent pT. ``i`` becomes inactive.
 - Every active ``x`` with ``nn_idx_x`` equal to ``i`` is repaired.
 
 A repair gives ``x`` its row minimum over the current matrix, after the step's refresh, so inactive columns and its own column are masked.
@@ -230,7 +247,18 @@ With a table whose beam code and pair scale never rise with the index, the merge
 Pileup subtraction
 ~~~~~~~~~~~~~~~~~~
 
-The patch sums of an event are the 21-bit pT sums of its candidates in each of the 32 patches. The density ``rho`` is the lower median, the sixteenth smallest of the 32 sums. A jet's area ``A`` is the number of patches in its mask. The jet's output pT is ``min(max(pT - rho * A, 0), 0xFFFF)``, with ``rho * A`` computed in 27 bits.
+The patch sums of an event are the 21-bit pT sums of its candidates in each of the 32 patches. The density ``rho`` is the lower median, the sixteenth smallest of the 32 sums. A jet's area ``A`` is the number of patches in its mask. The subtracted pT is ``s = max(pT - rho * A, 0)``, with ``rho * A`` computed in 27 bits, and the base revision sends ``min(s, 0xFFFF)``.
+
+Calibration (final)
+~~~~~~~~~~~~~~~~~~~
+
+The final revision multiplies the 21-bit subtracted pT, before any saturation, by the factor ``F`` of the jet's eta bin, rounds half up and saturates:
+
+``pT_out = min((s * F + 512) >> 10, 0xFFFF)``
+
+The product takes 33 bits. With every factor at unity the output equals the base revision's ``min(s, 0xFFFF)`` exactly, so a block left at reset sends the base revision's bits 41:0. A factor of 0 gives pT 0. The count and the leading-constituent pT are not calibrated.
+
+The multiplier is a two-stage pipeline in the subtraction unit after the subtraction and ahead of the jet FIFO, outside the merge loop. A jet takes its factor from the register of its bin in the cycle that it enters the multiplier, so each jet is scaled by one whole factor value.
 
 Cycle budget
 ------------
@@ -248,17 +276,17 @@ The figure ``cluster_cycles`` is the largest number of core cycles, over the eve
      - 160
    * - merge loop, worst case with every possible repair (below)
      - 857
-   * - subtraction and output of the last jet
-     - 4
+   * - subtraction, calibration (final) and output of the last jet
+     - 4, and 6 in the final revision
    * - total
-     - 1,047
+     - 1,047, and 1,049 in the final revision
 
 A merge step takes 22 cycles: select (3), working-set read of the pair (1), recombination (1), table index and read (3), lane issue of the merged row (8), lane latency (4) and neighbour update (2). The refresh writes of a group leave in the cycle after its lane results. A jet step takes 6 cycles. Repairs issue one row read a cycle from the fourth cycle of the step, and a repair completes four cycles after its read, so a merge step with ``r`` repairs takes ``max(22, r + 8)`` cycles, and a jet step takes 6 cycles without repairs and ``r + 8`` with ``r`` repairs. The winner's new row minimum comes from the lane results and is not a repair. With ``n`` candidates active at the start of a step there are at most ``n - 1`` repairs, so the loop over 32 candidates takes at most the sum over ``n`` from 32 down to 1 of ``max(22, n + 7)``, which is 857 cycles. With ``n`` candidates the fill covers the tiles of ``ceil(n / 4)`` column groups, at ``ceil(16 / LANES)`` lane cycles for an off-diagonal tile and ``ceil(6 / LANES)`` for a diagonal one, plus 2, and the load takes ``n + 4`` cycles. With ``LANES`` lanes the issue term of a merge step is ``ceil(32 / LANES)`` cycles. Three lanes make a merge step 25 cycles and the worst case about 1,137, so an engine with three lanes needs the longer event spacing, and the chip's engine count, that follow from it.
 
 Deadline
 ~~~~~~~~
 
-With four or more lanes, legal events never need more than the budget, so the loop is never cut short. The merge controller keeps a count for each event that is 0 in the first cycle of its fill and rises by one each cycle, including cycles lost to a full jet FIFO. An event whose count exceeds 1,020 (the budget less the 26 cycles to the event's ready and the 4 of the output) in the cycle that declares its last jet is counted in the OVERRUN register. With events at least 1,080 cycles apart a stalling sorter is the only cause. An event sent back to back with the one before it starts its fill while that one still merges, so it can be counted too. In every case the event's jets are still exact.
+With four or more lanes, legal events never need more than the budget, so the loop is never cut short. The merge controller keeps a count for each event that is 0 in the first cycle of its fill and rises by one each cycle, including cycles lost to a full jet FIFO. An event whose count exceeds the deadline in the cycle that declares its last jet is counted in the OVERRUN register. The deadline is the budget less the 26 cycles to the event's ready and the cycles of the output, so 1,020 in the base revision and 1,018 in the final revision. With events at least 1,080 cycles apart a stalling sorter is the only cause. An event sent back to back with the one before it starts its fill while that one still merges, so it can be counted too. In every case the event's jets are still exact.
 
 Shared resources
 ----------------
@@ -392,6 +420,12 @@ Clocking
 The two clocks are asynchronous. The only crossings are the bridge's request and acknowledge, each through a two-flop ``sync_cell``, with address, data and write data held stable from before the request until after the acknowledge, and the core's ready indication, which crosses to ``hclk`` through a ``sync_cell``. The core-reset flag on ``hclk`` is set asynchronously by ``rst_n``.
 
 Clock gates are ICG cells behind ``clock_gate``, with the test enable on ``scan_en``. They gate the working-set entries, the patch accumulators, the median unit's copy of the sums, the registers, the fill's tile registers and the jet FIFO. The broadcast pipeline is not gated.
+
+The final revision's new registers are gated as follows.
+
+- The constituent count and the leading-constituent pT of a working-set entry change exactly when its pT does, at load and when the entry wins a merge. Their enable is therefore the same function as the enable of the entry's pT gate, and they take that gate's clock instead of a gate of their own, which is the matching of a new enable against one already in the netlist (Synthesis of Clock Gating Logic through Factored Form Matching, sections II and III). No enable logic is added, and no node of the merge loop gains a load, so the loop's paths keep their slack. The gate's clock net gains 22 flops an entry.
+- Each response factor register has a gate of its own, enabled by the register write decode of its offset or by the core reset. The decode lies on the register path from the AHB bridge, away from the merge loop.
+- The multiplier's two stages are gated by the valid bit of the stage before, like the other stages of the subtraction unit.
 
 Test
 ----

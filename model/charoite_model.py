@@ -9,13 +9,19 @@ JET_PT_LIMIT = 0xFFFF
 PT_BITS = 21
 DEFAULT_LANES = 4
 
+# response factors, ten fraction bits
+FACTOR_BINS = 16
+FACTOR_BITS = 12
+FACTOR_UNITY = 0x400
+FACTOR_SHIFT = 10
+
 # cycle budget terms
 FILL_LATENCY = 2
 LOAD_LATENCY = 4
 MERGE_FIXED = 3 + 1 + 1 + 3 + 4 + 2
 JET_CYCLES = 6
 REPAIR_OVERHEAD = 8
-OUTPUT_CYCLES = 10
+OUTPUT_CYCLES = 12
 
 
 def signed_field(word, low, width):
@@ -98,19 +104,32 @@ def pair_distance(eta_a, phi_a, scale_a, eta_b, phi_b, scale_b):
     return distance_code(dr2 * scale_value(scale))
 
 
+def eta_bin(eta):
+    return ((eta & 0x3FF) >> 6) ^ 0x8
+
+
+def calibrate(subtracted, factor):
+    return min((subtracted * factor + (1 << (FACTOR_SHIFT - 1))) >> FACTOR_SHIFT, JET_PT_LIMIT)
+
+
 @dataclass
 class Jet:
     pt: int
     eta: int
     phi: int
     area: int
+    count: int
+    leading: int
     subtracted: int = 0
+    calibrated: int = 0
 
     def beat(self):
-        return (self.subtracted
+        return (self.calibrated
                 | (self.eta & 0x3FF) << 16
                 | (self.phi & 0x3FF) << 26
-                | self.area << 36)
+                | self.area << 36
+                | self.count << 42
+                | self.leading << 48)
 
 
 @dataclass
@@ -134,6 +153,8 @@ class Entry:
     mask: int = 0
     nn_idx: int = 0
     nn_dist: int = NO_DISTANCE
+    count: int = 0
+    leading: int = 0
 
 
 @dataclass
@@ -201,11 +222,14 @@ def split_events(beats):
 
 
 class Engine:
-    def __init__(self, table, lanes=DEFAULT_LANES):
+    def __init__(self, table, lanes=DEFAULT_LANES, factors=None):
         if len(table) != 256:
             raise ValueError("table must have 256 entries")
         self.table = list(table)
         self.lanes = lanes
+        self.factors = [FACTOR_UNITY] * FACTOR_BINS if factors is None else list(factors)
+        if len(self.factors) != FACTOR_BINS or any(not 0 <= f < 1 << FACTOR_BITS for f in self.factors):
+            raise ValueError("need sixteen 12-bit factors")
 
     def run(self, beats):
         return [self.event(words) for words in split_events(beats)]
@@ -225,7 +249,8 @@ class Engine:
         for jet in result.jets:
             footprint = density * jet.area
             assert footprint < 1 << 27
-            jet.subtracted = min(max(jet.pt - footprint, 0), JET_PT_LIMIT)
+            jet.subtracted = max(jet.pt - footprint, 0)
+            jet.calibrated = calibrate(jet.subtracted, self.factors[eta_bin(jet.eta)])
 
         count = len(candidates)
         loop = sum(step.cycles for step in result.steps)
@@ -259,6 +284,8 @@ class Engine:
             entry.scale = scales[slot]
             entry.beam = beam_code(self.table[table_index(candidate.pt)])
             entry.mask = 1 << patch_of(candidate.eta, candidate.phi)
+            entry.count = 1
+            entry.leading = candidate.pt
         for slot in range(count):
             entries[slot].nn_dist, entries[slot].nn_idx = self.row_minimum(matrix, entries, slot)
 
@@ -269,7 +296,8 @@ class Engine:
             if chosen.nn_dist <= chosen.beam and chosen.nn_dist != NO_DISTANCE:
                 result.steps.append(self.merge(matrix, entries, i, chosen.nn_idx))
             else:
-                result.jets.append(Jet(chosen.pt, chosen.eta, chosen.phi, bin(chosen.mask).count("1")))
+                result.jets.append(Jet(chosen.pt, chosen.eta, chosen.phi, bin(chosen.mask).count("1"),
+                                       chosen.count, chosen.leading))
                 result.steps.append(self.jet(matrix, entries, i))
 
     @staticmethod
@@ -303,6 +331,8 @@ class Engine:
         winner.pt += loser.pt
         assert winner.pt < 1 << PT_BITS
         winner.mask |= loser.mask
+        winner.count += loser.count
+        winner.leading = max(winner.leading, loser.leading)
         entry = self.table[table_index(winner.pt)]
         winner.scale = pair_scale(entry)
         winner.beam = beam_code(entry)
@@ -365,15 +395,18 @@ def main():
     parser.add_argument("candidates", help="candidate beats, as in tests/cases/NAME.cand.hex")
     parser.add_argument("--table", default="tests/cases/table.hex")
     parser.add_argument("--lanes", type=int, default=DEFAULT_LANES)
+    parser.add_argument("--factors", help="sixteen response factors, as in tests/cases/NAME.factors.hex")
     arguments = parser.parse_args()
 
-    engine = Engine(read_hex(arguments.table), arguments.lanes)
+    factors = read_hex(arguments.factors) if arguments.factors else None
+    engine = Engine(read_hex(arguments.table), arguments.lanes, factors)
     for number, result in enumerate(engine.run(read_beats(arguments.candidates))):
         print(f"event {number}: candidates {len(result.candidates)}, dropped {result.dropped}, "
               f"density {result.density}, jets {len(result.jets)}, repairs {result.repairs}, "
               f"cycles {result.cycles}")
         for jet in result.jets:
-            print(f"  jet pt {jet.pt} eta {jet.eta} phi {jet.phi} area {jet.area} out {jet.subtracted}")
+            print(f"  jet pt {jet.pt} eta {jet.eta} phi {jet.phi} area {jet.area} count {jet.count} "
+                  f"leading {jet.leading} subtracted {jet.subtracted} out {jet.calibrated}")
 
 
 if __name__ == "__main__":

@@ -4,7 +4,7 @@ import os
 import random
 import sys
 
-from model.charoite_model import DEFAULT_LANES, Candidate, Engine
+from model.charoite_model import DEFAULT_LANES, FACTOR_BINS, FACTOR_BITS, FACTOR_UNITY, Candidate, Engine
 from model.table import ANGLE_UNIT, PT_UNIT, build_table
 
 GENERATOR = "model/gen_cases.py"
@@ -226,6 +226,52 @@ def case_random():
     return [random_event(rng) for _ in range(40)]
 
 
+# calibration
+
+# Single hard candidates 115 counts apart in phi stay apart at R = 0.4, so each leaves as a jet on its own axis,
+# with a soft neighbour merged into some of them for counts and leading pT above 1.
+def edge_event(edges, rng):
+    event = []
+    for number, eta in enumerate(edges):
+        phi = -500 + 115 * number
+        event.append(candidate(rng.uniform(20, 200), eta, phi))
+        if number % 2:
+            event.append(candidate(rng.uniform(1, 10), clamp(eta + rng.choice((-3, 3))), phi + 4))
+    return beats(event)
+
+
+def case_calibration():
+    rng = random.Random(1616)
+    edges = []
+    for k in range(FACTOR_BINS):
+        edges += [64 * k - 512, 64 * k - 449]
+    events = [edge_event(edges[start:start + 8], rng) for start in range(0, len(edges), 8)]
+    events += [workload_event(rng) for _ in range(4)]
+    return events
+
+
+def factors_calibration():
+    rng = random.Random(1617)
+    return [rng.randrange(1 << FACTOR_BITS) for _ in range(FACTOR_BINS)]
+
+
+# factor 0 in even bins and the largest factor in odd ones, on hard jets that saturate
+def case_calibration_limits():
+    rng = random.Random(4095)
+    events = []
+    for start in range(0, FACTOR_BINS, 8):
+        edges = [64 * k - 512 + rng.randrange(64) for k in range(start, start + 8)]
+        events.append(edge_event(edges, rng))
+    hard = [candidate(5000, 64 * k - 480, -500 + 115 * (k % 8)) for k in range(1, FACTOR_BINS, 2)]
+    hard += [candidate(rng.uniform(1, 4), 64 * k - 480, -500 + 115 * (k % 8)) for k in range(0, FACTOR_BINS, 2)]
+    events.append(beats(hard))
+    return events
+
+
+def factors_calibration_limits():
+    return [(1 << FACTOR_BITS) - 1 if k % 2 else 0 for k in range(FACTOR_BINS)]
+
+
 CASES = {
     "workload": case_workload,
     "dr1_stale_pointer": case_dr1_stale_pointer,
@@ -236,6 +282,14 @@ CASES = {
     "framing": case_framing,
     "worst_repairs": case_worst_repairs,
     "random": case_random,
+    "calibration": case_calibration,
+    "calibration_limits": case_calibration_limits,
+}
+
+# cases run with factors other than unity
+FACTORS = {
+    "calibration": factors_calibration,
+    "calibration_limits": factors_calibration_limits,
 }
 
 
@@ -263,15 +317,20 @@ def info_text(name, results, lanes):
                      f"cycles {result.cycles}")
         lines.append("  repairs per step: " + " ".join(str(step.repairs) for step in result.steps))
         for jet in result.jets:
-            lines.append(f"  jet pt {jet.pt} eta {jet.eta} phi {jet.phi} area {jet.area} out {jet.subtracted}")
+            lines.append(f"  jet pt {jet.pt} eta {jet.eta} phi {jet.phi} area {jet.area} count {jet.count} "
+                         f"leading {jet.leading} subtracted {jet.subtracted} out {jet.calibrated}")
     return "\n".join(lines) + "\n"
 
 
 def generate(lanes=DEFAULT_LANES):
     table = build_table()
-    engine = Engine(table, lanes)
     files = {"table.hex": hex_lines("inverse-pT table, R = 0.4", 8, table)}
     for name, build in CASES.items():
+        factors = [FACTOR_UNITY] * FACTOR_BINS
+        if name in FACTORS:
+            factors = FACTORS[name]()
+            files[f"{name}.factors.hex"] = hex_lines(name, 3, factors)
+        engine = Engine(table, lanes, factors)
         events = build()
         results = [engine.event(words) for words in events]
         jets = [record for result in results for record in result.jet_beats()]

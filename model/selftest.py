@@ -3,7 +3,8 @@ import random
 import unittest
 
 from model import gen_cases
-from model.charoite_model import (NO_DISTANCE, Candidate, Engine, Jet, code_value, distance_code, fill_cycles,
+from model.charoite_model import (FACTOR_BINS, FACTOR_UNITY, NO_DISTANCE, Candidate, Engine, Jet, calibrate,
+                                  code_value, distance_code, eta_bin, fill_cycles,
                                   jet_cycles, load_cycles, merge_cycles, pair_distance, patch_of, read_hex,
                                   scale_value, table_index)
 from model.table import (ANGLE_UNIT, RADIUS, SCALE, USED_ENTRIES, beam_value, build_table, index_range,
@@ -133,7 +134,8 @@ class FormatTest(unittest.TestCase):
     def test_beats(self):
         word = Candidate(0x1234, -3, 200, 5).beat(ignored=0x1FFFFFF)
         self.assertEqual(Candidate.from_beat(word), Candidate(0x1234, -3, 200, 5))
-        self.assertEqual(Jet(0, -1, -2, 32, 0xFFFF).beat(), 0x20FFBFFFFFF)
+        self.assertEqual(Jet(0, -1, -2, 32, 0, 0, 0, 0xFFFF).beat(), 0x20FFBFFFFFF)
+        self.assertEqual(Jet(0, 0, 0, 1, 32, 0xFFFF, 0, 0).beat(), 0xFFFF_8010_0000_0000)
 
     def test_density_is_lower_median(self):
         event = [Candidate(patch + 1, (patch // 8) * 256 - 500, (patch % 8) * 128 - 500) for patch in range(32)]
@@ -206,7 +208,42 @@ class ClusteringTest(unittest.TestCase):
     def test_full_scale_saturates(self):
         result = run([Candidate(0xFFFF, 10 * n, 0) for n in range(5)])
         self.assertEqual(jet_tuples(result), [(5 * 0xFFFF, 0, 0)])
-        self.assertEqual(result.jets[0].subtracted, 0xFFFF)
+        self.assertEqual(result.jets[0].calibrated, 0xFFFF)
+        self.assertEqual((result.jets[0].count, result.jets[0].leading), (5, 0xFFFF))
+
+    def test_eta_bins(self):
+        self.assertEqual([eta_bin(eta) for eta in (-512, -449, -448, -1, 0, 63, 64, 511)], [0, 0, 1, 7, 8, 8, 9, 15])
+        for k in range(FACTOR_BINS):
+            self.assertEqual({eta_bin(eta) for eta in range(64 * k - 512, 64 * k - 448)}, {k})
+
+    def test_calibration(self):
+        for subtracted in (0, 1, 511, 0xFFFF, 0x10000, (1 << 21) - 1):
+            self.assertEqual(calibrate(subtracted, FACTOR_UNITY), min(subtracted, 0xFFFF))
+            self.assertEqual(calibrate(subtracted, 0), 0)
+        self.assertEqual(calibrate(1, 0x200), 1)
+        self.assertEqual(calibrate(1, 0x1FF), 0)
+        self.assertEqual(calibrate(3, 0x155), 1)
+        self.assertEqual(calibrate(16389, 0xFFF), 0xFFFF)
+        self.assertEqual(calibrate(16383, 0xFFF), 65516)
+
+    def test_unity_factors_give_base_beats(self):
+        rng = random.Random(12)
+        for _ in range(50):
+            words = gen_cases.random_event(rng)
+            result = Engine(TABLE).event(words)
+            for jet in result.jets:
+                self.assertEqual(jet.calibrated, min(jet.subtracted, 0xFFFF))
+
+    def test_counts_and_leading(self):
+        rng = random.Random(13)
+        for _ in range(100):
+            words = gen_cases.random_event(rng)
+            result = Engine(TABLE).event(words)
+            self.assertEqual(sum(jet.count for jet in result.jets), len(result.candidates))
+            leading = max((c.pt for c in result.candidates), default=0)
+            self.assertEqual(max(jet.leading for jet in result.jets), leading)
+            for jet in result.jets:
+                self.assertLessEqual(jet.leading, jet.pt)
 
     def test_every_candidate_leaves_once(self):
         rng = random.Random(9)
