@@ -158,7 +158,7 @@ In functional mode ``bcast_out[n]`` equals ``bcast_in[n]`` as sampled two rising
 AHB-Lite slave
 --------------
 
-A transfer starts in an address phase with ``hsel``, ``hready`` and ``htrans[1]`` high at a rising edge of ``hclk``. Its write data is taken in the data phase. The data phase ends with ``hreadyout`` high. Every OKAY access crosses to the core domain, so it has wait states (four to six ``hclk`` cycles). Size, alignment, map and core-reset errors are answered on ``hclk`` without crossing. IDLE and BUSY transfers, and cycles without ``hsel``, get a zero-wait OKAY.
+A transfer starts in an address phase with ``hsel``, ``hready`` and ``htrans[1]`` high at a rising edge of ``hclk``. The bridge leaves reset at the second rising edge of ``hclk`` after ``hresetn`` rises, and the first address phase may be sampled at the third, so the fabric's masters must be released by a reset that is synchronized the same way or later. A transfer sampled earlier is lost even though ``hreadyout`` is high. Its write data is taken in the data phase. The data phase ends with ``hreadyout`` high. Every OKAY access crosses to the core domain, so it has wait states (four to six ``hclk`` cycles). Size, alignment, map and core-reset errors are answered on ``hclk`` without crossing. IDLE and BUSY transfers, and cycles without ``hsel``, get a zero-wait OKAY.
 
 An ERROR response takes two cycles: ``hresp`` high with ``hreadyout`` low, then ``hresp`` high with ``hreadyout`` high. ``hrdata`` is zero on an ERROR and on every write. An access gets ERROR when:
 
@@ -192,7 +192,7 @@ Offsets are in bytes from the slave's base. Reset values are those after ``rst_n
      - STATUS
      - read-only
      - 0x3 (idle and ready)
-     - bit 0 IDLE: no event in ingress, store, fill, merge loop or jet FIFO. Bit 1 READY: the core is out of reset. Bits 11:8 STORED: store slots held (0 to 8). Other bits read 0.
+     - bit 0 IDLE: no event in ingress, store, fill, merge loop, subtraction and multiplier stages or jet FIFO. Bit 1 READY: the core is out of reset. Bits 11:8 STORED: store slots held (0 to 8). Other bits read 0.
    * - 0x008
      - EVENTS
      - read-only
@@ -232,7 +232,9 @@ A jet takes the factor of its eta bin in the cycle that it enters the multiplier
 - a jet that enters the multiplier in or after the cycle that follows the write, and every jet of an event whose last candidate beat is accepted after the write's data phase has ended with OKAY, is scaled by the new factor,
 - any other jet is scaled by the old factor or the new one, each jet by one whole value, and the jets of one event may differ.
 
-Software that needs every jet of an event scaled alike writes the factors while STATUS.IDLE is 1.
+Jets enter the multiplier in the order in which they leave on the jet stream, so within one bin the factors seen on the stream follow the order of the writes. Once a jet of a bin leaves scaled by a written value, no later jet of that bin leaves scaled by a value written before it.
+
+To have every jet of an event scaled alike, software clears CTRL.ENABLE, waits for STATUS.IDLE to read 1, writes the factors and sets CTRL.ENABLE again. IDLE alone is not enough with the engine enabled, because an event can arrive in the next cycle.
 
 .. list-table:: Factors and resets
    :header-rows: 1
@@ -240,7 +242,7 @@ Software that needs every jet of an event scaled alike writes the factors while 
    * - event
      - outcome
    * - ``rst_n`` alone
-     - Every factor returns to 0x400. A factor write in flight when ``rst_n`` asserts, or started while the core-reset flag is set, ends with ERROR and may or may not take effect, so that factor then holds 0x400 or the written value. The first access after the core reset has released gets ERROR until the core's ready indication has crossed, and then OKAY with the values above.
+     - Every factor returns to 0x400. A factor write whose last data-phase cycle has begun when the core-reset flag sets ends OKAY, and one in flight before that ends with ERROR. Either may or may not take effect, so that factor then holds 0x400 or the written value. A write that starts while the flag is set gets ERROR without crossing and has no effect. The first access after the core reset has released gets ERROR until the core's ready indication has crossed, and then OKAY with the values above.
    * - ``hresetn`` alone
      - The factors keep their values, and jets keep being scaled by them. A factor write in flight when ``hresetn`` asserts may or may not take effect. The first access after the fabric reset has released waits, with ``hreadyout`` low, until the previous handshake has returned to idle, and is then performed as usual.
 

@@ -341,7 +341,7 @@ Each domain has an active-low reset that asserts asynchronously at the pin and r
    * - reset
      - effect
    * - ``rst_n`` alone
-     - Every event in the block is abandoned: the store is emptied, the working set cleared, the matrix buffers are free, the jet FIFO is emptied, and a half-sent jet packet is cut. CTRL returns to 0, so the engine is disabled, and the counters return to 0. The table keeps its contents, except that an entry whose write was in flight may or may not hold the new value. ``s_cand_tready`` and ``m_jet_tvalid`` fall as the pin falls and stay low until the core reset has released. The broadcast pipeline is not reset and keeps its two-cycle latency. The AHB bridge sets its core-reset flag at once, and every access from then until the core's ready indication has crossed back gets an ERROR response, including one in flight when the flag sets.
+     - Every event in the block is abandoned: the store is emptied, the working set cleared, the matrix buffers are free, the jet FIFO is emptied, and a half-sent jet packet is cut. The subtraction and multiplier stages are emptied. CTRL returns to 0, so the engine is disabled, the counters return to 0, and in the final revision every response factor returns to unity. The table keeps its contents, except that an entry whose write was in flight may or may not hold the new value. ``s_cand_tready`` and ``m_jet_tvalid`` fall as the pin falls and stay low until the core reset has released. The broadcast pipeline is not reset and keeps its two-cycle latency. The AHB bridge sets its core-reset flag at once, and every access from then until the core's ready indication has crossed back gets an ERROR response, including one in flight when the flag sets.
    * - ``hresetn`` alone
      - The AHB bridge returns to idle with ``hreadyout`` high and ``hresp`` low. An access in flight is abandoned on the fabric side, and a write in flight may or may not take effect in the core. The core keeps running, and its registers and table keep their values. The first access after the reset waits, with ``hreadyout`` low, until the previous handshake has returned to idle.
 
@@ -423,9 +423,9 @@ Clock gates are ICG cells behind ``clock_gate``, with the test enable on ``scan_
 
 The final revision's new registers are gated as follows.
 
-- The constituent count and the leading-constituent pT of a working-set entry change exactly when its pT does, at load and when the entry wins a merge. Their enable is therefore the same function as the enable of the entry's pT gate, and they take that gate's clock instead of a gate of their own, which is the matching of a new enable against one already in the netlist (Synthesis of Clock Gating Logic through Factored Form Matching, sections II and III). No enable logic is added, and no node of the merge loop gains a load, so the loop's paths keep their slack. The gate's clock net gains 22 flops an entry.
+- The constituent count and the leading-constituent pT of a working-set entry are written exactly when its pT is written, at load and when the entry wins a merge (its value may stay the same, as when the loser's pT is 0, but the count still rises). Their enable is therefore the same function as the enable of the entry's pT gate, and they take that gate's clock instead of a gate of their own, which is the matching of a new enable against one already in the netlist (Synthesis of Clock Gating Logic through Factored Form Matching, sections II and III). No enable logic is added. The gate's clock net gains 22 flops an entry, and the merge's read of the pair, whose select lines the loop drives, gains the count and leading-pT legs of every entry. Both loads are on the loop's paths, so the loop's setup slack at SS, the gates' enable setup included, is reported at placement before and after the change.
 - Each response factor register has a gate of its own, enabled by the register write decode of its offset or by the core reset. The decode lies on the register path from the AHB bridge, away from the merge loop.
-- The multiplier's two stages are gated by the valid bit of the stage before, like the other stages of the subtraction unit.
+- The data flops of the multiplier's two stages are gated by the valid bit of the stage before. The valid bits themselves are not gated and reset synchronously with the core, so a stage that is not loaded empties, and a core reset clears every stage.
 
 Test
 ----
