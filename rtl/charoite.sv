@@ -86,6 +86,8 @@ module charoite #(
   logic [5:0]          jet_area;
   logic                jet_last;
   logic [20:0]         jet_density;
+  logic [5:0]          jet_count;
+  logic [15:0]         jet_leading;
   logic                event_done;
   logic                overrun;
   logic                core_busy;
@@ -133,6 +135,7 @@ module charoite #(
   logic                host_table_write;
   logic [7:0]          host_table_index;
   logic [31:0]         host_table_wdata;
+  logic [191:0]        factors;
 
   // the chains are stitched after placement
   assign scan_out = '0;
@@ -287,6 +290,8 @@ module charoite #(
     .jet_area        (jet_area),
     .jet_last        (jet_last),
     .jet_density     (jet_density),
+    .jet_count       (jet_count),
+    .jet_leading     (jet_leading),
     .jet_ready       (jet_ready),
     .event_done      (event_done),
     .overrun         (overrun),
@@ -387,6 +392,9 @@ module charoite #(
     .jet_area     (jet_area),
     .jet_last     (jet_last),
     .jet_density  (jet_density),
+    .jet_count    (jet_count),
+    .jet_leading  (jet_leading),
+    .factors      (factors),
     .m_jet_tdata  (m_jet_tdata),
     .m_jet_tvalid (m_jet_tvalid),
     .m_jet_tlast  (m_jet_tlast),
@@ -443,7 +451,8 @@ module charoite #(
     .table_write    (host_table_write),
     .table_index    (host_table_index),
     .table_wdata    (host_table_wdata),
-    .table_data     (table_data)
+    .table_data     (table_data),
+    .factors        (factors)
   );
 
 endmodule

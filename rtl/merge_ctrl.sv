@@ -32,6 +32,8 @@ module merge_ctrl #(
   output logic [5:0]           jet_area,
   output logic                 jet_last,
   output logic [20:0]          jet_density,
+  output logic [5:0]           jet_count,
+  output logic [15:0]          jet_leading,
   input  logic                 jet_ready,
 
   output logic                 event_done,
@@ -71,7 +73,7 @@ module merge_ctrl #(
   localparam int STEPS = (32 + LANES - 1) / LANES;
   localparam int MERGE_LAST = 13 + STEPS;
   localparam int JET_LAST = 5;
-  localparam logic [10:0] DEADLINE = 11'd1020;
+  localparam logic [10:0] DEADLINE = 11'd1018;
   localparam logic [20:0] NEUTRAL = {16'hFFFF, 5'd31};
 
   typedef enum logic [1:0] {
@@ -119,6 +121,8 @@ module merge_ctrl #(
   logic [31:0] ws_mask [32];
   logic [4:0]  ws_nn_index [32];
   logic [15:0] ws_nn_dist [32];
+  logic [5:0]  ws_count [32];
+  logic [15:0] ws_leading [32];
   logic [31:0] active_bits;
 
   // event state
@@ -177,6 +181,8 @@ module merge_ctrl #(
   logic [4:0]  winner_q;
   logic [20:0] sum_q;
   logic [31:0] union_q;
+  logic [5:0]  merged_count_q;
+  logic [15:0] merged_leading_q;
   logic [4:0]  winner;
   logic [4:0]  loser;
   logic        winner_is_selected;
@@ -411,6 +417,10 @@ module merge_ctrl #(
   logic [20:0] partner_pt;
   logic [31:0] selected_mask;
   logic [31:0] partner_mask;
+  logic [5:0]  selected_count;
+  logic [5:0]  partner_count;
+  logic [15:0] selected_leading;
+  logic [15:0] partner_leading;
   logic [31:0] points_to_selected;
   logic [31:0] points_to_partner;
   logic        pair_read;
@@ -422,6 +432,10 @@ module merge_ctrl #(
   assign partner_pt = ws_pt[select_partner];
   assign selected_mask = ws_mask[select_index];
   assign partner_mask = ws_mask[select_partner];
+  assign selected_count = ws_count[select_index];
+  assign partner_count = ws_count[select_partner];
+  assign selected_leading = ws_leading[select_index];
+  assign partner_leading = ws_leading[select_partner];
   assign winner_is_selected = (selected_pt > partner_pt) || ((selected_pt == partner_pt) && (select_index < select_partner));
   assign winner = winner_is_selected ? select_index : select_partner;
 
@@ -470,6 +484,8 @@ module merge_ctrl #(
     if (pair_read) begin
       sum_q <= selected_pt + partner_pt;
       union_q <= selected_mask | partner_mask;
+      merged_count_q <= selected_count + partner_count;
+      merged_leading_q <= (selected_leading > partner_leading) ? selected_leading : partner_leading;
     end
   end
 
@@ -483,6 +499,8 @@ module merge_ctrl #(
       jet_area <= '0;
       jet_last <= 1'b0;
       jet_density <= '0;
+      jet_count <= '0;
+      jet_leading <= '0;
       jet_declared <= 1'b0;
       last_declared <= 1'b0;
     end else begin
@@ -494,6 +512,8 @@ module merge_ctrl #(
         jet_area <= ones(selected_mask);
         jet_last <= select_last;
         jet_density <= loop_density;
+        jet_count <= selected_count;
+        jet_leading <= selected_leading;
       end else if (jet_declaring) begin
         jet_valid <= 1'b0;
       end
@@ -656,6 +676,8 @@ module merge_ctrl #(
     logic [9:0]  phi_q;
     logic [20:0] pt_q;
     logic [31:0] mask_q;
+    logic [5:0]  count_q;
+    logic [15:0] leading_q;
     logic [15:0] scale_q;
     logic [15:0] beam_q;
     logic [20:0] neighbour_q;
@@ -729,9 +751,12 @@ module merge_ctrl #(
       phi_q <= word[35:26];
     end
 
+    // count and leading pT are written exactly when pT is, so they share its gate
     always_ff @(posedge pt_clock) begin
       pt_q <= write_data ? {5'b00000, word[15:0]} : sum_q;
       mask_q <= write_data ? patch_mask(word) : union_q;
+      count_q <= write_data ? 6'd1 : merged_count_q;
+      leading_q <= write_data ? word[15:0] : merged_leading_q;
     end
 
     always_ff @(posedge scale_clock) begin
@@ -750,6 +775,8 @@ module merge_ctrl #(
     assign ws_phi[x] = phi_q;
     assign ws_pt[x] = pt_q;
     assign ws_mask[x] = mask_q;
+    assign ws_count[x] = count_q;
+    assign ws_leading[x] = leading_q;
     assign ws_scale[x] = scale_q;
     assign ws_beam[x] = beam_q;
     assign ws_nn_dist[x] = neighbour_q[20:5];

@@ -42,11 +42,6 @@ names = ["scan_lockup_*"]
 reason = "lockup latches join the two chains that pass from one clock domain to the other"
 
 [[allow]]
-what = "constant_output"
-names = ["m_jet_tdata[42]", "m_jet_tdata[43]", "m_jet_tdata[44]", "m_jet_tdata[45]", "m_jet_tdata[46]", "m_jet_tdata[47]", "m_jet_tdata[48]", "m_jet_tdata[49]", "m_jet_tdata[50]", "m_jet_tdata[51]", "m_jet_tdata[52]", "m_jet_tdata[53]", "m_jet_tdata[54]", "m_jet_tdata[55]", "m_jet_tdata[56]", "m_jet_tdata[57]", "m_jet_tdata[58]", "m_jet_tdata[59]", "m_jet_tdata[60]", "m_jet_tdata[61]", "m_jet_tdata[62]", "m_jet_tdata[63]"]
-reason = "bits 63:42 of a jet beat are zero in the base revision and carry the final drop's constituent count and leading pT"
-
-[[allow]]
 what = "unread_input"
 names = ["s_cand_tdata[39]", "s_cand_tdata[40]", "s_cand_tdata[41]", "s_cand_tdata[42]", "s_cand_tdata[43]", "s_cand_tdata[44]", "s_cand_tdata[45]", "s_cand_tdata[46]", "s_cand_tdata[47]", "s_cand_tdata[48]", "s_cand_tdata[49]", "s_cand_tdata[50]", "s_cand_tdata[51]", "s_cand_tdata[52]", "s_cand_tdata[53]", "s_cand_tdata[54]", "s_cand_tdata[55]", "s_cand_tdata[56]", "s_cand_tdata[57]", "s_cand_tdata[58]", "s_cand_tdata[59]", "s_cand_tdata[60]", "s_cand_tdata[61]", "s_cand_tdata[62]", "s_cand_tdata[63]", "htrans[0]"]
 reason = "bits 63:39 of a candidate beat are ignored, and a sequential transfer is handled as a non-sequential one"
