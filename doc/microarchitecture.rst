@@ -48,9 +48,9 @@ Ports to the rest of the block keep the names of the specification and of the pe
      - out, out, in
      - 1, 8, 32
      - table read, data two cycles after the request
-   * - ``jet_valid``, ``jet_pt``, ``jet_eta``, ``jet_phi``, ``jet_area``, ``jet_last``, ``jet_density``
+   * - ``jet_valid``, ``jet_pt``, ``jet_eta``, ``jet_phi``, ``jet_area``, ``jet_last``, ``jet_density``, ``jet_count``, ``jet_leading``
      - out
-     - 1, 21, 10, 10, 6, 1, 21
+     - 1, 21, 10, 10, 6, 1, 21, 6, 16
      - jet to ``jet_subtract``, held until ``jet_ready``
    * - ``jet_ready``
      - in
@@ -219,7 +219,7 @@ At most two events are in the core at once, one in the fill and one in the load 
 
 The load of an event starts once the previous event has left the merge loop and the event's fill has issued its last store read (``fill_read_done``). The fill may still be writing the matrix then. The load issues its row reads in order, and a row read waits until ``fill_rows_done`` shows the row's group complete. ``slot_release`` pulses in the last load cycle, and the first step starts in the next cycle.
 
-``merge_ctrl`` counts the cycles of each event from the first cycle of its fill, in which the count is 0, and saturates the count at 2,047. ``event_done`` pulses in the cycle that declares the event's last jet, and ``overrun`` pulses with it when the count in that cycle exceeds 1,020.
+``merge_ctrl`` counts the cycles of each event from the first cycle of its fill, in which the count is 0, and saturates the count at 2,047. ``event_done`` pulses in the cycle that declares the event's last jet, and ``overrun`` pulses with it when the count in that cycle exceeds 1,018.
 
 Fill
 ----
@@ -253,7 +253,7 @@ A row read goes through four register stages: the banks' output registers, the m
 Merge controller
 ----------------
 
-The working set is 32 entries of flops, each with five clock gates: eta and phi, pT and patch mask, pair scale, beam code, and the nearest neighbour. The active bits are ungated. An entry's nearest neighbour is the 21-bit value ``{code, index}``, and the neutral value ``{0xFFFF, 31}`` orders after every row minimum.
+The working set is 32 entries of flops, each with five clock gates: eta and phi, pT and patch mask, pair scale, beam code, and the nearest neighbour. The active bits are ungated. The constituent count (6 bits) and the leading-constituent pT (16 bits) of an entry are written in exactly the cycles that write its pT, so they are clocked by the pT gate and add no enable logic. Neither reaches the select tree, the winner comparison or the table index. An entry's nearest neighbour is the 21-bit value ``{code, index}``, and the neutral value ``{0xFFFF, 31}`` orders after every row minimum.
 
 Load
 ~~~~
@@ -270,7 +270,7 @@ The load of ``n`` candidates runs these actions, counted from its first cycle ``
    * - ``2p`` (``p < ceil(n / 2)``)
      - store read of pair ``p``
    * - ``2p + 2``
-     - entries ``2p`` and ``2p + 1`` take pT, eta, phi, pair scale and patch mask
+     - entries ``2p`` and ``2p + 1`` take pT, eta, phi, pair scale and patch mask, a count of 1 and their own pT as leading pT
    * - ``k + 2`` (``k < n``)
      - table index of candidate ``k``, from the even store word or the odd pT kept from the cycle before
    * - ``k + 5``
@@ -297,9 +297,9 @@ Each step runs this schedule, with ``Q = ceil(32 / LANES)``:
    * - 1
      - select: last two levels, giving ``i``, ``j = nn_idx_i``, merge or jet, and whether ``i`` is the last active slot
    * - 2
-     - pair read: pT of ``i`` and ``j``, winner and loser, summed pT, mask union, repair set; the loser (or ``i``) leaves the active set, the repaired slots and the winner take the neutral value, and a jet is registered on the jet port
+     - pair read: pT, count and leading pT of ``i`` and ``j``, winner and loser, summed pT, mask union, summed count, larger leading pT, repair set; the loser (or ``i``) leaves the active set, the repaired slots and the winner take the neutral value, and a jet is registered on the jet port
    * - 3
-     - first repair read; the winner takes its pT and mask
+     - first repair read; the winner takes its pT, mask, count and leading pT
    * - 4
      - table index of the summed pT
    * - 5
@@ -363,7 +363,39 @@ These figures were measured in simulation of the four units with the reference m
      - 985
      - 970
 
-With four lanes the worst event declares its last jet 998 cycles after its fill starts, 22 cycles inside the deadline of 1,020. With three lanes the worst event passes the deadline.
+With four lanes the worst event declares its last jet 998 cycles after its fill starts, 20 cycles inside the deadline of 1,018. With three lanes the worst event passes the deadline.
+
+Jet output
+----------
+
+``jet_subtract`` takes a declared jet through five register stages to the jet FIFO and then to the stream's output register. With the FIFO empty and the sorter ready, the jet is presented six cycles after the cycle that declares it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle after the declaration
+     - registers that hold the jet
+     - computed on the way in
+   * - 1
+     - ``taken_*``
+     - the jet's fields, loaded at the handshake
+   * - 2
+     - ``product``, ``product_*``
+     - density times area
+   * - 3
+     - ``operand_*``
+     - subtraction clamped at zero (21 bits), and the factor of the eta bin from ``cfg_regs``
+   * - 4
+     - ``scaled_*``
+     - subtracted pT times the factor, plus 512
+   * - 5
+     - FIFO entry
+     - bits 25:10 of the product, or 0xFFFF when a higher bit is set
+   * - 6
+     - ``out_fields``, ``out_valid``
+     - stream output
+
+The factor is selected by ``product_eta`` in cycle 2, the cycle in which the jet enters the multiplier. The multiplier stages ``operand_*`` and ``scaled_*`` each have one clock gate, enabled by the valid bit of the stage before (``product_valid`` and ``operand_valid``). The valid bits are plain flops with a synchronous reset. ``held`` counts every jet from the handshake to the output register, so ``jet_ready`` keeps the FIFO from overflowing and ``busy`` covers the subtraction and multiplier stages. ``cfg_regs`` holds the sixteen 12-bit factors, each behind its own clock gate, and passes them to ``jet_subtract`` as one 192-bit bus, factor ``k`` in bits ``12k + 11`` to ``12k``.
 
 Assertions
 ----------
