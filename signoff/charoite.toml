@@ -10,6 +10,14 @@ synth = "build/flow/synth/charoite.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
+# The final revision keeps the base revision's outline, pins and macro places. signoff/base_floorplan.def is written
+# from the routed base by signoff/base_floorplan.tcl, and holds the die, the core's first and last rows, every pin
+# and the eleven macros, so placement compares the macros alone.
+[frozen]
+start = "signoff/base_floorplan.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "the final revision is laid out in the base revision's frozen floorplan"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/charoite.func.sdc"]
