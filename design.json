@@ -76,7 +76,9 @@
       "+test=reset_core",
       "+test=reset_short",
       "+test=reset_fabric",
-      "+test=random"
+      "+test=random",
+      "+test=calibration",
+      "+test=reset_factors"
     ]
   },
   "spec": "doc/specification.rst",

@@ -272,6 +272,45 @@ def factors_calibration_limits():
     return [(1 << FACTOR_BITS) - 1 if k % 2 else 0 for k in range(FACTOR_BINS)]
 
 
+def factors_unity():
+    return [FACTOR_UNITY] * FACTOR_BINS
+
+
+# Event k puts eight hard jets in eta bin k and one in each neighbouring bin. The candidates stand 100 counts
+# apart in phi, beyond R = 0.4, so the jets of bin k leave over about 50 cycles for a factor write to meet.
+def bin_event(k, rng):
+    event = []
+    for number in range(10):
+        target = k
+        if number == 3:
+            target = (k - 1) % FACTOR_BINS
+        elif number == 7:
+            target = (k + 1) % FACTOR_BINS
+        eta = 64 * target - 512 + rng.randrange(8, 56)
+        phi = -500 + 100 * number
+        event.append(candidate(rng.uniform(20, 200), eta, phi))
+        if number % 3 == 0:
+            event.append(candidate(rng.uniform(1, 5), eta + rng.choice((-3, 3)), phi + 3))
+    rng.shuffle(event)
+    return beats(event)
+
+
+def case_factor_write():
+    rng = random.Random(2048)
+    return [bin_event(k, rng) for k in range(FACTOR_BINS)]
+
+
+# the two sets differ by at least 0x100 in every bin, so every jet of 20 GeV or more tells them apart
+def factors_factor_write():
+    rng = random.Random(2049)
+    return [rng.randrange(0x100, 0x800) for _ in range(FACTOR_BINS)]
+
+
+def factors_factor_write_after():
+    rng = random.Random(2050)
+    return [rng.randrange(0x900, 1 << FACTOR_BITS) for _ in range(FACTOR_BINS)]
+
+
 CASES = {
     "workload": case_workload,
     "dr1_stale_pointer": case_dr1_stale_pointer,
@@ -284,12 +323,21 @@ CASES = {
     "random": case_random,
     "calibration": case_calibration,
     "calibration_limits": case_calibration_limits,
+    "factor_write": case_factor_write,
 }
 
 # cases run with factors other than unity
 FACTORS = {
     "calibration": factors_calibration,
     "calibration_limits": factors_calibration_limits,
+    "factor_write": factors_factor_write,
+}
+
+# further factor sets of a case, written as NAME.SET.factors.hex and NAME.SET.jets.hex, for jets that
+# may take either of two factor values
+ALTERNATES = {
+    "calibration": {"unity": factors_unity},
+    "factor_write": {"after": factors_factor_write_after},
 }
 
 
@@ -337,6 +385,14 @@ def generate(lanes=DEFAULT_LANES):
         files[f"{name}.cand.hex"] = hex_lines(name, 17, beat_records(events))
         files[f"{name}.jets.hex"] = hex_lines(name, 17, [int(last) << 64 | data for data, last in jets])
         files[f"{name}.info.txt"] = info_text(name, results, lanes)
+        for label, choose in ALTERNATES.get(name, {}).items():
+            factors = choose()
+            files[f"{name}.{label}.factors.hex"] = hex_lines(f"{name}, {label}", 3, factors)
+            engine = Engine(table, lanes, factors)
+            results = [engine.event(words) for words in events]
+            jets = [record for result in results for record in result.jet_beats()]
+            files[f"{name}.{label}.jets.hex"] = hex_lines(f"{name}, {label}", 17,
+                                                          [int(last) << 64 | data for data, last in jets])
     return files
 
 
