@@ -12,7 +12,7 @@ define run_stage
 	$(LAYOUT) flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 || (tail -20 $(FLOW_DIR)/$(1).log; exit 1)
 endef
 
-.PHONY: synth floorplan place early check-floorplan check-floorplan-bad eqcheck picture check-wrappers
+.PHONY: synth floorplan place early check-floorplan check-floorplan-bad eqcheck picture check-wrappers loop-slack
 
 # synthesis
 RTL_LIST ?= $(FLOW_DIR)/synth/files.txt
@@ -60,6 +60,14 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/picture.tcl
 	  || (tail -20 $(FLOW_DIR)/picture.log; exit 1)
 
 picture: $(FLOW_DIR)/place.png
+
+# slack of the merge loop's select, pair read and pT gate paths at placement
+$(FLOW_DIR)/reports/loop_slack.txt: $(FLOW_DIR)/place.odb scripts/loop_slack.tcl
+	$(LAYOUT) scripts/loop_slack.tcl > $(FLOW_DIR)/loop_slack.log 2>&1 || (tail -20 $(FLOW_DIR)/loop_slack.log; exit 1)
+	grep '^loop_slack' $(FLOW_DIR)/loop_slack.log > $@
+	cat $@
+
+loop-slack: $(FLOW_DIR)/reports/loop_slack.txt
 
 # checks
 early: $(FLOW_DIR)/place.odb
