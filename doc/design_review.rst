@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and reviewed a second time later from the same two documents. Each finding below gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Test names are the testbench's runs (``+test=NAME``) and the model's cases (``tests/cases/NAME``).
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and reviewed a second time later from the same two documents. The final revision's jet calibration was reviewed in the same way before its RTL was written. Each finding below gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Test names are the testbench's runs (``+test=NAME``) and the model's cases (``tests/cases/NAME``).
 
 First review
 ------------
@@ -118,3 +118,46 @@ Second review
      - serious
      - The density is copied into the working set at load, and only then is the slot released.
      - twelve events back to back in run ``framing``, each with its own density
+
+Final revision
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - FR-1
+     - The plan claimed that sharing the pT gates with the new count and leading-pT flops added no load to the merge loop. The pair read, addressed by the select's ``i`` and ``nn_idx_i``, gains the count and leading-pT legs of all 32 entries (1,408 mux inputs), and each shared gate drives 22 more flops. A merge whose loser has pT 0 also leaves pT unchanged while the count rises, so "changes exactly when pT does" was false.
+     - medium
+     - The claim is removed. The added loads are listed, the loop's setup slack at SS, gate enables included, is reported at placement before and after the change, and the enable is stated as written exactly when pT is written.
+     - the loop's slack at placement; case ``single_zero_pt`` (a pT-0 candidate merged into a 30 GeV one, count 2) in run ``review``
+   * - FR-2
+     - With the multiplier's stages gated by the previous stage's valid, a lone jet left stage 1's valid set, so stage 2 took it again every cycle and the FIFO filled with copies. A jet in stage 2 with stage 1 empty got no clock for its reset and appeared after ``rst_n``.
+     - medium
+     - Valid bits are not gated and reset synchronously. Only the data flops are gated by the incoming valid, and the subtraction and multiplier stages are in the list of what ``rst_n`` empties.
+     - runs ``calibration`` (lone events, no beat beyond the expected ones) and ``reset_factors`` (``rst_n`` with jets in flight, nothing presented after it)
+   * - FR-3
+     - STATUS.IDLE read 1 with an event's last jet in the subtraction stage, or one cycle before the next event arrived, so a factor write made after IDLE scaled an event's jets with two factors.
+     - medium
+     - IDLE covers the subtraction and multiplier stages. Software clears CTRL.ENABLE, waits for IDLE and then writes the factors.
+     - run ``calibration``, which changes whole factor sets only that way; STATUS checks in ``backpressure``. A jet stays in the multiplier for fewer cycles than an access takes, so no run can pin IDLE to that moment.
+   * - FR-4
+     - The rules for a write meeting jets in flight rested on internal cycles, so at the ports they accepted a jet with the new factor followed by one of the same bin with the old, and two writes seen in reverse order.
+     - low
+     - Within one bin the factors seen on the jet stream follow the order of the writes.
+     - run ``calibration``: writes swept across the jets of their bin, each jet judged by the port-level rules including this order
+   * - FR-5
+     - The interface gave both OKAY and ERROR for a factor write whose last data-phase cycle had begun when ``rst_n`` fell, and let a write started while the core-reset flag was set take effect.
+     - low
+     - An access whose last cycle has begun ends OKAY. A write started while the flag is set has no effect.
+     - run ``reset_factors``
+   * - FR-6
+     - With ``hresetn`` rising between two ``hclk`` edges, a master released by the same pin drove a factor write sampled at the second edge, while the bridge was still in reset. The master saw OKAY, but the write was lost.
+     - medium
+     - The first address phase may be sampled at the third ``hclk`` edge after ``hresetn`` rises, so the fabric's masters must be released by a reset synchronized the same way or later. A transfer sampled earlier is lost.
+     - runs ``reset_fabric`` and ``reset_factors``: a write at the second edge is not taken, and an access at the third is performed

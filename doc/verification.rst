@@ -31,7 +31,9 @@ The runs themselves are tasks in ``tb/charoite_tests.svh``, which the top module
 
 Most vectors come from the reference model's generator (Reference model). The ``stress`` and ``wide`` cases, and the table ``wide.table.hex`` with R = 8, are written by ``tb/make_stress.py``, which builds the events and takes their jets from the same model (``python3 tb/make_stress.py`` rewrites them). So are the ``scrambled`` case and its table, the R = 0.4 table with entries 1 to 151 shuffled. With a table whose pair scale and beam code never rise with pT, a merged candidate never moves away from anyone, and a nearest neighbour left stale by a faulty update almost never changes the jets (one event in several hundred, and never for the last slot in a search of 100,000 small events). The shuffled table lets a merged candidate move away, so the update of each slot's nearest neighbour shows in the jets.
 
-Every run starts by pulsing both resets, waits for the first OKAY access, and, except in ``registers``, writes the 256 table entries of ``tests/cases/table.hex`` back to back over AHB before setting CTRL.ENABLE. No output is judged before a reset has acted, and the broadcast only from the third edge, so the bench also runs from a random start state.
+A case run with response factors other than unity has them in ``NAME.factors.hex``, sixteen 12-bit values in bin order. The cases ``calibration`` and ``factor_write`` also have their jets under a second factor set, in ``NAME.SET.factors.hex`` and ``NAME.SET.jets.hex`` (``calibration.unity`` and ``factor_write.after``), so that a jet whose factor may take either of two values has a beat for each. ``factor_write`` has 16 events, event ``k`` with eight jets in eta bin ``k`` and one in each neighbouring bin. Its two sets differ by at least 0x100 in every bin, so every one of its jets shows which factor it took.
+
+Every run starts by pulsing both resets, waits for the first OKAY access, and, except in ``registers``, writes the 256 table entries of ``tests/cases/table.hex`` back to back over AHB before setting CTRL.ENABLE. No output is judged before a reset has acted, and the broadcast only from the third edge, so the bench also runs from a random start state. Only ``registers``, ``calibration`` and ``reset_factors`` write the response factors. Every other run leaves them at reset, so its jets are those of unity factors, which equal the base revision's in bits 41:0.
 
 Checks in every cycle
 ~~~~~~~~~~~~~~~~~~~~~
@@ -44,13 +46,24 @@ Checks in every cycle
    * - ``s_cand_tready``
      - falls within 10 ps of ``rst_n`` falling, stays low until the second ``clk`` edge after it rises, never unknown, low for a first beat while CTRL.ENABLE is known to be 0; every beat is taken within 4,000 cycles, or 20,000 where the store is expected to be full
    * - ``m_jet_tvalid``, ``m_jet_tdata``, ``m_jet_tlast``
-     - ``m_jet_tvalid`` falls with ``rst_n`` and stays low through the reset, never rises with no jet due, and does not fall before its beat is taken; data and ``tlast`` hold while waiting; every beat equals the next expected one, bits 63:0 and ``tlast``
+     - ``m_jet_tvalid`` falls with ``rst_n`` and stays low through the reset, never rises with no jet due, and does not fall before its beat is taken; data and ``tlast`` hold while waiting; every beat equals the next expected one under the factor of its eta bin, bits 63:0 (constituent count and leading pT included) and ``tlast``
    * - ``hreadyout``, ``hresp``
      - high and low outside a data phase of ours (after IDLE and BUSY transfers, without ``hsel``, during another slave's wait states, and from the second ``hclk`` edge of a fabric reset); in a data phase only wait, OKAY, or the two-cycle ERROR; the expected response for every access; at least two wait states before an OKAY
    * - ``hrdata``
      - the expected value, under a mask, when a read ends OKAY; zero in both ERROR cycles and when a write ends
    * - ``bcast_out``
      - equal to ``bcast_in`` two ``clk`` edges earlier, through every reset
+
+Response factors
+~~~~~~~~~~~~~~~~
+
+The sink keeps the factor of each eta bin, and every expected jet carries its beat under two factor values of its bin. While no write to its bin is open, a jet must equal the beat of the bin's factor, and the bench has no beat for any other value. A jet of a bin with a write open is logged with the ``clk`` edge that first presented it, and judged once the writes have ended. Its factor must be one of the bin's successive values such that:
+
+- it is not the value of a write whose address phase started after the jet was presented,
+- it is not older than the value of a write that ended OKAY before the jet's event had its last candidate beat taken,
+- it is not older than a value already seen on the stream in that bin.
+
+A write that ended with ERROR, or was cut by ``hresetn``, counts as taken from the end of a later read that returns its value, and as never made when that read returns the old value. Each AHB access and candidate beat is timed at its edge, and ``clk`` and ``hclk`` edges are at least 0.45 ns apart, so these comparisons have no ties.
 
 Register reads taken while traffic runs are held to what the ports have shown: EVENTS between the packets completed before the access and the events taken by its end, DROPPED likewise, STATUS.IDLE clear while an event was in the block for the whole access and STATUS equal to 0x3 when nothing was, STATUS.STORED not zero while an event was being received, and OVERRUN within the run's bounds. Once traffic has drained, CTRL, STATUS, EVENTS, DROPPED and OVERRUN are read and compared exactly.
 
@@ -64,8 +77,8 @@ Runs
      - stimulus
      - what it shows
    * - ``workload``
-     - the 20 events of ``workload``, one every 1,080 cycles, beats back to back, the sorter always ready, a few register reads
-     - prints ``FIGURE cluster_cycles N`` (last beat taken to last jet first presented) and fails above 1,050; OVERRUN = 0 and EVENTS = 20 at the end
+     - the 20 events of ``workload``, one every 1,080 cycles, beats back to back, the sorter always ready, a few register reads; the factors are read and never written
+     - prints ``FIGURE cluster_cycles N`` (last beat taken to last jet first presented) and fails above 1,050; OVERRUN = 0 and EVENTS = 20 at the end; every RESPk reads 0x400 before and after, and the jets equal the base revision's in bits 41:0
    * - ``review``
      - each event of ``dr1_stale_pointer``, ``dr8_equal_codes``, ``dr12_full_scale``, ``single_zero_pt`` and ``worst_repairs`` alone; six pairs of events whose second is offered 110 to 170 cycles after the first one's last beat; a chain of events from ``dr4_pileup`` and ``random`` sent back to back and then each as the one before it is loaded
      - DR-1, DR-3 (through the jets), DR-8, DR-12, a single pT-0 candidate, two soft far-apart candidates and the worst repairs, each within 1,050 cycles; DR-2 (arrival during a working-set load); DR-4 (back-to-back events of different pileup); refresh writes against the next event's fill
@@ -76,8 +89,8 @@ Runs
      - CTRL.ENABLE cleared after eight beats of an event; the next event offered while disabled; disabled again with three events stored
      - the rest of the event is taken and clustered; the next first beat is held until re-enabled; STATUS reads 0x3 and the table opens once idle; stored events finish
    * - ``registers``
-     - reset values; all 256 entries written and read back; entries 152 to 255 and walking ones; CTRL's reserved bits; writes to the read-only registers; every size but a word; misaligned, unmapped and reserved (0x100 to 0x13C) offsets, reads and writes; IDLE, BUSY and second-slave transfers between ours; table accesses while enabled and idle, while running, and while disabled but busy
-     - the response and data of every access, and that no ERROR access changed a register or an entry
+     - reset values, RESP0 to RESP15 included; all 256 entries written and read back; entries 152 to 255 and walking ones; CTRL's reserved bits; the sixteen factors written with bits 31:12 set, each to its own value, and walking ones through RESP7; writes to the read-only registers; every size but a word, also on RESP8; misaligned offsets, also inside the factors; unmapped offsets on either side of 0x100 to 0x13C and elsewhere, reads and writes; IDLE, BUSY and second-slave transfers between ours; table accesses while enabled and idle, while running, and while disabled but busy; a factor write and read while running
+     - the response and data of every access, factor bits 31:12 reading 0, and that no ERROR access changed a register, a factor or an entry
    * - ``backpressure``
      - ten events at the chip's rate with the sorter ready 30 to 99% of cycles; one small event whose jets wait in the FIFO for 1,500 cycles; eight events with the most jets while the sorter stops for 9,000 cycles; a core reset
      - jets exact under backpressure with OVERRUN = 0; STATUS.IDLE clear while only the jet FIFO holds jets; OVERRUN between 1 and 8 after the stall; counters back to 0 after the reset
@@ -85,21 +98,27 @@ Runs
      - ``rst_n`` low for about four ``hclk`` periods with twelve beats of an event taken, and again with one jet of a packet taken and the next waiting; a beat offered from the first cycle after each reset; an access during each reset and one whose address phase is at the first ``hclk`` edge after it
      - DR-6: ready and valid fall with the pin and stay low, the event and the packet are abandoned and not continued, CTRL, STATUS and the counters are back to their reset values, the table is kept; DR-7: ERROR during the reset and at the first edge after it, then OKAY
    * - ``reset_short``
-     - ``rst_n`` low for 1 ns between two ``hclk`` edges: during a read with an event in the block, with the bus idle and an access at the next ``hclk`` edge, during a table write, and at four points of an event
-     - DR-7: ERROR for the access in flight and for the one at the first edge after the reset, then OKAY with STATUS.READY set; the table write lands or not and nothing else changes; the core state is reset each time
+     - ``rst_n`` low for 1 ns between two ``hclk`` edges: during a read with an event in the block, with the bus idle and an access at the next ``hclk`` edge, during a table write, and at four points of an event; then ``rst_n`` low for 0.4 ns at each cycle from 12 cycles before the first jet of an event of eight lone jets (``calibration`` event 1) to 2 cycles after its last, timed from a first pass of the same event
+     - DR-7: ERROR for the access in flight and for the one at the first edge after the reset, then OKAY with STATUS.READY set; the table write lands or not and nothing else changes; the core state is reset each time; FR-2: no jet is presented after any of the resets
    * - ``reset_fabric``
      - ``hresetn`` low during a read, during a write, with the bus idle, for 40 cycles, and during a table write, while eight events are clustered
      - the access in flight is cut, ``hreadyout`` is high and ``hresp`` low during the reset, the access at the first cycle after the reset ends OKAY, CTRL and the table keep their values, and the core's jets and EVENTS are exact
    * - ``random``
      - the 40 events of ``random`` at random spacing (back to back, after a random wait, or after draining), idle cycles between beats, random ready, random bits 63:39 of each beat, register reads at random times; the 52 ``stress`` events in bursts of four; the table of ``wide.table.hex`` and the six ``wide`` events; the table of ``scrambled.table.hex`` and the 40 ``scrambled`` events
      - jets exact, live register bounds, exact registers after each part; ties between equal distance codes, repairs around hubs, a last beat held while the median unit sorts the previous event, jet areas of 16 to 32 patches, and the neighbour update of every slot
+   * - ``calibration``
+     - the factors of ``calibration`` written to RESP0 to RESP15 before enabling, its 8 events alone and back to back (a jet on each edge of every bin); those of ``calibration_limits`` after clearing CTRL.ENABLE and waiting for IDLE; then the factors of ``factor_write`` and writes of one bin's factor to its other value: 32 times at 40 to 257 cycles after the last beat of an event with eight jets in that bin, 8 times between an event's seventh and eighth beats, and 20 to 30 times at random during 24 events back to back with the sorter ready 70% of cycles
+     - calibrated pT, rounding, factor 0, the largest factor and saturation; every jet of a written bin within the interface's rules (above), and every jet of an event written mid-input with the new value; the factors read back after each part
+   * - ``reset_factors``
+     - with the ``calibration`` factors: ``rst_n`` low for four ``hclk`` periods while jets of bins 4 to 7 leave, the next event is half taken and a write of RESP5 is in flight, with a factor write during the reset and one sampled at the first ``hclk`` edge after it; ``rst_n`` for 1 ns in the last data-phase cycle of a write of RESP9; ``hresetn`` during a read of RESP2, with a write of RESP6 driven at the second ``hclk`` edge after the pin rises, during a write of RESP10, and before a write of RESP12 in the first cycle the bridge takes, while 12 events run
+     - after ``rst_n``: ERROR for the write in flight and for both writes during the flag, RESP6's first OKAY read gives 0x400, every factor reads 0x400 except that RESP5 may hold its written value, and the following jets are those of unity; the write in its last cycle ends OKAY and leaves 0x400 or its value. After ``hresetn``: the read in flight is cut, the access at the third edge is performed, the write at the second edge is not taken, RESP10 holds either value and its jets follow the one it holds, and every factor and jet keeps its value
 
 The broadcast check runs in every run, so it also covers the core resets of ``reset_core``, ``reset_short`` and ``backpressure``.
 
 Mutants
 ~~~~~~~
 
-With the sign-off configuration's draw, the runs catch 28 of the 30 mutants drawn over all modules and 19 of the 20 drawn in control logic. The sign-off analysis sometimes sets the third survivor below aside and draws another in its place, which is then caught. The fabric reset's synchroniser is covered by a write that ``reset_fabric`` drives at the second ``hclk`` edge after ``hresetn`` rises, while the bridge is still in reset. It must not be taken, and a second stage clocked on the wrong edge lets it through. The three survivors change no port in any cycle, so no run can catch them. They are kept as known weaknesses of the check, and not listed in ``tb/pending``, because the check passes with them.
+With the sign-off configuration's draw, the runs catch 27 of the 30 mutants drawn over all modules and all 20 drawn in control logic (a run that hangs counts as caught). Two more control mutants were proved to change no output and replaced, among them the ``fill_start`` condition of ``current_number`` that earlier draws left as a survivor. All runs together reach every one of the RTL's 966 lines and 428 branches. The fabric reset's synchroniser is covered by a write that ``reset_fabric`` drives at the second ``hclk`` edge after ``hresetn`` rises, while the bridge is still in reset. It must not be taken, and a second stage clocked on the wrong edge lets it through. The three survivors change no port in any cycle that a run can reach, so no run can catch them. They are kept as known weaknesses of the check, and not listed in ``tb/pending``, because the check passes with them.
 
 .. list-table::
    :header-rows: 1
@@ -113,9 +132,9 @@ With the sign-off configuration's draw, the runs catch 28 of the 30 mutants draw
    * - ``pair_matrix``: bit 0 of the reset value of one bank's ``column_pending`` inverted
      - while the core is in reset, and at the first edge after, bank b writes a held lane code into entry (4b, 0) of matrix buffer 0
      - the merge loop reads a row only after the fill has written every pair of its event into that buffer, which overwrites the entry, and no fill write is due that soon after a reset
-   * - ``pair_fill``: ``fill_start`` stuck at 0 as the condition that keeps ``current_number``
-     - a load in the cycle of ``fill_start`` would copy the old ``pending_number`` into ``current_number``
-     - ``fill_start`` clears ``loaded`` in the same cycle, and ``current_number`` is read only while ``loaded`` is set, so the next load rewrites it before any read
+   * - ``jet_subtract``: the core reset of ``operand_valid`` lost
+     - the multiplier's operand stage would keep a valid bit through the first edge of a core reset
+     - the synchronized core reset lasts at least two ``clk`` edges, and the stage is loaded again before it releases. With the mutant on, no jet came out after a reset in the sweep of ``reset_short`` (a 0.4 ns ``rst_n`` at each cycle over a packet of lone jets), in a sweep of 1 ns and 0.2 ns pulses at 180 points over the same packet, or in 60 resets with the sorter stopped and the jet FIFO full.
 
 Misses
 ~~~~~~
