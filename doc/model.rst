@@ -1,14 +1,14 @@
 Reference model
 ===============
 
-The reference model in ``model/`` computes, for a stream of candidate beats, the jet beats that Charoite-JPS must send, bit-exactly to the specification (Charoite-JPS specification). It works one region-event at a time: framing and the drop count past 32 candidates, the patch sums and the density, the table index and the pair scale of each candidate, the pair distances of the fill, the working-set load with the initial nearest neighbours, and the merge loop with select, winner-take-all merge, refresh, neighbour update, repairs and jets. Each jet is then subtracted and packed into its beat. Every tie rule of the specification is followed as written, including the reserved code 0xFFFF and the limit of a beam code to 0xFFFE.
+The reference model in ``model/`` computes, for a stream of candidate beats, the jet beats that Charoite-JPS must send, bit-exactly to the specification (Charoite-JPS specification). It works one region-event at a time: framing and the drop count past 32 candidates, the patch sums and the density, the table index and the pair scale of each candidate, the pair distances of the fill, the working-set load with the initial nearest neighbours, and the merge loop with select, winner-take-all merge, refresh, neighbour update, repairs and jets. Each jet carries its constituent count and leading-constituent pT, and is then subtracted, multiplied by the response factor of its eta bin, rounded, saturated and packed into its beat. With every factor at unity, which is the default, bits 41:0 of each beat are the base revision's. Every tie rule of the specification is followed as written, including the reserved code 0xFFFF and the limit of a beam code to 0xFFFE.
 
 The model does not describe the handshakes, the store slots, the contention for the table port, the AHB port, the resets, the jet FIFO or the OVERRUN count. Its cycle figure is the one the budget predicts from the event's repairs, not a cycle-accurate account of the RTL.
 
 Use
 ---
 
-``make cases`` regenerates the vectors in ``tests/cases/`` and ``make model-test`` runs the self-test and fails if the committed vectors differ from what the generator now writes. ``python3 -m model.charoite_model FILE.cand.hex`` prints the events, jets, repairs and predicted cycles of any candidate file. Generation is deterministic and takes well under a second.
+``make cases`` regenerates the vectors in ``tests/cases/`` and ``make model-test`` runs the self-test and fails if the committed vectors differ from what the generator now writes. ``python3 -m model.charoite_model FILE.cand.hex`` prints the events, jets, repairs and predicted cycles of any candidate file, under the factors of ``--factors FILE`` if given. Generation is deterministic and takes well under a second.
 
 Every vector file is readable by ``$readmemh``. It opens with a ``//`` line that names the generator, followed by the record count as the first record and then one hex record a line.
 
@@ -23,6 +23,10 @@ Every vector file is readable by ``$readmemh``. It opens with a ``//`` line that
      - candidate beats of 65 bits (17 digits), bit 64 ``s_cand_tlast`` and bits 63:0 ``s_cand_tdata``
    * - ``NAME.jets.hex``
      - the expected jet beats in order, 65 bits, bit 64 ``m_jet_tlast`` and bits 63:0 ``m_jet_tdata``
+   * - ``NAME.factors.hex``
+     - the sixteen response factors of a case run with factors other than unity, 12 bits (3 digits), bin k on line k after the count
+   * - ``NAME.SET.factors.hex``, ``NAME.SET.jets.hex``
+     - a further factor set of a case and the jets that it gives, for runs that change the factors while jets are in flight
    * - ``NAME.info.txt``
      - plain text for readers, not for the bench: per event the candidate count, dropped count, density, jet count, repairs, predicted cycles, the repairs of each step and each jet before and after subtraction
 
@@ -50,6 +54,12 @@ Cases
      - 40 beats (8 hard beats dropped), 1 beat, 32 beats and 33 beats
    * - ``worst_repairs``
      - the two constructed events of the last section
+   * - ``calibration``
+     - four events of eight isolated jets at the sixteen bins' 32 edge codes, some with a soft neighbour merged in, and four workload events, under random factors (set ``unity`` at unity)
+   * - ``calibration_limits``
+     - factor 0 in the even bins and 0xFFF in the odd ones, with jets at random codes of every bin and eight 5 TeV jets that saturate
+   * - ``factor_write``
+     - sixteen events of eight jets each in one bin, under two factor sets (set ``after``), for factor writes that meet jets in flight
    * - ``random``
      - 40 seeded events of 1 to 36 beats with pT, eta, phi and type over their full ranges and random values in the ignored bits
 
