@@ -135,3 +135,19 @@ slow corner with ideal clocks until the clock tree is built.
      - 0
      - 0
      - 12,169
+   * - final_drop_closure, first layout
+     - sign-off without the bench, at 2869f5c
+     - 28.2
+     - 0
+     - 7.7
+     - 0
+     - 0
+     - 13,115
+   * - final_drop_closure
+     - sign-off PASS, final revision, clean checkout, run 5 at 6ff373e
+     - 28.2
+     - 0
+     - 7.7
+     - 0
+     - 0
+     - 13,115
