@@ -14,7 +14,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/bench
 
 # every landing: the RTL checks, the flow through placement, equivalence, the early sign-off and the floorplan check
-ci: model-test bench place eqcheck early check-floorplan ci-checks
+ci: model-test bench place equivalence early check-floorplan ci-checks
 
 ci-checks: check-floorplan-bad xprop-sim xprop-sim-bad
 

@@ -12,7 +12,7 @@ define run_stage
 	$(LAYOUT) flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 || (tail -20 $(FLOW_DIR)/$(1).log; exit 1)
 endef
 
-.PHONY: synth floorplan place early check-floorplan check-floorplan-bad eqcheck picture check-wrappers
+.PHONY: synth floorplan place early check-floorplan check-floorplan-bad equivalence picture check-wrappers
 
 # synthesis
 RTL_LIST ?= $(FLOW_DIR)/synth/files.txt
@@ -76,7 +76,7 @@ check-floorplan-bad:
 	grep -q '^FAIL macros' $(FLOW_DIR)/floorplan_bad.txt
 	grep -q '^FAIL pins: bcast_in\[0\] is on the east edge' $(FLOW_DIR)/floorplan_bad.txt
 
-eqcheck: $(FLOW_DIR)/place.odb $(RTL_LIST)
+equivalence: $(FLOW_DIR)/place.odb $(RTL_LIST)
 	$(EQUIVALENCE) $(FLOW_DIR)/place.v $(RTL_LIST) $(FLOW_DIR)/equivalence
 
 check-wrappers:
