@@ -1,6 +1,7 @@
 include flow.mk
 include backend.mk
 include model/model.mk
+include handoff.mk
 
 SIGNOFF_CONFIG = signoff/charoite.toml
 SIGNOFF_DIR = build/signoff
@@ -21,7 +22,8 @@ ci-checks: check-floorplan-bad xprop-sim xprop-sim-bad
 # the project's own checks on the finished layout, and each on an input that must fail
 own-checks: check-floorplan check-clock-tree check-slvt check-layers xprop-sim scan-shift-sim
 
-own-checks-bad: check-floorplan-bad check-clock-tree-bad check-slvt-bad check-layers-bad xprop-sim-bad scan-shift-sim-bad
+own-checks-bad: check-floorplan-bad check-clock-tree-bad check-slvt-bad check-layers-bad xprop-sim-bad scan-shift-sim-bad \
+  check-lef-pins-bad
 
 # whole sign-off from a clean checkout: every stage to GDS, the command, then the own checks
 signoff: $(FLOW_DIR)/final.gds views
