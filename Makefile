@@ -23,7 +23,7 @@ ci-checks: check-floorplan-bad xprop-sim xprop-sim-bad
 own-checks: check-floorplan check-clock-tree check-slvt check-layers xprop-sim scan-shift-sim
 
 own-checks-bad: check-floorplan-bad check-clock-tree-bad check-slvt-bad check-layers-bad xprop-sim-bad scan-shift-sim-bad \
-  check-lef-pins-bad
+  check-liberty-bad check-lef-pins-bad
 
 # whole sign-off from a clean checkout: every stage to GDS, the command, then the own checks
 signoff: $(FLOW_DIR)/final.gds views
