@@ -6,9 +6,9 @@ include handoff.mk
 SIGNOFF_CONFIG = signoff/charoite.toml
 SIGNOFF_DIR = build/signoff
 
-.PHONY: all bench ci ci-checks own-checks own-checks-bad signoff handoff
+.PHONY: all bench ci ci-checks own-checks own-checks-bad signoff
 
-all: handoff
+all: views $(FLOW_DIR)/final.gds
 
 # testbench, coverage and mutants on the RTL
 bench:
@@ -29,5 +29,3 @@ own-checks-bad: check-floorplan-bad check-clock-tree-bad check-slvt-bad check-la
 signoff: $(FLOW_DIR)/final.gds views
 	signoff run $(SIGNOFF_CONFIG) -j 8
 	$(MAKE) own-checks
-
-handoff: views $(FLOW_DIR)/final.gds

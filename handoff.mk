@@ -1,4 +1,44 @@
-.PHONY: handoff-checks check-liberty check-liberty-bad check-lef-pins check-lef-pins-bad
+BASE_REVISION ?= charoite-base
+REVISION := $(shell git describe --tags --always --dirty)
+HANDOFF_DIR = build/handoff
+BASE_TREE = build/base/$(BASE_REVISION)
+RCX_RULES = $(PLATFORM)/rcx_patterns.rules
+MODES = func shift
+
+.PHONY: handoff base-build handoff-checks check-liberty check-liberty-bad check-lef-pins check-lef-pins-bad
+
+# each mode's constraints as a revision's routed layout resolves them
+define mode_constraints
+	mkdir -p $(HANDOFF_DIR)/$(2) $(HANDOFF_DIR)/logs
+	for mode in $(MODES); do \
+	  DB=$(1)/build/flow/final.odb SPEF=$(1)/build/flow/views/charoite.spef SDC=$(1)/constraints/charoite.$$mode.sdc \
+	    OUT=$(HANDOFF_DIR)/$(2)/charoite.$$mode.sdc $(LAYOUT) flow/mode_sdc.tcl > $(HANDOFF_DIR)/logs/$(2).$$mode.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/logs/$(2).$$mode.log; exit 1; }; \
+	done
+endef
+
+# The base is built from its own checkout by its own make, so it rebuilds as it was signed off.
+base-build:
+	git rev-parse -q --verify '$(BASE_REVISION)^{commit}' > /dev/null || { echo "no revision $(BASE_REVISION)"; exit 1; }
+	test '$(REVISION)' != '$(BASE_REVISION)' || { echo "the checkout is the base revision itself"; exit 1; }
+	if [ -e $(BASE_TREE)/.git ]; then \
+	  git -C $(BASE_TREE) checkout -q --detach '$(BASE_REVISION)^{commit}'; \
+	else \
+	  mkdir -p $(dir $(BASE_TREE)) && git worktree add -q --detach $(BASE_TREE) '$(BASE_REVISION)^{commit}'; \
+	fi
+	$(MAKE) -C $(BASE_TREE) views build/flow/final.gds
+
+# Both sets are written before make fails on a revision that was not signed off in its build.
+handoff: views $(FLOW_DIR)/final.gds base-build
+	rm -rf $(HANDOFF_DIR)/$(REVISION) $(HANDOFF_DIR)/$(BASE_REVISION)
+	$(call mode_constraints,.,$(REVISION))
+	$(call mode_constraints,$(BASE_TREE),$(BASE_REVISION))
+	status=0; \
+	python3 scripts/handoff_set.py --tree . --revision $(REVISION) --out $(HANDOFF_DIR)/$(REVISION) \
+	  --rules $(RCX_RULES) || status=1; \
+	python3 scripts/handoff_set.py --tree $(BASE_TREE) --revision $(BASE_REVISION) --out $(HANDOFF_DIR)/$(BASE_REVISION) \
+	  --rules $(RCX_RULES) || status=1; \
+	exit $$status
 
 # checks of the views against the layout, each with an input that must fail
 handoff-checks: check-liberty check-lef-pins
