@@ -161,8 +161,8 @@ def main():
         for name, kind, note in listing:
             file.write(f"{name:<{width}}  {kind}: {note}\n")
         file.write(f"\n{spef_note}\n")
-        file.write("The timing models hold delay arcs without the block's 5% derates, which the chip applies to "
-                   "them, and setup and hold arcs with the derates in, without clock uncertainty.\n")
+        file.write("In the timing models the clock-to-output arcs leave out the block's 5% derates, which the chip "
+                   "applies to them, and the setup arcs carry the derates but no clock uncertainty.\n")
 
     summary, state = signoff_summary(arguments.tree, set_files)
     with open(os.path.join(arguments.out, "signoff.txt"), "w") as file:
