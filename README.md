@@ -57,6 +57,8 @@ simulation and equivalence tools listed in [tools/README.rst](tools/README.rst),
 | `make` | every stage to GDS and the hand-off views in `build/flow/views/` (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC) |
 | `make signoff` | every stage from a clean checkout, the whole sign-off run, and the project's own checks |
 | `make own-checks own-checks-bad` | the own checks on the layout, and each on an input that must fail |
+| `make handoff` | the hand-off sets of the checkout and of the base tag (`BASE_REVISION`, default `charoite-base`) in `build/handoff/`, each with its sign-off verdict and a manifest |
+| `make handoff-checks` | the Liberty models and the abstract's pins held to the routed layout |
 
 CI runs `.ci/run`, which installs what it uses and calls `make ci`.
 
