@@ -5,7 +5,9 @@ BASE_TREE = build/base/$(BASE_REVISION)
 RCX_RULES = $(PLATFORM)/rcx_patterns.rules
 MODES = func shift
 
-.PHONY: handoff base-build handoff-checks check-liberty check-liberty-bad check-lef-pins check-lef-pins-bad
+SIGNOFF_JOBS ?= 8
+
+.PHONY: handoff base-build base-signoff handoff-checks check-liberty check-liberty-bad check-lef-pins check-lef-pins-bad
 
 # each mode's constraints as a revision's routed layout resolves them
 define mode_constraints
@@ -27,6 +29,11 @@ base-build:
 	  mkdir -p $(dir $(BASE_TREE)) && git worktree add -q --detach $(BASE_TREE) '$(BASE_REVISION)^{commit}'; \
 	fi
 	$(MAKE) -C $(BASE_TREE) views build/flow/final.gds
+
+# sign-off of the base's own build; the worktree finds the locked files beside it, as the checkout does
+base-signoff: base-build
+	test ! -d ../shared || ln -sfn $(abspath ../shared) $(dir $(BASE_TREE))shared
+	cd $(BASE_TREE) && signoff run signoff/charoite.toml -j $(SIGNOFF_JOBS)
 
 # Both sets are written before make fails on a revision that was not signed off in its build.
 handoff: views $(FLOW_DIR)/final.gds base-build
