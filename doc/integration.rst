@@ -1,92 +1,343 @@
-Integration notes
-=================
+Charoite-JPS integration
+========================
 
-Charoite-JPS is delivered as a hardened block, one of 54 engines of the correlator, with its GDS, LEF, Liberty for the slow, typical and fast corners, the routed netlist, SPEF and the functional SDC. ``make handoff`` builds them into ``build/flow/views/`` and ``build/flow/final.gds``. This page gives what the chip level must provide and what it can rely on.
+Charoite-JPS is delivered to the chip as a hardened block of one flat level, top cell ``charoite``, in ASAP7. The chip
+carries 54 engines side by side, which take bunch crossings in turn and pass the regionizer's 640-bit candidate
+broadcast from one to the next. The function behind the ports is in the interface description (Charoite-JPS interface) and the
+specification (Charoite-JPS specification).
 
-Placement and abutment
-----------------------
+Unless a row says otherwise, figures are read from the hand-off set of the base revision (commit 65cfc8c) and from
+the sign-off report of that set's layout (``signoff run signoff/charoite.toml -j 4`` on the routed base of commit
+65cfc8c, ``SIGNOFF PASS``).
 
-The block is a rectangle with the long side east-west. Its pins are grouped by edge.
+Hand-off set
+------------
+
+``make handoff`` writes one set for the checked-out revision and one for the base revision into
+``build/handoff/REVISION/``. The base is taken from the annotated tag ``charoite-base`` (the make variable
+``BASE_REVISION``), checked out as a worktree under ``build/base/`` and built there by its own make. The set of a
+build that has no sign-off report of its own layout says "not signed off in this build", and make then fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``charoite.gds``
+     - routed layout, with the memories as empty cells
+   * - ``charoite.lef``
+     - abstract: signal pins, VDD and VSS pins, obstructions by layer
+   * - ``charoite_SS.lib``, ``charoite_TT.lib``, ``charoite_FF.lib``
+     - timing models, each written in a session that loads its corner alone, from the functional SDC without its
+       driving cells, which would otherwise be counted into every arc
+   * - ``charoite.v``
+     - routed netlist
+   * - ``charoite.spef``
+     - parasitics of the routed layout, for SS, TT and FF alike
+   * - ``charoite.func.sdc``, ``charoite.shift.sdc``
+     - constraints of each mode as the routed layout resolves them
+   * - ``signoff.txt``
+     - the sign-off verdict and main figures of the build
+   * - ``README.txt``, ``MANIFEST``
+     - the file list, and the size and SHA-256 of every file
+
+The kit's extraction rules (``rcx_patterns.rules``) hold a single model, so one SPEF serves every corner and the
+three corners differ only in their cell libraries. Sign-off times every corner on the same extraction too (its
+wire capacitance is 99.25 pF at SS, TT and FF).
+
+The committed SDC counts its port budgets from the block's mean clock arrival through a helper of the sign-off
+installation. The SDC files of the set are written on the routed layout with all three corners loaded, so each
+budget names the register clock pin that stands for the mean arrival (``-reference_pin``), and they read without
+that helper.
+
+In the timing models the clock-to-output arcs leave out the block's 5% derates, which the chip applies to them as
+to any cell, and the setup arcs carry the derates but no clock uncertainty. The chip's own uncertainty is added at
+the chip.
+
+Outline and pins
+----------------
+
+The die is 199.746 um by 133.920 um with its origin at (0, 0). Every pin is a rectangle on the die edge, one per
+port, on the layer pair of its edge: M4 and M6 on the west and east edges, M5 and M7 on the north and south edges.
+Pins stand on every second track of the two layers of their edge, taken in order of position, so neighbouring bits
+alternate between the two layers where the tracks allow. Bits run in ascending order from south to north on the
+west and east edges and from west to east on the north and south edges.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - pins
+     - ports, in order
+     - span (um)
      - layers
    * - west
-     - ``bcast_in[639:0]`` in the south 36 um, the candidate stream beside the store
-     - M4 and M6
+     - ``bcast_in[0]`` to ``bcast_in[639]``
+     - y 0.204 to 35.244
+     - M4, M6
+   * - west
+     - ``s_cand_tdata[0]`` to ``s_cand_tdata[63]``, ``s_cand_tvalid``, ``s_cand_tlast``, ``s_cand_tready``
+     - y 83.196 to 86.800
+     - M4, M6
    * - east
-     - ``bcast_out[639:0]`` in the south 36 um
-     - M4 and M6
+     - ``bcast_out[0]`` to ``bcast_out[639]``
+     - y 0.204 to 35.244
+     - M4, M6
    * - north
-     - the jet stream, towards the north-east corner
-     - M5 and M7
+     - ``m_jet_tdata[0]`` to ``m_jet_tdata[63]``, ``m_jet_tvalid``, ``m_jet_tlast``, ``m_jet_tready``
+     - x 183.228 to 186.876
+     - M5, M7
    * - south
-     - AHB-Lite, ``clk``, ``hclk``, ``rst_n``, ``hresetn``, scan
-     - M5 and M7
+     - ``scan_in[0]`` to ``scan_in[7]``, ``hsel``, ``haddr[0]`` to ``haddr[11]``, ``htrans[0]``, ``htrans[1]``,
+       ``hwrite``, ``hsize[0]`` to ``hsize[2]``, ``hready``, ``hwdata[0]`` to ``hwdata[31]``, ``rst_n``, ``clk``,
+       ``hclk``, ``hresetn``, ``hrdata[0]`` to ``hrdata[31]``, ``hreadyout``, ``hresp``, ``scan_en``,
+       ``scan_out[0]`` to ``scan_out[7]``
+     - x 97.020 to 102.800
+     - M5, M7
 
-``bcast_in[n]`` and ``bcast_out[n]`` stand at the same height and on the same layer, so engines placed side by side abut and join their broadcast without routing. The broadcast then passes each engine in exactly two core cycles.
+Spans are pin centres. A pin is 0.084 by 0.024 um on M4 and M5 and 0.070 by 0.032 um on M6 and M7, its long side
+across the edge. ``make check-lef-pins`` holds the abstract's 1,523 pins to the routed DEF by name, layer and shape.
 
-Timing at the boundary
+Broadcast and abutment
 ----------------------
 
-The port budgets assume that every input is driven by ``BUFx2_ASAP7_75t_L`` and that the outputs see 3 fF on the candidate and broadcast ports, 10 fF on the jet ports and 5 fF elsewhere. Input and output delays count from the mean arrival of the block's clock at its registers, so the chip's clock tree should deliver ``clk`` to the block's pin with the insertion delay that the Liberty views state.
+In functional mode ``bcast_out[n]`` equals ``bcast_in[n]`` as sampled exactly two rising edges of ``clk`` earlier.
+The two register stages are placed in columns at the west and east ends of the south band, and they have no reset,
+so a core reset does not change the latency. In shift mode the broadcast registers are on the scan chains and
+``bcast_out`` carries scan data.
+
+``bcast_in[n]`` and ``bcast_out[n]`` stand at the same height and on the same layer (all 640 pairs in the abstract),
+so engines placed side by side, each one's west edge on the previous one's east edge, join their broadcast by
+abutment without routing. A row of engines then passes the broadcast along in two cycles an engine.
+
+Across an abutted pair the path runs from one engine's second stage to the next engine's first stage with no wire
+between them. The timing models give it as follows, before the chip's derates, uncertainty and skew between the
+two engines' clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - ``bcast_out`` clock-to-output, latest (3 fF load)
+     - 468 ps
+     - 251 ps
+   * - ``bcast_out`` clock-to-output, earliest (3 fF load)
+     - 380 ps
+     - 213 ps
+   * - ``bcast_in`` setup, largest
+     - -50.5 ps
+     - -65.9 ps
+   * - ``bcast_in`` hold, largest
+     - 214 ps
+     - 142 ps
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - functional mode
+     - shift mode
+     - mean arrival at the registers (SS, TT, FF)
+   * - core
+     - ``clk``
+     - 1.25 ns (800 MHz)
+     - 10 ns
+     - 287, 213, 172 ps
+   * - fabric
+     - ``hclk``
+     - 5.0 ns (200 MHz)
+     - 10 ns
+     - 149, 107, 84 ps
+
+The two clocks are asynchronous in functional mode. They meet only in the AHB bridge, where request and
+acknowledge each cross through a two-flop synchronizer and address and data are held stable around them. The SDC
+bounds every path between the clocks by one period of the receiving clock with ``set_max_delay
+-ignore_clock_latency`` and removes hold between them. In shift mode both clocks come from the tester in phase and
+are timed together.
+
+The block's clock trees start at the pins, and the figures above are their mean insertion to the registers. The
+port budgets below count from that mean arrival, and the timing models include the tree in every arc, so the
+chip balances its own tree to the block's ``clk`` pin. Sign-off gives a skew of 25.9 ps for
+``clk`` over the block's registers, and the registers on port paths lie within 13.2 ps of the mean at SS.
+
+Resets
+------
+
+Both resets are active low, assert asynchronously at the pin and release two edges of their own clock after the pin
+rises. No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect alone
+   * - ``rst_n``
+     - The core and both stream ports. Every event in the block is abandoned, the jet FIFO is emptied and a
+       half-sent jet packet is cut. CTRL returns to 0, so the engine is disabled, and the counters return to 0.
+       ``s_cand_tready`` and ``m_jet_tvalid`` fall as the pin falls and stay low until the core reset releases.
+       The table keeps its contents, except that an entry whose write was in flight may or may not hold the new
+       value. The broadcast keeps running with its two-cycle latency. The AHB bridge answers ERROR to every access
+       from the assertion until the core is ready again.
+   * - ``hresetn``
+     - The fabric side of the AHB bridge alone. It returns to idle with ``hreadyout`` high and ``hresp`` low, and an
+       access in flight is abandoned, though a write in flight may or may not take effect in the core. The core
+       keeps running and keeps its registers and table. The first access after the release waits with
+       ``hreadyout`` low until the previous handshake has returned to idle.
+
+``rst_n`` is also the ARESETn of both AXI4-Stream ports, so the regionizer's candidate port and the sorter's jet
+port must be reset with it. The SDC bounds the paths from ``rst_n`` by one core period and those from ``hresetn``
+by one fabric period, without hold. After both resets have released, software loads the 256 table entries while
+CTRL.ENABLE is 0 and then sets CTRL.ENABLE.
+
+Port budgets
+------------
+
+External delays count from the block's mean clock arrival. Minimum external delays are 0, so hold at the inputs is
+met inside the block. Every input is assumed to be driven by ``BUFx2_ASAP7_75t_L``.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - clock
-     - external delay, max
+     - input delay, max
+     - output delay, max
+     - output load
      - neighbour
-   * - ``s_cand_*``
+   * - ``s_cand_tdata``, ``s_cand_tvalid``, ``s_cand_tlast``, ``s_cand_tready``
      - ``clk``
-     - 500 ps in and out
+     - 500 ps
+     - 500 ps
+     - 3 fF
      - regionizer, adjacent
    * - ``bcast_in``, ``bcast_out``
      - ``clk``
      - 600 ps
-     - the neighbouring engines
-   * - ``m_jet_*``
+     - 600 ps
+     - 3 fF
+     - neighbouring engines
+   * - ``m_jet_tdata``, ``m_jet_tvalid``, ``m_jet_tlast``, ``m_jet_tready``
      - ``clk``
-     - 680 ps in and out
+     - 680 ps
+     - 680 ps
+     - 10 fF
      - sorter, across the die
    * - AHB-Lite
      - ``hclk``
-     - 2.25 ns in and out
+     - 2.25 ns
+     - 2.25 ns
+     - 5 fF
      - fabric
-   * - scan
-     - ``clk``, ``hclk``
-     - 40% of the shift period
-     - tester
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk``
+     - 500 ps
+     - 500 ps
+     - 5 fF
+     - tester (40% of the core period, functional mode)
 
-Minimum external delays are 0, so hold at the block's inputs is met inside the block.
-
-Clocks and resets
------------------
-
-``clk`` (800 MHz) and ``hclk`` (200 MHz) are asynchronous. The only crossings are inside the AHB bridge, and the SDC bounds them with a maximum delay of one period of the receiving side.
-
-``rst_n`` is the core reset and the ARESETn of both streams, so the regionizer's candidate port and the sorter's jet port must be reset with it. It may be asserted at any time, for any length, and asynchronously. ``hresetn`` resets only the fabric side of the bridge. The table keeps its contents through either reset.
-
-Start-up
---------
-
-After both resets have released, software writes the 256 table entries (0x400 to 0x7FC) while CTRL.ENABLE is 0, then sets CTRL.ENABLE. The engine then takes events. To change the table later, software clears CTRL.ENABLE and waits for STATUS.IDLE before writing it. After a core reset CTRL.ENABLE is 0 again.
+In shift mode every port has 4 ns each way (40% of the 10 ns shift period) and every output sees 5 fF.
 
 Scan
 ----
 
-Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``, at 100 MHz with ``scan_en`` high. Both clocks are pulsed in phase during shift. The two chains that pass from one clock domain to the other do so through a lockup latch. The reset synchronizers' stages are not on a chain. ``scan_en`` must be held at 0 in functional mode.
+Eight chains run from ``scan_in[n]`` to ``scan_out[n]`` with ``scan_en`` high. Shift runs at 100 MHz with both
+clocks pulsed in phase, and ``scan_en`` must be held at 0 in functional mode. Every flop but the reset synchronizers'
+stages is on a chain. The scan flops have an inverting output, so data inverts at every flop along a chain. Each
+chain ends on a buffer at its ``scan_out`` pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - clocks, in shift order
+     - lockup latch
+   * - 0, 1, 5, 6, 7
+     - 1,579 (0, 6), 1,578 (1, 5, 7)
+     - ``clk``
+     - none
+   * - 2, 3, 4
+     - 1,579 (2, 4), 1,578 (3)
+     - ``hclk``, then ``clk``
+     - ``scan_lockup_2``, ``scan_lockup_3``, ``scan_lockup_4`` (``DLLx1_ASAP7_75t_R``), open on the low phase of
+       ``hclk``
 
 Power
 -----
 
-The block's supplies are VDD and VSS, with straps on M8 and M9 that the chip's grid joins from above. The block holds its own static drop within the 2% of each rail that the specification allows, at the memory powers it states. The chip's grid adds its own drop on top, so the chip-level budget must leave the block the share it measured (the figure is in the sign-off report, check ``ir``).
+The supplies are VDD and VSS. M1 and M2 carry the rails along the rows, M8 carries horizontal straps 0.4 um wide on
+the rails (every 2.16 um for each net), and M9 carries vertical straps 0.96 um wide every 4.32 um for
+each net across the full height of the core. The memories have grids of their own from their M4 pins through M5 and
+M8 straps to M9. The M9 straps are the block's supply pins: VDD has 45 full-height straps from x 5.76 um to
+196.80 um and VSS 46 from x 3.60 um to 198.96 um, and each net has two more short M9 shapes by the west edge.
 
-Final drop
-----------
+The chip's grid joins the block from above, through V9 onto the M9 straps. Sign-off measured the block's drop with
+every one of these shapes as an ideal supply, so the chip must feed every strap, not only some of them, for the
+block's figures to hold.
 
-The final revision keeps the outline, the pins and the macro placement. It fills bits 47:42 (constituent count) and 63:48 (leading-constituent pT) of the jet beat and maps sixteen response factors at 0x100 to 0x13C, which return ERROR in the base revision.
+IR-drop budget
+--------------
+
+The static drops of the block and of the chip's grid add. The block's own limit is 2% of each rail, at the memory
+powers of the specification (1.2 mW for each 64x64 memory, 2.0 mW for each 128x64 memory and 1.0 mW for the table)
+and the workload's activity, so the chip's budget must leave the block 2% of each rail at its M9 pins and hold its
+own grid's drop to those pins within the rest. Sign-off measured the block's drop at 0.91% on VDD (6.37 mV) and 0.73% on
+VSS (5.13 mV), with 75.6 mW in the workload at TT.
+
+Routing layers
+--------------
+
+The abstract obstructs M1 to M9 over the whole outline, apart from the pins, so the chip routes nothing over the
+block. Inside, signals route on M1 to M7, and M8 and M9 carry only power. The broadcast is the only path that
+crosses the block, and it does so through the block's own registers.
+
+Revisions
+---------
+
+The final revision keeps the base's outline, pins and macro places, and every target. It differs at the ports as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base revision
+     - final revision
+   * - jet beat bits 47:42
+     - zero
+     - constituent count, 1 to 32
+   * - jet beat bits 63:48
+     - zero
+     - pT of the leading constituent
+   * - jet beat bits 15:0
+     - subtracted pT, saturated
+     - subtracted pT times the response factor of the jet's eta bin, rounded and saturated
+   * - AHB offsets 0x100 + 4k, k = 0 to 15
+     - ERROR
+     - RESP0 to RESP15, one 12-bit factor each with ten fraction bits, reset 0x400 (unity)
+   * - worst-case clustering time
+     - 1,047 cycles
+     - 1,049 cycles
+
+With every factor at unity the final revision sends the base revision's bits 41:0. The final revision's layout
+figures are not known yet and are left out of this manual.
+
+Known limits
+------------
+
+- The memories have typical-only timing and power views, which serve every corner under a 10% derate on their own
+  arcs, so memory timing and power are estimates.
+- Sign-off's comparison of the routed netlist with the RTL rests on random simulation (20,000 cycles, ``scan_en``
+  low) for 192 of its 40,128 compare points, the squares in the distance lanes, and on proof for the rest.
+- The DRC deck ran on a draw of 56 of the die's 280 windows, and its 65,657 markers in rules that stock blocks also
+  break were not judged.
+- The timing models disagree with the sign-off timing on setup of rising candidate data at the ingress registers:
+  the model asks up to 11.4 ps more at SS, 7.3 ps at TT and 5.4 ps at FF. The timer that writes the models takes
+  the falling delay of an ``AO32x1`` input for its rising output, which the sign-off timer does not, so the models
+  are pessimistic there. Every other clock-to-output and setup figure of the stream ports agrees within 2 ps or 1%
+  (``make check-liberty``).
