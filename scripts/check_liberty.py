@@ -6,8 +6,8 @@ Usage: check_liberty.py LIBERTY FIGURES [--corner CORNER]
 
 Figures agree when they differ by at most 2 ps or 1%, whichever is larger. The model is read at ideal clock and data
 edges and at the load that the timing run saw on each output, so that only the model's own error remains: its tables
-are computed at their index points and interpolated between them, which costs well under a picosecond here, and a
-model of another corner or another layout differs by tens of picoseconds.
+are computed at their index points and interpolated between them, which leaves the clock-to-output figures within a
+picosecond here, while a model of another corner or another layout differs by tens of picoseconds.
 """
 import argparse
 import bisect
