@@ -189,6 +189,10 @@ rises. No port accepts a transfer while the logic behind it is in reset.
        keeps running and keeps its registers and table. The first access after the release waits with
        ``hreadyout`` low until the previous handshake has returned to idle.
 
+The bridge leaves reset at the second rising edge of ``hclk`` after ``hresetn`` rises, and may sample its first
+address phase at the third. The fabric's masters must therefore be released by a reset that is synchronized the
+same way or later, because a transfer sampled earlier is lost although ``hreadyout`` is high.
+
 ``rst_n`` is also the ARESETn of both AXI4-Stream ports, so the regionizer's candidate port and the sorter's jet
 port must be reset with it. The SDC bounds the paths from ``rst_n`` by one core period and those from ``hresetn``
 by one fabric period, without hold. After both resets have released, software loads the 256 table entries while
