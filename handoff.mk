@@ -1,0 +1,85 @@
+BASE_REVISION ?= charoite-base
+REVISION := $(shell git describe --tags --always --dirty)
+HANDOFF_DIR = build/handoff
+BASE_TREE = build/base/$(BASE_REVISION)
+RCX_RULES = $(PLATFORM)/rcx_patterns.rules
+MODES = func shift
+
+SIGNOFF_JOBS ?= 8
+
+.PHONY: handoff base-build base-signoff handoff-checks check-liberty check-liberty-bad check-lef-pins check-lef-pins-bad
+
+# each mode's constraints as a revision's routed layout resolves them
+define mode_constraints
+	mkdir -p $(HANDOFF_DIR)/$(2) $(HANDOFF_DIR)/logs
+	for mode in $(MODES); do \
+	  DB=$(1)/build/flow/final.odb SPEF=$(1)/build/flow/views/charoite.spef SDC=$(1)/constraints/charoite.$$mode.sdc \
+	    OUT=$(HANDOFF_DIR)/$(2)/charoite.$$mode.sdc $(LAYOUT) flow/mode_sdc.tcl > $(HANDOFF_DIR)/logs/$(2).$$mode.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/logs/$(2).$$mode.log; exit 1; }; \
+	done
+endef
+
+# The base is built from its own checkout by its own make, so it rebuilds as it was signed off.
+base-build:
+	git rev-parse -q --verify '$(BASE_REVISION)^{commit}' > /dev/null || { echo "no revision $(BASE_REVISION)"; exit 1; }
+	test '$(REVISION)' != '$(BASE_REVISION)' || { echo "the checkout is the base revision itself"; exit 1; }
+	if [ -e $(BASE_TREE)/.git ]; then \
+	  git -C $(BASE_TREE) checkout -q --detach '$(BASE_REVISION)^{commit}'; \
+	else \
+	  mkdir -p $(dir $(BASE_TREE)) && git worktree add -q --detach $(BASE_TREE) '$(BASE_REVISION)^{commit}'; \
+	fi
+	$(MAKE) -C $(BASE_TREE) views build/flow/final.gds
+
+# sign-off of the base's own build; the worktree finds the locked files beside it, as the checkout does
+base-signoff: base-build
+	test ! -d ../shared || ln -sfn $(abspath ../shared) $(dir $(BASE_TREE))shared
+	cd $(BASE_TREE) && signoff run signoff/charoite.toml -j $(SIGNOFF_JOBS)
+
+# Both sets are written before make fails on a revision that was not signed off in its build.
+handoff: views $(FLOW_DIR)/final.gds base-build
+	rm -rf $(HANDOFF_DIR)/$(REVISION) $(HANDOFF_DIR)/$(BASE_REVISION)
+	$(call mode_constraints,.,$(REVISION))
+	$(call mode_constraints,$(BASE_TREE),$(BASE_REVISION))
+	status=0; \
+	python3 scripts/handoff_set.py --tree . --revision $(REVISION) --out $(HANDOFF_DIR)/$(REVISION) \
+	  --rules $(RCX_RULES) || status=1; \
+	python3 scripts/handoff_set.py --tree $(BASE_TREE) --revision $(BASE_REVISION) --out $(HANDOFF_DIR)/$(BASE_REVISION) \
+	  --rules $(RCX_RULES) || status=1; \
+	exit $$status
+
+# checks of the views against the layout, each with an input that must fail
+handoff-checks: check-liberty check-lef-pins
+
+$(CHECKS_DIR)/port_timing_%.txt: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/charoite.spef $(VIEWS_DIR)/charoite.model.sdc \
+  scripts/port_timing.tcl
+	mkdir -p $(CHECKS_DIR)
+	CORNER=$* DEF=$(FLOW_DIR)/final.def SPEF=$(VIEWS_DIR)/charoite.spef SDC=$(VIEWS_DIR)/charoite.model.sdc OUT=$@.part \
+	  openroad -exit -no_init -threads 1 scripts/port_timing.tcl > $(CHECKS_DIR)/port_timing_$*.log 2>&1 \
+	  || (tail -20 $(CHECKS_DIR)/port_timing_$*.log; exit 1)
+	mv $@.part $@
+
+check-liberty: $(foreach corner,$(CORNERS),$(CHECKS_DIR)/port_timing_$(corner).txt $(VIEWS_DIR)/charoite_$(corner).lib)
+	status=0; for corner in $(CORNERS); do \
+	  python3 scripts/check_liberty.py $(VIEWS_DIR)/charoite_$$corner.lib $(CHECKS_DIR)/port_timing_$$corner.txt \
+	    --corner $$corner > $(CHECKS_DIR)/liberty_$$corner.txt || status=1; \
+	  cat $(CHECKS_DIR)/liberty_$$corner.txt; \
+	done; exit $$status
+
+# the slow model given as the fast one must fail on its clock-to-output figures
+check-liberty-bad: $(CHECKS_DIR)/port_timing_FF.txt $(VIEWS_DIR)/charoite_SS.lib
+	! python3 scripts/check_liberty.py $(VIEWS_DIR)/charoite_SS.lib $(CHECKS_DIR)/port_timing_FF.txt --corner FF \
+	  > $(CHECKS_DIR)/liberty_bad.txt
+	tail -3 $(CHECKS_DIR)/liberty_bad.txt
+	grep -q '^miss output m_jet_tdata\[[0-9]*\] late rise: model' $(CHECKS_DIR)/liberty_bad.txt
+
+check-lef-pins: $(VIEWS_DIR)/charoite.spef $(FLOW_DIR)/final.odb
+	python3 scripts/check_lef_pins.py $(VIEWS_DIR)/charoite.lef $(FLOW_DIR)/final.def
+
+# a copy of the abstract with s_cand_tvalid moved 0.864 um north must fail on that pin
+check-lef-pins-bad: $(VIEWS_DIR)/charoite.spef
+	mkdir -p $(CHECKS_DIR)
+	awk '/^  PIN s_cand_tvalid$$/ {pin = 1} pin && $$1 == "RECT" {$$3 += 0.864; $$5 += 0.864; pin = 0} {print}' \
+	  $(VIEWS_DIR)/charoite.lef > $(CHECKS_DIR)/moved_pin.lef
+	! python3 scripts/check_lef_pins.py $(CHECKS_DIR)/moved_pin.lef $(FLOW_DIR)/final.def > $(CHECKS_DIR)/lef_pins_bad.txt
+	cat $(CHECKS_DIR)/lef_pins_bad.txt
+	grep -q '^miss s_cand_tvalid differs in shape' $(CHECKS_DIR)/lef_pins_bad.txt
