@@ -6,9 +6,11 @@ carries 54 engines side by side, which take bunch crossings in turn and pass the
 broadcast from one to the next. The function behind the ports is in the interface description (Charoite-JPS interface) and the
 specification (Charoite-JPS specification).
 
-Unless a row says otherwise, figures are read from the hand-off set of the base revision (commit 65cfc8c) and from
-the sign-off report of that set's layout (``signoff run signoff/charoite.toml -j 4`` on the routed base of commit
-65cfc8c, ``SIGNOFF PASS``).
+The block has two revisions in one outline, the base and the final revision with jet calibration (Revisions, below).
+Figures of the final revision come from its sign-off run 5 on commit 6ff373e (``SIGNOFF PASS``) and the own checks on
+that layout. Figures of the base come from its hand-off set and the sign-off report of that set's layout
+(``signoff run signoff/charoite.toml -j 4`` on the routed base of commit 65cfc8c, ``SIGNOFF PASS``). The timing
+models' figures are the base's, and the broadcast path behind them is the same logic in both revisions.
 
 Hand-off set
 ------------
@@ -142,17 +144,17 @@ Clocks
      - pin
      - functional mode
      - shift mode
-     - mean arrival at the registers (SS, TT, FF)
+     - mean arrival at the registers, SS, TT and FF, final (base)
    * - core
      - ``clk``
      - 1.25 ns (800 MHz)
      - 10 ns
-     - 287, 213, 172 ps
+     - 302, 224, 181 ps (287, 213, 172 ps)
    * - fabric
      - ``hclk``
      - 5.0 ns (200 MHz)
      - 10 ns
-     - 149, 107, 84 ps
+     - 139, 100, 79 ps (149, 107, 84 ps)
 
 The two clocks are asynchronous in functional mode. They meet only in the AHB bridge, where request and
 acknowledge each cross through a two-flop synchronizer and address and data are held stable around them. The SDC
@@ -162,8 +164,9 @@ are timed together.
 
 The block's clock trees start at the pins, and the figures above are their mean insertion to the registers. The
 port budgets below count from that mean arrival, and the timing models include the tree in every arc, so the
-chip balances its own tree to the block's ``clk`` pin. Sign-off gives a skew of 25.9 ps for
-``clk`` over the block's registers, and the registers on port paths lie within 13.2 ps of the mean at SS.
+chip balances its own tree to the block's ``clk`` pin. The skew of ``clk`` over the block's registers at SS is
+30.9 ps in the final revision (25.9 ps in the base), and the registers on port paths lie within 13.4 ps of the mean
+(13.2 ps).
 
 Resets
 ------
@@ -261,11 +264,19 @@ chain ends on a buffer at its ``scan_out`` pin.
      - flops
      - clocks, in shift order
      - lockup latch
-   * - 0, 1, 5, 6, 7
+   * - final: 0, 1, 2, 5, 6, 7
+     - 1,746 (0, 1, 2, 5, 6), 1,745 (7)
+     - ``clk``
+     - none
+   * - final: 3, 4
+     - 1,745 (3), 1,746 (4)
+     - ``hclk``, then ``clk``
+     - ``scan_lockup_3``, ``scan_lockup_4`` (``DLLx1_ASAP7_75t_R``), open on the low phase of ``hclk``
+   * - base: 0, 1, 5, 6, 7
      - 1,579 (0, 6), 1,578 (1, 5, 7)
      - ``clk``
      - none
-   * - 2, 3, 4
+   * - base: 2, 3, 4
      - 1,579 (2, 4), 1,578 (3)
      - ``hclk``, then ``clk``
      - ``scan_lockup_2``, ``scan_lockup_3``, ``scan_lockup_4`` (``DLLx1_ASAP7_75t_R``), open on the low phase of
@@ -290,8 +301,9 @@ IR-drop budget
 The static drops of the block and of the chip's grid add. The block's own limit is 2% of each rail, at the memory
 powers of the specification (1.2 mW for each 64x64 memory, 2.0 mW for each 128x64 memory and 1.0 mW for the table)
 and the workload's activity, so the chip's budget must leave the block 2% of each rail at its M9 pins and hold its
-own grid's drop to those pins within the rest. Sign-off measured the block's drop at 0.91% on VDD (6.37 mV) and 0.73% on
-VSS (5.13 mV), with 75.6 mW in the workload at TT.
+own grid's drop to those pins within the rest. Sign-off measured the final revision's drop at 1.01% on VDD (7.09 mV)
+and 0.73% on VSS (5.13 mV), with 75.5 mW in the workload at TT, and the base's at 0.91% (6.37 mV) and 0.73%, with
+75.6 mW.
 
 Routing layers
 --------------
@@ -328,18 +340,21 @@ follows.
      - 1,047 cycles
      - 1,049 cycles
 
-With every factor at unity the final revision sends the base revision's bits 41:0. The final revision's layout
-figures are not known yet and are left out of this manual.
+With every factor at unity the final revision sends the base revision's bits 41:0. Its layout has the same outline,
+pins and macro places (sign-off's frozen table compares them with the base's), 64,305 cells after routing against
+58,409, 50.9% utilization against 47.3%, setup slack +28.2 ps against +26.6 ps at SS and hold slack +7.7 ps against
++6.4 ps at FF. The records are runs/final_drop_closure.rst and runs/base_tag.rst.
 
 Known limits
 ------------
 
 - The memories have typical-only timing and power views, which serve every corner under a 10% derate on their own
   arcs, so memory timing and power are estimates.
-- Sign-off's comparison of the routed netlist with the RTL rests on random simulation (20,000 cycles, ``scan_en``
-  low) for 192 of its 40,128 compare points, the squares in the distance lanes, and on proof for the rest.
-- The DRC deck ran on a draw of 56 of the die's 280 windows, and its 65,657 markers in rules that stock blocks also
-  break were not judged.
+- Sign-off's comparison of the routed netlist with the RTL rests on random simulation (64 runs of 20,000 cycles,
+  ``scan_en`` low) for 216 of its 44,142 compare points in the final revision and 192 of 40,128 in the base, the
+  squares in the distance lanes, and on proof for the rest.
+- The DRC deck ran on a draw of 56 of the die's 280 windows, and its markers in rules that stock blocks also break
+  (66,573 in the final revision, 65,657 in the base) were not judged.
 - The timing models disagree with the sign-off timing on setup of rising candidate data at the ingress registers:
   the model asks up to 11.4 ps more at SS, 7.3 ps at TT and 5.4 ps at FF. The timer that writes the models takes
   the falling delay of an ``AO32x1`` input for its rising output, which the sign-off timer does not, so the models
