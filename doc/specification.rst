@@ -375,7 +375,7 @@ The block is one flat level. Its outline is a rectangle of aspect 1.5:1, the lon
    * - die
      - 199.746 um by 133.920 um, 26,750 um2
    * - utilization
-     - base 47%, final drop 50%
+     - sized for 50% with the final drop; measured after routing, base 47.3% and final revision 50.9% (48% at placement)
 
 Macros stand at absolute positions from the die origin, which the frozen outline keeps, and the pins keep their places on their edges.
 
