@@ -5,69 +5,84 @@ takes a region-event of up to 32 particle candidates on a 64-bit AXI4-Stream, cl
 winner-take-all recombination, subtracts the event's pileup density times each jet's area, and streams the jets to
 the sorter. It also carries the regionizer's 640-bit candidate broadcast across the block in exactly two cycles, and
 is configured over a 32-bit AHB-Lite port. The block is built in ASAP7 for 800 MHz at the slow corner, with four
-distance lanes, eleven SRAM macros and about 58,600 placed cells.
+distance lanes and eleven SRAM macros.
 
-![Routed layout](doc/layout.png)
+There are two revisions in one outline. The base revision is tagged `charoite-base` (commit 2378213). The final
+revision on this branch adds jet calibration: a constituent count and a leading-constituent pT in every jet, and
+sixteen eta-binned response factors that scale the subtracted pT. It keeps the base's outline, pins and macro places.
 
-The routed base: the broadcast band along the south edge, the candidate store and table on the west, the matrix
-banks either side of the merge core, jets leaving on the north edge.
+![Routed layout of the final revision](doc/layout.png)
+
+The routed final revision: the broadcast band along the south edge, the candidate store and table on the west, the
+matrix banks either side of the merge core, jets leaving on the north edge.
 
 ## Targets and results
 
-Figures are from sign-off run 4 of the base revision, on a clean checkout of commit 65cfc8c
-(`signoff run signoff/charoite.toml -j 8 --record`), in the frozen outline, unless the row says otherwise. Memory timing and power rest on typical-only macro views and are
-estimates.
+The base's figures are from sign-off run 4 on a clean checkout of commit 65cfc8c, whose record is the tagged commit;
+the final revision's are from sign-off run 5 on a clean checkout of commit 6ff373e. Both ran
+`signoff run signoff/charoite.toml -j 8 --record`, followed by the own checks on the same layout. Memory timing and
+power rest on typical-only macro views and are estimates.
 
-| target | specification | measured | source |
+| target | specification | base, run 4 | final, run 5 |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 1.25 ns, slack at least 0 | +26.6 ps | run 4 |
-| hold at FF | slack at least 0 | +6.4 ps | run 4 |
-| scan shift mode, 100 MHz | met in both modes | setup +4.86 ns at SS, hold +6.4 ps at FF | run 4 |
-| uncertainty | 38 ps setup, 8 ps hold | in both modes' SDC | run 4, sdc check |
-| clustering time | at most 1,050 cycles | 720 in the workload, 1,047 worst case by the model's bound | run 4 bench; specification, Cycle budget |
-| broadcast latency | exactly two cycles | two cycles under random data | run 4 bench |
-| SLVT share | at most 28% of cells | 6.8% | own check, run 4 layout |
-| static IR drop | at most 2% per rail | 0.91% VDD, 0.73% VSS | run 4 |
-| outline | 1.5:1, 50% with the final drop | 199.746 by 133.920 um (26,750 um2, a goal of the limits), base at 47.3% | run 4 |
-| signal layers | M1 to M7, power on M8 and M9 | held | own check, run 4 layout |
-| pin edges | per the specification's floorplan | held | own check, run 4 layout |
-| scan | eight chains, balanced within 10% | 8 chains of 1,578 or 1,579 flops | own checks, run 4 layout |
-| DRC, LVS | no class beyond a stock block's | 0 DRC and 0 router violations, LVS clean | run 4 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | run 4 |
-| coverage | 90% of lines and branches | 100%, 100% | run 4 |
-| placed cells | about 50,000 | 58,582 (48,971 from synthesis) | run 4 |
+| core clock, setup at SS (0.63 V, 100 C) | 1.25 ns, slack at least 0 | +26.6 ps | +28.2 ps |
+| hold at FF | slack at least 0 | +6.4 ps | +7.7 ps |
+| scan shift mode, 100 MHz | met | setup +4.86 ns at SS | setup +4.88 ns at SS |
+| uncertainty | 38 ps setup, 8 ps hold | in both modes' SDC (sdc check) | in both modes' SDC (sdc check) |
+| clustering time | at most 1,050 cycles | 720 in the workload, 1,047 by the bound | 722 in the workload, 1,049 by the bound |
+| broadcast latency | exactly two cycles | held under random data (bench) | held under random data (bench) |
+| SLVT share | at most 28% of cells | 6.8% (own check) | 5.9% (own check) |
+| static IR drop | at most 2% per rail | 0.91% VDD, 0.73% VSS | 1.01% VDD, 0.73% VSS |
+| outline | 1.5:1, fixed for 50% with the final drop | 199.746 by 133.920 um, 47.3% after routing | same outline, pins and macros (frozen table), 50.9% after routing |
+| signal layers | M1 to M7, power on M8 and M9 | held (own check) | held (own check) |
+| scan | eight chains, balanced within 10% | 1,578 or 1,579 flops a chain | 1,745 or 1,746 flops a chain |
+| DRC, LVS | no class beyond a stock block's | 0 DRC and router violations, LVS clean | 0 DRC and router violations, LVS clean |
+| mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | 27 of 30, 20 of 20 |
+| coverage | 90% of lines and branches | 100%, 100% | 100%, 100% |
+| placed cells | about 50,000 | 58,409 after routing, 48,971 from synthesis | 64,305 after routing, 53,126 from synthesis |
+| power on the workload at TT | reported | 75.6 mW | 75.5 mW |
 
 ## Status
 
-The base revision is signed off: sign-off run 4, on a clean checkout of commit 65cfc8c, ended with
-`SIGNOFF PASS charoite: 28 passed`, and the own checks passed on the same layout (clock trees at SS, TT and FF with
-`clk` skew 25.8 ps at SS, SLVT share, layers, the four-state reset simulation and the shift through all eight
-chains). Nothing is pending, so there is no `signoff/pending`. The run is recorded in
-[runs/base_tag.rst](runs/base_tag.rst) and its figures in `runs/signoff.csv`. The commit that records it is tagged
-`charoite-base`, and the base is rebuilt from that tag.
+Both revisions are signed off. Run 4 on the base ended with `SIGNOFF PASS charoite: 28 passed`, and run 5 on the
+final revision with `SIGNOFF PASS charoite: 29 passed`, the frozen table's ports, pins, pin order, outline and macro
+places unchanged from the base. The own checks passed on both layouts (clock trees at SS, TT and FF, SLVT share,
+layers, the four-state reset simulation and the shift through all eight chains). Nothing is pending, so there is no
+`signoff/pending`. The records are [runs/base_tag.rst](runs/base_tag.rst),
+[runs/final_drop_closure.rst](runs/final_drop_closure.rst) and [runs/power_grid_rails.rst](runs/power_grid_rails.rst),
+and `runs/signoff.csv` holds the final revision's figures.
+
+Open, and listed as limits rather than failures: the memories' typical-only views, the compare points of the routed
+netlist that rest on random simulation (216 of 44,142 in the final revision), the DRC deck's draw of windows, the
+Liberty models' pessimistic setup of rising candidate data (doc/integration.rst, Known limits), and three mutants
+that change no port (doc/verification.rst).
 
 ## Building
 
 The flow needs the installed `signoff` command, which is the project's sign-off, and the synthesis, layout,
 simulation and equivalence tools listed in [tools/README.rst](tools/README.rst), with the ASAP7 platform under
-`$FLOW_HOME`. Build products go to `build/`.
+`$FLOW_HOME`. Build products go to `build/`. The checkout builds the final revision, and a checkout of the tag
+`charoite-base` builds the base with the same commands.
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, equivalence of the placed netlist, the early sign-off, and the floorplan and four-state checks |
-| `make` | every stage to GDS and the hand-off views in `build/flow/views/` (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC) |
+| `make` | every stage to GDS and the views in `build/flow/views/` |
 | `make signoff` | every stage from a clean checkout, the whole sign-off run, and the project's own checks |
 | `make own-checks own-checks-bad` | the own checks on the layout, and each on an input that must fail |
-| `make handoff` | the hand-off sets of the checkout and of the base tag (`BASE_REVISION`, default `charoite-base`) in `build/handoff/`, each with its sign-off verdict and a manifest |
+| `make loop-slack` | the merge loop's setup slack at placement |
+| `make base-signoff` | the base from its tag in a worktree under `build/base/`, built and signed off there |
+| `make handoff` | the hand-off sets of the checkout and of the base tag (`BASE_REVISION`, default `charoite-base`) in `build/handoff/`, each with its sign-off verdict and a manifest; run after `make signoff` and `make base-signoff` |
 | `make handoff-checks` | the Liberty models and the abstract's pins held to the routed layout |
 
 CI runs `.ci/run`, which installs what it uses and calls `make ci`.
 
 ## Documents
 
-- [doc/specification.rst](doc/specification.rst): function, formats, timing, floorplan and clocking
+- [doc/specification.rst](doc/specification.rst): function, formats, timing, floorplan and clocking of both revisions
 - [doc/interface.rst](doc/interface.rst): ports, transfers and registers
+- [doc/integration.rst](doc/integration.rst): the hand-off set and what the chip must provide
 - [doc/microarchitecture.rst](doc/microarchitecture.rst), [doc/model.rst](doc/model.rst),
-  [doc/verification.rst](doc/verification.rst), [doc/integration.rst](doc/integration.rst)
+  [doc/verification.rst](doc/verification.rst)
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the tests that cover them
 - [runs/index.rst](runs/index.rst): the runs that decided something
