@@ -30,9 +30,8 @@ base-build:
 	fi
 	$(MAKE) -C $(BASE_TREE) views build/flow/final.gds
 
-# sign-off of the base's own build; the worktree finds the locked files beside it, as the checkout does
+# sign-off of the base's own build in its worktree
 base-signoff: base-build
-	test ! -d ../shared || ln -sfn $(abspath ../shared) $(dir $(BASE_TREE))shared
 	cd $(BASE_TREE) && signoff run signoff/charoite.toml -j $(SIGNOFF_JOBS)
 
 # Both sets are written before make fails on a revision that was not signed off in its build.

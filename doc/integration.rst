@@ -356,7 +356,8 @@ Known limits
 - The DRC deck ran on a draw of 56 of the die's 280 windows, and its markers in rules that stock blocks also break
   (66,573 in the final revision, 65,657 in the base) were not judged.
 - The timing models disagree with the sign-off timing on setup of rising candidate data at the ingress registers:
-  the model asks up to 11.4 ps more at SS, 7.3 ps at TT and 5.4 ps at FF. The timer that writes the models takes
+  the final revision's models ask up to 5.9 ps more at SS, 3.8 ps at TT and 2.8 ps at FF (15 of 352 figures at each
+  corner), and the base's up to 11.4 ps at SS, 7.3 ps at TT and 5.4 ps at FF. The timer that writes the models takes
   the falling delay of an ``AO32x1`` input for its rising output, which the sign-off timer does not, so the models
   are pessimistic there. Every other clock-to-output and setup figure of the stream ports agrees within 2 ps or 1%
   (``make check-liberty``).

@@ -47,15 +47,16 @@ power rest on typical-only macro views and are estimates.
 Both revisions are signed off. Run 4 on the base ended with `SIGNOFF PASS charoite: 28 passed`, and run 5 on the
 final revision with `SIGNOFF PASS charoite: 29 passed`, the frozen table's ports, pins, pin order, outline and macro
 places unchanged from the base. The own checks passed on both layouts (clock trees at SS, TT and FF, SLVT share,
-layers, the four-state reset simulation and the shift through all eight chains). Nothing is pending, so there is no
-`signoff/pending`. The records are [runs/base_tag.rst](runs/base_tag.rst),
+layers, the four-state reset simulation and the shift through all eight chains). `signoff/pending` holds one row of
+the project's own, for the Liberty check of the hand-off views, which fails (below). The records are [runs/base_tag.rst](runs/base_tag.rst),
 [runs/final_drop_closure.rst](runs/final_drop_closure.rst) and [runs/power_grid_rails.rst](runs/power_grid_rails.rst),
 and `runs/signoff.csv` holds the final revision's figures.
 
-Open, and listed as limits rather than failures: the memories' typical-only views, the compare points of the routed
-netlist that rest on random simulation (216 of 44,142 in the final revision), the DRC deck's draw of windows, the
-Liberty models' pessimistic setup of rising candidate data (doc/integration.rst, Known limits), and three mutants
-that change no port (doc/verification.rst).
+Open: `make check-liberty` fails, because the Liberty models ask up to 5.9 ps more setup of rising candidate data
+than the block's own timing at SS (the layout tool's model writer; doc/integration.rst, Known limits). Listed as
+limits rather than failures: the memories' typical-only views, the compare points of the routed netlist that rest on
+random simulation (216 of 44,142 in the final revision), the DRC deck's draw of windows, and three mutants that
+change no port (doc/verification.rst).
 
 ## Building
 
