@@ -135,7 +135,7 @@ Final revision
      - The plan claimed that sharing the pT gates with the new count and leading-pT flops added no load to the merge loop. The pair read, addressed by the select's ``i`` and ``nn_idx_i``, gains the count and leading-pT legs of all 32 entries (1,408 mux inputs), and each shared gate drives 22 more flops. A merge whose loser has pT 0 also leaves pT unchanged while the count rises, so "changes exactly when pT does" was false.
      - medium
      - The claim is removed. The added loads are listed, the loop's setup slack at SS, gate enables included, is reported at placement before and after the change, and the enable is stated as written exactly when pT is written.
-     - the loop's slack at placement; case ``single_zero_pt`` (a pT-0 candidate merged into a 30 GeV one, count 2) in run ``review``
+     - ``make loop-slack`` (runs/final_drop_closure.rst, Merge loop at placement); case ``single_zero_pt`` (a pT-0 candidate merged into a 30 GeV one, count 2) in run ``review``
    * - FR-2
      - With the multiplier's stages gated by the previous stage's valid, a lone jet left stage 1's valid set, so stage 2 took it again every cycle and the FIFO filled with copies. A jet in stage 2 with stage 1 empty got no clock for its reset and appeared after ``rst_n``.
      - medium

@@ -151,3 +151,11 @@ slow corner with ideal clocks until the clock tree is built.
      - 0
      - 0
      - 13,115
+   * - handoff_views
+     - views of the final revision, check-liberty and check-lef-pins, at 6ff373e
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not measured
