@@ -47,10 +47,10 @@ The kit's extraction rules (``rcx_patterns.rules``) hold a single model, so one 
 three corners differ only in their cell libraries. Sign-off times every corner on the same extraction too (its
 wire capacitance is 99.25 pF at SS, TT and FF).
 
-The committed SDC counts its port budgets from the block's mean clock arrival through a helper of the sign-off
-installation. The SDC files of the set are written on the routed layout with all three corners loaded, so each
+The committed SDC counts its port budgets from the block's mean clock arrival through a procedure of the
+sign-off installation. The SDC files of the set are written on the routed layout with all three corners loaded, so each
 budget names the register clock pin that stands for the mean arrival (``-reference_pin``), and they read without
-that helper.
+that procedure.
 
 In the timing models the clock-to-output arcs leave out the block's 5% derates, which the chip applies to them as
 to any cell, and the setup arcs carry the derates but no clock uncertainty. The chip's own uncertainty is added at

@@ -6,7 +6,7 @@ Charoite-JPS is verified at its top level by a self-checking testbench written f
 Testbench
 ---------
 
-The bench's top module is ``charoite_tb`` in ``tb/charoite_tb.sv``. It holds the design once, as ``dut``, with its default parameters, and four helpers, each in its own file:
+The bench's top module is ``charoite_tb`` in ``tb/charoite_tb.sv``. It holds the design once, as ``dut``, with its default parameters, and four bench components, each in its own file:
 
 .. list-table::
    :header-rows: 1
