@@ -159,3 +159,11 @@ slow corner with ideal clocks until the clock tree is built.
      - not judged
      - not judged
      - not measured
+   * - release_1.0
+     - sign-off PASS of both revisions from clean clones, hand-off sets, at f9a01cf (v1.0) and 2378213 (charoite-base)
+     - 28.2
+     - 0
+     - 7.7
+     - 0
+     - 0
+     - 13,115

@@ -7,7 +7,8 @@ the sorter. It also carries the regionizer's 640-bit candidate broadcast across 
 is configured over a 32-bit AHB-Lite port. The block is built in ASAP7 for 800 MHz at the slow corner, with four
 distance lanes and eleven SRAM macros.
 
-There are two revisions in one outline. The base revision is tagged `charoite-base` (commit 2378213). The final
+Release 1.0 is commit f9a01cf, tagged `v1.0`, with its record in [runs/release_1.0.rst](runs/release_1.0.rst). There
+are two revisions in one outline. The base revision is tagged `charoite-base` (commit 2378213). The final
 revision on this branch adds jet calibration: a constituent count and a leading-constituent pT in every jet, and
 sixteen eta-binned response factors that scale the subtracted pT. It keeps the base's outline, pins and macro places.
 
