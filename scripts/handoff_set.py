@@ -106,7 +106,7 @@ def signoff_summary(tree, set_files):
     for key, label, unit in FIGURES:
         if key in figures:
             value = figures[key]
-            text = f"{value:.4g}" if isinstance(value, float) else str(value)
+            text = f"{value:.6g}" if isinstance(value, float) else str(value)
             lines.append(f"{label}: {text} {unit}".rstrip())
     for item in checks.get("ir", {}).get("items", []):
         lines.append(f"static IR {item['name']}: {item['text']}")
