@@ -131,3 +131,5 @@ Not checked
   estimates. The DRC deck ran on a draw of 56 of the die's 280 windows, and markers in rules that stock blocks also
   break were not judged. Sign-off's comparison of the routed netlist with the RTL rests on random simulation for 216
   of its 44,142 compare points in the final revision.
+- The sets' ``signoff.txt`` of release 1.0 prints figures to four digits, so the die reads 199.7 by 133.9 um there.
+  The commit after the release prints six digits, and the manifests and the sign-off reports are not affected.
