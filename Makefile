@@ -17,7 +17,7 @@ bench:
 # every landing: the RTL checks, the flow through placement, equivalence, the early sign-off and the floorplan check
 ci: model-test bench place equivalence early check-floorplan ci-checks
 
-ci-checks: check-floorplan-bad xprop-sim xprop-sim-bad
+ci-checks: check-floorplan-bad xprop-sim xprop-sim-bad check-revisions check-revisions-bad
 
 # the project's own checks on the finished layout, and each on an input that must fail
 own-checks: check-floorplan check-clock-tree check-slvt check-layers xprop-sim scan-shift-sim

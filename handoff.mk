@@ -1,13 +1,16 @@
 BASE_REVISION ?= charoite-base
-REVISION := $(shell git describe --tags --always --dirty)
+REVISION_NAME ?= $(BASE_REVISION)
+REVISION := $(shell python3 scripts/revisions.py name)
 HANDOFF_DIR = build/handoff
-BASE_TREE = build/base/$(BASE_REVISION)
+REVISION_TREE = build/revisions/$(REVISION_NAME)
+BASE_TREE = build/revisions/$(BASE_REVISION)
 RCX_RULES = $(PLATFORM)/rcx_patterns.rules
 MODES = func shift
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: handoff base-build base-signoff handoff-checks check-liberty check-liberty-bad check-lef-pins check-lef-pins-bad
+.PHONY: handoff revision-build revision-signoff base-build base-signoff tags check-revisions check-revisions-bad
+.PHONY: handoff-checks check-liberty check-liberty-bad check-lef-pins check-lef-pins-bad
 
 # each mode's constraints as a revision's routed layout resolves them
 define mode_constraints
@@ -19,23 +22,41 @@ define mode_constraints
 	done
 endef
 
-# The base is built from its own checkout by its own make, so it rebuilds as it was signed off.
-base-build:
-	git rev-parse -q --verify '$(BASE_REVISION)^{commit}' > /dev/null || { echo "no revision $(BASE_REVISION)"; exit 1; }
-	test '$(REVISION)' != '$(BASE_REVISION)' || { echo "the checkout is the base revision itself"; exit 1; }
-	if [ -e $(BASE_TREE)/.git ]; then \
-	  git -C $(BASE_TREE) checkout -q --detach '$(BASE_REVISION)^{commit}'; \
-	else \
-	  mkdir -p $(dir $(BASE_TREE)) && git worktree add -q --detach $(BASE_TREE) '$(BASE_REVISION)^{commit}'; \
-	fi
-	$(MAKE) -C $(BASE_TREE) views build/flow/final.gds
+# A named revision is built from its listed commit by its own make, so it rebuilds as it was signed off. A worktree
+# already at that commit is reused as it stands.
+revision-build:
+	python3 scripts/revisions.py worktree $(REVISION_NAME) $(REVISION_TREE)
+	$(MAKE) -C $(REVISION_TREE) views build/flow/final.gds
 
-# sign-off of the base's own build in its worktree
-base-signoff: base-build
-	cd $(BASE_TREE) && signoff run signoff/charoite.toml -j $(SIGNOFF_JOBS)
+revision-signoff: revision-build
+	cd $(REVISION_TREE) && signoff run signoff/charoite.toml -j $(SIGNOFF_JOBS)
+
+base-build:
+	$(MAKE) revision-build REVISION_NAME=$(BASE_REVISION)
+
+base-signoff:
+	$(MAKE) revision-signoff REVISION_NAME=$(BASE_REVISION)
+
+# annotated tags of the listed revisions
+tags:
+	python3 scripts/revisions.py tags
+
+check-revisions:
+	python3 scripts/revisions.py check
+
+# The bad list names a hash that no repository holds and a parentless commit, which is written here first.
+check-revisions-bad:
+	mkdir -p $(CHECKS_DIR)
+	git hash-object -t commit -w tests/cases/revisions_bad/outside.commit
+	! python3 scripts/revisions.py --list tests/cases/revisions_bad/revisions.txt check > $(CHECKS_DIR)/revisions_bad.txt
+	cat $(CHECKS_DIR)/revisions_bad.txt
+	grep -q '^miss missing: commit 0*9 is not in this repository' $(CHECKS_DIR)/revisions_bad.txt
+	grep -q '^miss outside: commit 8294ffd[0-9a-f]* is not in the history of HEAD' $(CHECKS_DIR)/revisions_bad.txt
+	grep -q '^ok charoite-base' $(CHECKS_DIR)/revisions_bad.txt
 
 # Both sets are written before make fails on a revision that was not signed off in its build.
 handoff: views $(FLOW_DIR)/final.gds base-build
+	test -n '$(REVISION)' || { echo "the checkout has no revision name"; exit 1; }
 	rm -rf $(HANDOFF_DIR)/$(REVISION) $(HANDOFF_DIR)/$(BASE_REVISION)
 	$(call mode_constraints,.,$(REVISION))
 	$(call mode_constraints,$(BASE_TREE),$(BASE_REVISION))
