@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Gather one revision's hand-off views into a set, with its sign-off verdict, a list of the files and a manifest.
 
-Usage: handoff_set.py --tree DIR --revision NAME --out DIR --rules RCX_RULES
+Usage: handoff_set.py --tree DIR --revision NAME --out DIR --rules RCX_RULES [--list REVISIONS]
 
 The mode SDC files are written into the set beforehand. The script exits 1 when the revision's build has no
-sign-off report, or a report of another layout, after writing what it has.
+sign-off report, or a report of another layout, after writing what it has, and before writing anything when a
+revision of the list is not at its listed commit.
 """
 import argparse
 import hashlib
@@ -14,6 +15,8 @@ import re
 import shutil
 import subprocess
 import sys
+
+import revisions
 
 TOP = "charoite"
 CORNERS = ("SS", "TT", "FF")
@@ -119,10 +122,24 @@ def main():
     parser.add_argument("--revision", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--rules", required=True)
+    parser.add_argument("--list", default="revisions.txt")
     arguments = parser.parse_args()
 
     commit = subprocess.run(["git", "-C", arguments.tree, "rev-parse", "HEAD"], capture_output=True, text=True,
                             check=True).stdout.strip()
+    try:
+        named = {row["name"]: row for row in revisions.read_list(arguments.list)}
+    except (revisions.ListError, OSError) as error:
+        print(f"FAIL handoff {arguments.revision}: {error}")
+        return 1
+    listed = named.get(arguments.revision)
+    if listed and listed["commit"] != commit:
+        print(f"FAIL handoff {arguments.revision}: {arguments.tree} is at {commit}, but the list gives {listed['commit']}")
+        return 1
+    if listed:
+        origin = f"named revision: {listed['content']}, signed off by {listed['signoff']}"
+    else:
+        origin = "not a named revision, so it is named by its commit"
     os.makedirs(arguments.out, exist_ok=True)
 
     missing = []
@@ -166,7 +183,7 @@ def main():
 
     summary, state = signoff_summary(arguments.tree, set_files)
     with open(os.path.join(arguments.out, "signoff.txt"), "w") as file:
-        file.write(f"revision {arguments.revision}, commit {commit}\n")
+        file.write(f"revision {arguments.revision}, commit {commit}\n{origin}\n")
         file.write("\n".join(summary) + "\n")
 
     names = sorted(name for name in os.listdir(arguments.out) if name != "MANIFEST")
