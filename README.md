@@ -7,10 +7,11 @@ the sorter. It also carries the regionizer's 640-bit candidate broadcast across 
 is configured over a 32-bit AHB-Lite port. The block is built in ASAP7 for 800 MHz at the slow corner, with four
 distance lanes and eleven SRAM macros.
 
-Release 1.0 is commit f9a01cf, tagged `v1.0`, with its record in [runs/release_1.0.rst](runs/release_1.0.rst). There
-are two revisions in one outline. The base revision is tagged `charoite-base` (commit 2378213). The final
-revision on this branch adds jet calibration: a constituent count and a leading-constituent pT in every jet, and
-sixteen eta-binned response factors that scale the subtracted pT. It keeps the base's outline, pins and macro places.
+Release 1.0 is commit f9a01cf, the named revision `v1.0`, with its record in
+[runs/release_1.0.rst](runs/release_1.0.rst). There are two revisions in one outline. The base revision is the named
+revision `charoite-base` (commit 2378213). The final revision on this branch adds jet calibration: a constituent
+count and a leading-constituent pT in every jet, and sixteen eta-binned response factors that scale the subtracted
+pT. It keeps the base's outline, pins and macro places.
 
 ![Routed layout of the final revision](doc/layout.png)
 
@@ -19,8 +20,8 @@ matrix banks either side of the merge core, jets leaving on the north edge.
 
 ## Targets and results
 
-The base's figures are from sign-off run 4 on a clean checkout of commit 65cfc8c, whose record is the tagged commit;
-the final revision's are from sign-off run 5 on a clean checkout of commit 6ff373e. Both ran
+The base's figures are from sign-off run 4 on a clean checkout of commit 65cfc8c, whose record is `charoite-base`
+(commit 2378213); the final revision's are from sign-off run 5 on a clean checkout of commit 6ff373e. Both ran
 `signoff run signoff/charoite.toml -j 8 --record`, followed by the own checks on the same layout. Memory timing and
 power rest on typical-only macro views and are estimates.
 
@@ -63,18 +64,27 @@ change no port (doc/verification.rst).
 
 The flow needs the installed `signoff` command, which is the project's sign-off, and the synthesis, layout,
 simulation and equivalence tools listed in [tools/README.rst](tools/README.rst), with the ASAP7 platform under
-`$FLOW_HOME`. Build products go to `build/`. The checkout builds the final revision, and a checkout of the tag
-`charoite-base` builds the base with the same commands.
+`$FLOW_HOME`. Build products go to `build/`. The checkout builds the final revision.
+
+The named revisions stand in [revisions.txt](revisions.txt), one a line with its full commit, what it holds and the
+sign-off that passed on it. Make takes a revision's commit from that list and not from a tag, because tags do not
+travel with the branch, so a clone of main builds every named revision as it is. `make revision-build
+REVISION_NAME=v1.0` checks the revision out as a worktree in `build/revisions/v1.0/` and builds it there with its own
+make, and a worktree that is already at the listed commit is reused as it stands. A hand-off set takes its name from
+the list, and the checkout's own set is named by its short hash when the checkout is not a listed commit (with
+`-dirty` for local changes). `make tags` writes the list's annotated tags into a clone.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, equivalence of the placed netlist, the early sign-off, and the floorplan and four-state checks |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan and four-state checks, and the named revisions' commits in the branch's history |
 | `make` | every stage to GDS and the views in `build/flow/views/` |
 | `make signoff` | every stage from a clean checkout, the whole sign-off run, and the project's own checks |
 | `make own-checks own-checks-bad` | the own checks on the layout, and each on an input that must fail |
 | `make loop-slack` | the merge loop's setup slack at placement |
-| `make base-signoff` | the base from its tag in a worktree under `build/base/`, built and signed off there |
-| `make handoff` | the hand-off sets of the checkout and of the base tag (`BASE_REVISION`, default `charoite-base`) in `build/handoff/`, each with its sign-off verdict and a manifest; run after `make signoff` and `make base-signoff` |
+| `make revision-signoff REVISION_NAME=NAME` | a named revision built in its worktree under `build/revisions/` (`revision-build`), then signed off there |
+| `make base-build base-signoff` | the same for the base revision, `charoite-base` |
+| `make handoff` | the hand-off sets of the checkout and of the base (`BASE_REVISION`, default `charoite-base`) in `build/handoff/`, each with its sign-off verdict and a manifest; run after `make signoff` and `make base-signoff` |
+| `make tags` | the annotated tags of the named revisions, made where missing, with a failure for one that points elsewhere |
 | `make handoff-checks` | the Liberty models and the abstract's pins held to the routed layout |
 
 CI runs `.ci/run`, which installs what it uses and calls `make ci`.
