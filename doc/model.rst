@@ -1,14 +1,14 @@
 Reference model
 ===============
 
-The reference model in ``model/`` computes, for a stream of candidate beats, the jet beats that Charoite-JPS must send, bit-exactly to the specification (Charoite-JPS specification). It works one region-event at a time: framing and the drop count past 32 candidates, the patch sums and the density, the table index and the pair scale of each candidate, the pair distances of the fill, the working-set load with the initial nearest neighbours, and the merge loop with select, winner-take-all merge, refresh, neighbour update, repairs and jets. Each jet carries its constituent count and leading-constituent pT, and is then subtracted, multiplied by the response factor of its eta bin, rounded, saturated and packed into its beat. With every factor at unity, which is the default, bits 41:0 of each beat are the base revision's. Every tie rule of the specification is followed as written, including the reserved code 0xFFFF and the limit of a beam code to 0xFFFE.
+The reference model in ``model/`` computes, for a stream of candidate beats, the jet beats that Charoite-JPS must send, bit-exactly to the specification (Charoite-JPS specification). It works one region-event at a time: framing and the drop count past 32 candidates, the patch sums and the density, the table index and the pair scale of each candidate, the pair distances of the fill, the working-set load with the initial nearest neighbours, and the merge loop with select, winner-take-all merge, refresh, neighbour update, repairs and jets. Each jet carries its constituent count and leading-constituent pT, and is then subtracted, multiplied by the response factor of its eta bin, rounded, saturated and packed into its beat. A jet whose rounded product exceeds 0xFFFF is flagged as clipped, and the number of clipped jets is the model's SATURATED count (release 1.1). With every factor at unity, which is the default, bits 41:0 of each beat are the base revision's. Every tie rule of the specification is followed as written, including the reserved code 0xFFFF and the limit of a beam code to 0xFFFE.
 
 The model does not describe the handshakes, the store slots, the contention for the table port, the AHB port, the resets, the jet FIFO or the OVERRUN count. Its cycle figure is the one the budget predicts from the event's repairs, not a cycle-accurate account of the RTL.
 
 Use
 ---
 
-``make cases`` regenerates the vectors in ``tests/cases/`` and ``make model-test`` runs the self-test and fails if the committed vectors differ from what the generator now writes. ``python3 -m model.charoite_model FILE.cand.hex`` prints the events, jets, repairs and predicted cycles of any candidate file, under the factors of ``--factors FILE`` if given. Generation is deterministic and takes well under a second.
+``make cases`` regenerates the vectors in ``tests/cases/`` and ``make model-test`` runs the self-test and fails if the committed vectors differ from what the generator now writes. ``python3 -m model.charoite_model FILE.cand.hex`` prints the events, jets, repairs, predicted cycles and clipped jets of any candidate file, under the factors of ``--factors FILE`` if given, and the SATURATED count of the whole file. Generation is deterministic and takes well under a second.
 
 Every vector file is readable by ``$readmemh``. It opens with a ``//`` line that names the generator, followed by the record count as the first record and then one hex record a line.
 
@@ -25,10 +25,12 @@ Every vector file is readable by ``$readmemh``. It opens with a ``//`` line that
      - the expected jet beats in order, 65 bits, bit 64 ``m_jet_tlast`` and bits 63:0 ``m_jet_tdata``
    * - ``NAME.factors.hex``
      - the sixteen response factors of a case run with factors other than unity, 12 bits (3 digits), bin k on line k after the count
-   * - ``NAME.SET.factors.hex``, ``NAME.SET.jets.hex``
-     - a further factor set of a case and the jets that it gives, for runs that change the factors while jets are in flight
+   * - ``NAME.clipped.hex``
+     - one record a jet in the order of ``NAME.jets.hex``, 65 bits, bit 64 ``m_jet_tlast`` and bit 0 set when the jet's calibrated pT was clipped (release 1.1)
+   * - ``NAME.SET.factors.hex``, ``NAME.SET.jets.hex``, ``NAME.SET.clipped.hex``
+     - a further factor set of a case and the jets and clip flags that it gives, for runs that change the factors while jets are in flight
    * - ``NAME.info.txt``
-     - plain text for readers, not for the bench: per event the candidate count, dropped count, density, jet count, repairs, predicted cycles, the repairs of each step and each jet before and after subtraction
+     - plain text for readers, not for the bench: per event the candidate count, dropped count, density, jet count, repairs, predicted cycles, clipped jets, the repairs of each step and each jet before and after subtraction, and the case's clipped jets in a last line ``saturated N``
 
 Cases
 -----
@@ -58,10 +60,17 @@ Cases
      - four events of eight isolated jets at the sixteen bins' 32 edge codes, some with a soft neighbour merged in, and four workload events, under random factors (set ``unity`` at unity)
    * - ``calibration_limits``
      - factor 0 in the even bins and 0xFFF in the odd ones, with jets at random codes of every bin and eight 5 TeV jets that saturate
+   * - ``calibration_clip``
+     - jets on either side of the clip under unity, 0x200, 0x9F6 and 0xFFF, with rounded products of 0xFFFE, exactly 0xFFFF (from ``s * F + 512`` as high as 2^26 - 2) and above, jets above 0xFFFF under factor 0, and jets whose ``s * F + 512`` is a single one in each of bits 26 to 32 under 0x200, 0x379, 0x801 and 0xBC0. 12 of its 23 jets are clipped.
    * - ``factor_write``
      - sixteen events of eight jets each in one bin, under two factor sets (set ``after``), for factor writes that meet jets in flight
    * - ``random``
      - 40 seeded events of 1 to 36 beats with pT, eta, phi and type over their full ranges and random values in the ignored bits
+
+Saturation count
+----------------
+
+A bench compares SATURATED with the clip flags of the jets that the block has sent since the last core reset. Their sum modulo 2^32 is the count after traffic has drained, and ``saturated_count`` in the model gives the same for a list of events. Runs that read SATURATED while jets are in flight bound the value by the interface's rule (Charoite-JPS interface, Saturation count). The case ``calibration_clip`` gives 4, 2, 2, 1, 2 and 1 clipped jets in its six events, and among the other cases ``dr12_full_scale`` gives 4, ``calibration_limits`` 8 and ``random`` 26. The rest give none, and ``worst_repairs`` sends two jets at exactly 0xFFFF under unity that are not clipped.
 
 Inverse-pT table
 ----------------

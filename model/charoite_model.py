@@ -15,6 +15,9 @@ FACTOR_BITS = 12
 FACTOR_UNITY = 0x400
 FACTOR_SHIFT = 10
 
+# SATURATED wraps like the other counters
+COUNTER_MODULUS = 1 << 32
+
 # cycle budget terms
 FILL_LATENCY = 2
 LOAD_LATENCY = 4
@@ -108,8 +111,17 @@ def eta_bin(eta):
     return ((eta & 0x3FF) >> 6) ^ 0x8
 
 
+def rounded_product(subtracted, factor):
+    return (subtracted * factor + (1 << (FACTOR_SHIFT - 1))) >> FACTOR_SHIFT
+
+
 def calibrate(subtracted, factor):
-    return min((subtracted * factor + (1 << (FACTOR_SHIFT - 1))) >> FACTOR_SHIFT, JET_PT_LIMIT)
+    return min(rounded_product(subtracted, factor), JET_PT_LIMIT)
+
+
+# a rounded product of exactly 0xFFFF leaves unchanged and is not counted
+def clipped(subtracted, factor):
+    return rounded_product(subtracted, factor) > JET_PT_LIMIT
 
 
 @dataclass
@@ -122,6 +134,7 @@ class Jet:
     leading: int
     subtracted: int = 0
     calibrated: int = 0
+    clipped: bool = False
 
     def beat(self):
         return (self.calibrated
@@ -171,6 +184,10 @@ class EventResult:
     def repairs(self):
         return sum(step.repairs for step in self.steps)
 
+    @property
+    def saturated(self):
+        return sum(jet.clipped for jet in self.jets)
+
     def jet_beats(self):
         beats = []
         for number, jet in enumerate(self.jets):
@@ -204,6 +221,10 @@ def merge_cycles(repairs, lanes):
 
 def jet_cycles(repairs):
     return step_cycles(JET_CYCLES, repairs)
+
+
+def saturated_count(results, start=0):
+    return (start + sum(result.saturated for result in results)) % COUNTER_MODULUS
 
 
 # event flow
@@ -250,7 +271,9 @@ class Engine:
             footprint = density * jet.area
             assert footprint < 1 << 27
             jet.subtracted = max(jet.pt - footprint, 0)
-            jet.calibrated = calibrate(jet.subtracted, self.factors[eta_bin(jet.eta)])
+            factor = self.factors[eta_bin(jet.eta)]
+            jet.calibrated = calibrate(jet.subtracted, factor)
+            jet.clipped = clipped(jet.subtracted, factor)
 
         count = len(candidates)
         loop = sum(step.cycles for step in result.steps)
@@ -400,13 +423,16 @@ def main():
 
     factors = read_hex(arguments.factors) if arguments.factors else None
     engine = Engine(read_hex(arguments.table), arguments.lanes, factors)
-    for number, result in enumerate(engine.run(read_beats(arguments.candidates))):
+    results = engine.run(read_beats(arguments.candidates))
+    for number, result in enumerate(results):
         print(f"event {number}: candidates {len(result.candidates)}, dropped {result.dropped}, "
               f"density {result.density}, jets {len(result.jets)}, repairs {result.repairs}, "
-              f"cycles {result.cycles}")
+              f"cycles {result.cycles}, saturated {result.saturated}")
         for jet in result.jets:
             print(f"  jet pt {jet.pt} eta {jet.eta} phi {jet.phi} area {jet.area} count {jet.count} "
-                  f"leading {jet.leading} subtracted {jet.subtracted} out {jet.calibrated}")
+                  f"leading {jet.leading} subtracted {jet.subtracted} out {jet.calibrated}"
+                  + (" clipped" if jet.clipped else ""))
+    print(f"saturated {saturated_count(results)}")
 
 
 if __name__ == "__main__":

@@ -3,10 +3,10 @@ import random
 import unittest
 
 from model import gen_cases
-from model.charoite_model import (FACTOR_BINS, FACTOR_UNITY, NO_DISTANCE, Candidate, Engine, Jet, calibrate,
-                                  code_value, distance_code, eta_bin, fill_cycles,
+from model.charoite_model import (FACTOR_BINS, FACTOR_BITS, FACTOR_UNITY, NO_DISTANCE, Candidate, Engine, Jet,
+                                  calibrate, clipped, code_value, distance_code, eta_bin, fill_cycles,
                                   jet_cycles, load_cycles, merge_cycles, pair_distance, patch_of, read_hex,
-                                  scale_value, table_index)
+                                  saturated_count, scale_value, table_index)
 from model.table import (ANGLE_UNIT, RADIUS, SCALE, USED_ENTRIES, beam_value, build_table, index_range,
                          representative_pt)
 
@@ -255,6 +255,58 @@ class ClusteringTest(unittest.TestCase):
             for step in result.steps:
                 self.assertLess(step.repairs, 32)
                 self.assertNotEqual((step.kind, step.winner), ("merge", step.loser))
+
+
+class SaturationTest(unittest.TestCase):
+    def test_clip_edges(self):
+        for subtracted, factor in ((0xFFFF, FACTOR_UNITY), (16387, 0xFFF), (26317, 0x9F6), (131070, 0x200),
+                                   ((1 << 21) - 1, 0)):
+            self.assertFalse(clipped(subtracted, factor), (subtracted, factor))
+        for subtracted, factor in ((0x10000, FACTOR_UNITY), (16388, 0xFFF), (26318, 0x9F6), (131071, 0x200)):
+            self.assertTrue(clipped(subtracted, factor), (subtracted, factor))
+            self.assertEqual(calibrate(subtracted, factor), 0xFFFF)
+        self.assertEqual(calibrate(26317, 0x9F6), 0xFFFF)
+        self.assertEqual(calibrate(0xFFFE, FACTOR_UNITY), 0xFFFE)
+
+    def test_clip_case(self):
+        factors = gen_cases.factors_calibration_clip()
+        results = [Engine(TABLE, factors=factors).event(words) for words in gen_cases.case_calibration_clip()]
+        self.assertEqual([result.saturated for result in results], [4, 2, 2, 1, 2, 1])
+        self.assertEqual(saturated_count(results), 12)
+
+        outcomes = set()
+        single_bits = []
+        for result in results:
+            self.assertEqual(result.density, 0)
+            for jet in result.jets:
+                outcomes.add((jet.calibrated, jet.clipped, factors[eta_bin(jet.eta)]))
+                product = jet.subtracted * factors[eta_bin(jet.eta)] + 512
+                if jet.clipped and product & (product - 1) == 0:
+                    single_bits.append(product.bit_length() - 1)
+        self.assertEqual(sorted(single_bits), list(range(26, 33)))
+        for outcome in ((0xFFFE, False, FACTOR_UNITY), (0xFFFF, False, FACTOR_UNITY), (0xFFFF, True, FACTOR_UNITY),
+                        (0xFFFE, False, 0x200), (0xFFFF, False, 0x200), (0xFFFF, True, 0x200),
+                        (65532, False, 0xFFF), (0xFFFF, True, 0xFFF), (0xFFFF, False, 0x9F6), (0, False, 0)):
+            self.assertIn(outcome, outcomes)
+
+    # the subtraction unit flags a clip from bits 32:26 of the 33-bit product
+    def test_flag_is_product_bits(self):
+        rng = random.Random(14)
+        for _ in range(100):
+            factors = [rng.randrange(1 << FACTOR_BITS) for _ in range(FACTOR_BINS)]
+            result = Engine(TABLE, factors=factors).event(gen_cases.random_event(rng))
+            for jet in result.jets:
+                product = jet.subtracted * factors[eta_bin(jet.eta)] + 512
+                self.assertLess(product, 1 << 33)
+                self.assertEqual(jet.clipped, product >> 26 != 0)
+                if jet.clipped:
+                    self.assertEqual(jet.calibrated, 0xFFFF)
+            self.assertEqual(result.saturated, sum(jet.clipped for jet in result.jets))
+
+    def test_count_wraps(self):
+        results = [Engine(TABLE).event(words) for words in gen_cases.case_dr12_full_scale()]
+        self.assertEqual(saturated_count(results), 4)
+        self.assertEqual(saturated_count(results, 0xFFFFFFFE), 2)
 
 
 if __name__ == "__main__":
