@@ -164,7 +164,7 @@ An ERROR response takes two cycles: ``hresp`` high with ``hreadyout`` low, then 
 
 - ``hsize`` is not 3'b010 (only 32-bit accesses are supported),
 - ``haddr[1:0]`` is not zero,
-- the offset is not mapped, which in the base revision includes 0x100 to 0x13C,
+- the offset is not mapped: 0x018 to 0x0FC, 0x140 to 0x3FC and 0x800 to 0xFFC in every revision, 0x014 in the base revision and release 1.0, and 0x100 to 0x13C in the base revision,
 - it addresses the table while CTRL.ENABLE is 1 or STATUS.IDLE is 0,
 - the bridge's core-reset flag is set when the access starts, or sets before the access's last data-phase cycle. An access whose last cycle, with ``hreadyout`` high, has begun ends OKAY.
 
@@ -208,6 +208,11 @@ Offsets are in bytes from the slave's base. Reset values are those after ``rst_n
      - read-only
      - 0
      - events that passed the cycle deadline, modulo 2^32
+   * - 0x014
+     - SATURATED (release 1.1)
+     - read-only
+     - 0
+     - jets whose calibrated pT was clipped to 0xFFFF, modulo 2^32. In the base revision and release 1.0 this offset is not mapped and gets ERROR.
    * - 0x100 + 4k, k = 0 to 15
      - RESPk (final)
      - read-write
@@ -246,3 +251,25 @@ To have every jet of an event scaled alike, software clears CTRL.ENABLE, waits f
    * - ``hresetn`` alone
      - The factors keep their values, and jets keep being scaled by them. A factor write in flight when ``hresetn`` asserts may or may not take effect. The first access after the fabric reset has released waits, with ``hreadyout`` low, until the previous handshake has returned to idle, and is then performed as usual.
 
+Saturation count (release 1.1)
+------------------------------
+
+SATURATED counts the jets whose rounded product exceeds 0xFFFF, as defined in the specification (Calibration, Saturation count). A jet whose rounded product is exactly 0xFFFF leaves with the same pT as a clipped jet but is not counted, so the count cannot be derived from the jet beats. The reference model (Reference model) gives the clip flag of every jet of its cases.
+
+A read of SATURATED is performed in one core cycle after its request has crossed from ``hclk`` and returns the count in that cycle, so a read performed in the cycle that ends with an increment returns the value before it. A clipped jet is counted no later than the rising edge of ``clk`` at which ``m_jet_tvalid`` first presents it. At the ports, a read that ends OKAY returns the number of clipped jets since the last core reset, modulo 2^32, where
+
+- every clipped jet presented on the jet stream (``m_jet_tvalid`` high with that jet) before the read's address phase starts is included,
+- no jet of an event whose last candidate beat is accepted after the read's data phase has ended is included,
+- any other clipped jet may or may not be included.
+
+A sorter that holds ``m_jet_tready`` low does not delay the count, because a jet is counted one edge after its write into the jet FIFO whether or not it can be presented.
+
+.. list-table:: SATURATED and resets
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - ``rst_n`` alone
+     - SATURATED returns to 0. Jets in the subtraction and multiplier stages are abandoned and not counted. A read whose last data-phase cycle has begun when the core-reset flag sets ends OKAY with the count from before the reset, and a read in flight before that ends with ERROR. A read of 0x014 whose address phase is sampled at the first rising edge of ``hclk`` after ``rst_n`` rises gets ERROR without crossing, and so does every access until the core's ready indication has crossed. Once it has crossed, a read of 0x014 ends OKAY and returns 0 unless a clipped jet of an event accepted after the reset has been counted.
+   * - ``hresetn`` alone
+     - SATURATED keeps its value and keeps counting. A read of 0x014 whose address phase is sampled at the third rising edge of ``hclk`` after ``hresetn`` rises, the first that the bridge accepts, waits with ``hreadyout`` low until the previous handshake has returned to idle, and is then performed as usual. It ends OKAY with a count within the bounds above.

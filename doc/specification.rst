@@ -5,6 +5,8 @@ Charoite-JPS is the anti-kt jet clustering and pileup subtraction engine of the 
 
 The design has two revisions in one outline. The base revision sends the subtracted pT alone. The final revision, the final drop, adds jet calibration: every jet carries its constituent count and its leading constituent's pT, and its subtracted pT is multiplied by one of sixteen response factors. Items that only the final revision has are marked (final) below.
 
+Release 1.0 is the final revision. Release 1.1 is the final revision plus the SATURATED register, which counts the jets whose calibrated pT was clipped, and is made as a functional ECO on release 1.0's routed layout. Items new in release 1.1 are marked (release 1.1). The base revision does not change.
+
 The block also carries the regionizer's 640-bit candidate broadcast from its west edge to its east edge in exactly two core cycles, and is configured over a 32-bit AHB-Lite port on the fabric clock. The ports, transfers and register map are in the interface description (Charoite-JPS interface). This document gives the function, the number formats, the algorithm and its timing, the floorplan and the clocking.
 
 Block diagram
@@ -55,7 +57,7 @@ Every unit runs on the core clock `clk` except the AHB side of `ahb_bridge`, whi
      - working set in flops, global minimum, merge or jet, refresh, neighbour update, repairs, cycle deadline
    * - subtraction unit
      - ``jet_subtract``
-     - density times area subtracted, clamped at zero, response factor applied (final), jet FIFO, AXI4-Stream master
+     - density times area subtracted, clamped at zero, response factor applied (final), clip flag (release 1.1), jet FIFO, AXI4-Stream master
    * - inverse-pT table
      - ``invpt_table``
      - one 256x32 single-port memory shared by ingress, merge controller and AHB
@@ -64,7 +66,7 @@ Every unit runs on the core clock `clk` except the AHB side of `ahb_bridge`, whi
      - AHB-Lite slave on ``hclk``, four-phase request and acknowledge to the core, core-reset flag
    * - registers
      - ``cfg_regs``
-     - control, status, counters and the response factors (final) in the core domain
+     - control, status, counters, SATURATED (release 1.1) and the response factors (final) in the core domain
    * - broadcast pipeline
      - ``bcast_pipe``
      - two register stages, one near each edge
@@ -260,6 +262,13 @@ The product takes 33 bits. With every factor at unity the output equals the base
 
 The multiplier is a two-stage pipeline in the subtraction unit after the subtraction and ahead of the jet FIFO, outside the merge loop. A jet takes its factor from the register of its bin in the cycle that it enters the multiplier, so each jet is scaled by one whole factor value.
 
+Saturation count (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A jet is clipped when its rounded product ``(s * F + 512) >> 10`` exceeds 0xFFFF, which is when bits 32:26 of ``s * F + 512`` are not all zero. A jet whose rounded product is exactly 0xFFFF leaves with the same pT but is not clipped. The SATURATED register counts the clipped jets, one count a jet, modulo 2^32.
+
+In the cycle in which a jet is written into the jet FIFO, the multiplier's second stage holds its product ``scaled_product = s * F + 512`` with ``scaled_valid`` high. A flop in the subtraction unit, reset by the core reset, registers whether the jet being written is clipped at the edge that writes it, and the counter in the register block adds one at the next rising edge of ``clk``. A clipped jet is therefore counted at the second rising edge of ``clk`` after the start of its FIFO-write cycle. That is the earliest edge at which the jet can be presented on the jet stream, because the FIFO count updates at the write edge and the output register loads one edge later. A jet that waits in the FIFO behind a stalled sorter is counted before it is presented, so every clipped jet is counted no later than the rising edge at which ``m_jet_tvalid`` first presents it.
+
 Cycle budget
 ------------
 
@@ -341,9 +350,9 @@ Each domain has an active-low reset that asserts asynchronously at the pin and r
    * - reset
      - effect
    * - ``rst_n`` alone
-     - Every event in the block is abandoned: the store is emptied, the working set cleared, the matrix buffers are free, the jet FIFO is emptied, and a half-sent jet packet is cut. The subtraction and multiplier stages are emptied. CTRL returns to 0, so the engine is disabled, the counters return to 0, and in the final revision every response factor returns to unity. The table keeps its contents, except that an entry whose write was in flight may or may not hold the new value. ``s_cand_tready`` and ``m_jet_tvalid`` fall as the pin falls and stay low until the core reset has released. The broadcast pipeline is not reset and keeps its two-cycle latency. The AHB bridge sets its core-reset flag at once, and every access from then until the core's ready indication has crossed back gets an ERROR response, including one in flight when the flag sets.
+     - Every event in the block is abandoned: the store is emptied, the working set cleared, the matrix buffers are free, the jet FIFO is emptied, and a half-sent jet packet is cut. The subtraction and multiplier stages are emptied. CTRL returns to 0, so the engine is disabled, the counters (SATURATED included in release 1.1) return to 0, and in the final revision every response factor returns to unity. A jet abandoned in the subtraction or multiplier stages is not counted in SATURATED. The table keeps its contents, except that an entry whose write was in flight may or may not hold the new value. ``s_cand_tready`` and ``m_jet_tvalid`` fall as the pin falls and stay low until the core reset has released. The broadcast pipeline is not reset and keeps its two-cycle latency. The AHB bridge sets its core-reset flag at once, and every access from then until the core's ready indication has crossed back gets an ERROR response, including one in flight when the flag sets.
    * - ``hresetn`` alone
-     - The AHB bridge returns to idle with ``hreadyout`` high and ``hresp`` low. An access in flight is abandoned on the fabric side, and a write in flight may or may not take effect in the core. The core keeps running, and its registers and table keep their values. The first access after the reset waits, with ``hreadyout`` low, until the previous handshake has returned to idle.
+     - The AHB bridge returns to idle with ``hreadyout`` high and ``hresp`` low. An access in flight is abandoned on the fabric side, and a write in flight may or may not take effect in the core. The core keeps running, and its registers and table keep their values. SATURATED (release 1.1) keeps counting. The first access after the reset waits, with ``hreadyout`` low, until the previous handshake has returned to idle.
 
 Because ``rst_n`` is also the streams' ARESETn, the regionizer and the sorter reset with it, and an event half sent on either stream is abandoned on both sides. No port accepts a transfer while the logic behind it is in reset.
 
@@ -426,6 +435,8 @@ The final revision's new registers are gated as follows.
 - The constituent count and the leading-constituent pT of a working-set entry are written exactly when its pT is written, at load and when the entry wins a merge (its value may stay the same, as when the loser's pT is 0, but the count still rises). Their enable is therefore the same function as the enable of the entry's pT gate, and they take that gate's clock instead of a gate of their own, which is the matching of a new enable against one already in the netlist (Synthesis of Clock Gating Logic through Factored Form Matching, sections II and III). No enable logic is added. The gate's clock net gains 22 flops an entry, and the merge's read of the pair, whose select lines the loop drives, gains the count and leading-pT legs of every entry. Both loads are on the loop's paths, so the loop's setup slack at SS, the gates' enable setup included, is reported at placement before and after the change.
 - Each response factor register has a gate of its own, enabled by the register write decode of its offset or by the core reset. The decode lies on the register path from the AHB bridge, away from the merge loop.
 - The data flops of the multiplier's two stages are gated by the valid bit of the stage before. The valid bits themselves are not gated and reset synchronously with the core, so a stage that is not loaded empties, and a core reset clears every stage.
+
+In release 1.1 the 32-bit SATURATED counter has a gate of its own, like EVENTS, DROPPED and OVERRUN, enabled by the registered clip pulse or by the core reset. The core reset enables it because the counter is cleared synchronously.
 
 Test
 ----
