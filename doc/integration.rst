@@ -16,9 +16,16 @@ Hand-off set
 ------------
 
 ``make handoff`` writes one set for the checked-out revision and one for the base revision into
-``build/handoff/REVISION/``. The base is taken from the annotated tag ``charoite-base`` (the make variable
-``BASE_REVISION``), checked out as a worktree under ``build/base/`` and built there by its own make. The set of a
-build that has no sign-off report of its own layout says "not signed off in this build", and make then fails.
+``build/handoff/REVISION/``. The named revisions, ``charoite-base`` and ``v1.0`` among them, are listed in
+``revisions.txt`` at the repository's root with their full commits, and make takes a revision's commit from there
+rather than from a tag, so a clone of main without tags builds every one of them. The base (the make variable
+``BASE_REVISION``) is checked out at its listed commit as a worktree in ``build/revisions/charoite-base/`` and built
+there by its own make. A worktree that is already at the listed commit is reused as it stands.
+
+A set is named by the list. The checkout's own set takes its short hash instead when the checkout is not a listed
+commit, with ``-dirty`` for local changes. ``signoff.txt`` and ``README.txt`` of each set give the name and the full
+commit, and a set under a listed name is refused when its tree is at another commit. The set of a build that has no
+sign-off report of its own layout says "not signed off in this build", and make then fails.
 
 .. list-table::
    :header-rows: 1
@@ -344,6 +351,11 @@ With every factor at unity the final revision sends the base revision's bits 41:
 pins and macro places (sign-off's frozen table compares them with the base's), 64,305 cells after routing against
 58,409, 50.9% utilization against 47.3%, setup slack +28.2 ps against +26.6 ps at SS and hold slack +7.7 ps against
 +6.4 ps at FF. The records are runs/final_drop_closure.rst and runs/base_tag.rst.
+
+Either revision is rebuilt from a clone of main by its name in the list, with ``make revision-build
+REVISION_NAME=v1.0`` for release 1.0 and ``make base-build`` for the base, in ``build/revisions/NAME/``, and
+``revision-signoff`` or ``base-signoff`` signs off that build. ``make tags`` writes the list's annotated tags into a
+clone, and fails where a tag of the same name points at another commit.
 
 Known limits
 ------------
