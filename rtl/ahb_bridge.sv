@@ -84,7 +84,7 @@ module ahb_bridge (
 
   // address phase
   assign transfer = ready_q & hsel & hready & htrans[1];
-  assign mapped = (haddr[11:10] == 2'b01) | ((haddr[11:5] == 7'd0) & (haddr[4:2] <= 3'd4)) | (haddr[11:6] == 6'b000100);
+  assign mapped = (haddr[11:10] == 2'b01) | ((haddr[11:5] == 7'd0) & (haddr[4:2] <= 3'd5)) | (haddr[11:6] == 6'b000100);
   assign refused = core_flag | (hsize != 3'b010) | (haddr[1:0] != 2'b00) | !mapped;
 
   // data phase

@@ -21,6 +21,7 @@ module cfg_regs (
   input  logic         event_done,
   input  logic         dropped,
   input  logic         overrun,
+  input  logic         saturated,
 
   output logic         table_req,
   output logic         table_write,
@@ -40,9 +41,11 @@ module cfg_regs (
   logic [31:0] events;
   logic [31:0] dropped_count;
   logic [31:0] overrun_count;
+  logic [31:0] saturated_count;
   logic        events_clk;
   logic        dropped_clk;
   logic        overrun_clk;
+  logic        saturated_clk;
   logic        register_access;
   logic        factor_access;
   logic [11:0] factor_value;
@@ -73,6 +76,7 @@ module cfg_regs (
         3'd2: register_value = events;
         3'd3: register_value = dropped_count;
         3'd4: register_value = overrun_count;
+        3'd5: register_value = saturated_count;
         default: register_value = '0;
       endcase
     end
@@ -122,6 +126,13 @@ module cfg_regs (
     .gated_clk   (overrun_clk)
   );
 
+  clock_gate u_saturated_gate (
+    .clk         (clk),
+    .enable      (saturated | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (saturated_clk)
+  );
+
   always_ff @(posedge events_clk) begin
     if (!rst_n) begin
       events <= '0;
@@ -143,6 +154,14 @@ module cfg_regs (
       overrun_count <= '0;
     end else begin
       overrun_count <= overrun_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge saturated_clk) begin
+    if (!rst_n) begin
+      saturated_count <= '0;
+    end else begin
+      saturated_count <= saturated_count + 32'd1;
     end
   end
 

@@ -90,6 +90,7 @@ module charoite #(
   logic [15:0]         jet_leading;
   logic                event_done;
   logic                overrun;
+  logic                saturated;
   logic                core_busy;
   logic                jets_busy;
 
@@ -399,7 +400,8 @@ module charoite #(
     .m_jet_tvalid (m_jet_tvalid),
     .m_jet_tlast  (m_jet_tlast),
     .m_jet_tready (m_jet_tready),
-    .busy         (jets_busy)
+    .busy         (jets_busy),
+    .saturated    (saturated)
   );
 
   // configuration
@@ -447,6 +449,7 @@ module charoite #(
     .event_done     (event_done),
     .dropped        (dropped),
     .overrun        (overrun),
+    .saturated      (saturated),
     .table_req      (host_table_req),
     .table_write    (host_table_write),
     .table_index    (host_table_index),

@@ -24,7 +24,8 @@ module jet_subtract #(
   output logic         m_jet_tlast,
   input  logic         m_jet_tready,
 
-  output logic         busy
+  output logic         busy,
+  output logic         saturated
 );
 
   localparam int POINTER = $clog2(DEPTH);
@@ -85,6 +86,7 @@ module jet_subtract #(
   logic                scaled_last;
   logic [5:0]          scaled_count;
   logic [15:0]         scaled_leading;
+  logic                clipped;
 
   beat_t               result;
   beat_t               entry [DEPTH];
@@ -178,6 +180,8 @@ module jet_subtract #(
   end
 
   // ten fraction bits dropped, saturated at 16 bits
+  assign clipped = scaled_product[32:26] != '0;
+
   always_comb begin
     result.leading = scaled_leading;
     result.count = scaled_count;
@@ -185,7 +189,7 @@ module jet_subtract #(
     result.phi = scaled_phi;
     result.eta = scaled_eta;
     result.last = scaled_last;
-    if (scaled_product[32:26] != '0) begin
+    if (clipped) begin
       result.pt = '1;
     end else begin
       result.pt = scaled_product[25:10];
@@ -234,6 +238,7 @@ module jet_subtract #(
       fifo_count <= '0;
       held <= '0;
       jet_ready <= 1'b0;
+      saturated <= 1'b0;
     end else begin
       taken_valid <= accept;
       product_valid <= taken_valid;
@@ -248,6 +253,7 @@ module jet_subtract #(
       fifo_count <= m_jet_tready ? count_taken : count_kept;
       held <= m_jet_tready ? held_taken : held_kept;
       jet_ready <= m_jet_tready ? held_taken < (POINTER+1)'(DEPTH) : held_kept < (POINTER+1)'(DEPTH);
+      saturated <= scaled_valid & clipped;
     end
   end
 
