@@ -14,14 +14,48 @@ $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/place.odb flow/cts.tcl $(BACKEND_COMMON) flow/p
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/cts.odb flow/route.tcl $(POST_CTS)
 	$(call run_stage,route)
 
-$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb flow/eco.tcl $(POST_CTS)
+# a repair round on the routed wires of a layout built from this RTL, outside the release path below
+$(FLOW_DIR)/route_repair.odb: $(FLOW_DIR)/route.odb flow/route_repair.tcl $(POST_CTS)
+	$(call run_stage,route_repair)
+
+# Release 1.1 is a functional ECO on release 1.0's routed layout, which is rebuilt from its listed commit. The patch
+# is committed, and must equal what the generator writes from the resynthesised netlist and that layout.
+ECO_START_REVISION = v1.0
+ECO_START_TREE = build/revisions/$(ECO_START_REVISION)
+ECO_START = $(ECO_START_TREE)/build/flow/final.odb
+ECO_DIR = eco/release_1.1
+ECO_PATCH = $(ECO_DIR)/patch.txt
+export ECO_START ECO_PATCH
+
+$(ECO_START):
+	$(MAKE) revision-build REVISION_NAME=$(ECO_START_REVISION)
+
+$(FLOW_DIR)/eco/patch.txt: $(FLOW_DIR)/synth/charoite.v $(ECO_START) $(ECO_DIR)/change.toml scripts/eco_patch.py
+	mkdir -p $(FLOW_DIR)/eco
+	python3 scripts/eco_patch.py --netlist $(FLOW_DIR)/synth/charoite.v --layout-netlist $(ECO_START_TREE)/build/flow/final.v \
+	  --layout-def $(ECO_START_TREE)/build/flow/final.def --change $(ECO_DIR)/change.toml \
+	  $(foreach lef,$(CELL_LEFS),--lef $(lef)) --out $@.part > $(FLOW_DIR)/eco/patch.log
+	mv $@.part $@
+	cat $(FLOW_DIR)/eco/patch.log
+
+$(FLOW_DIR)/eco/patch.ok: $(FLOW_DIR)/eco/patch.txt $(ECO_PATCH)
+	cmp $(FLOW_DIR)/eco/patch.txt $(ECO_PATCH) || { diff $(ECO_PATCH) $(FLOW_DIR)/eco/patch.txt | head -20; \
+	  echo "$(ECO_PATCH) is not what the generator writes now: make eco-patch"; exit 1; }
+	touch $@
+
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco/patch.ok $(ECO_START) flow/eco.tcl $(POST_CTS)
 	$(call run_stage,eco)
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.odb flow/finish.tcl flow/settings.tcl
 	$(call run_stage,finish)
 
+.PHONY: eco-patch route-repair
+eco-patch: $(FLOW_DIR)/eco/patch.txt
+	cp $(FLOW_DIR)/eco/patch.txt $(ECO_PATCH)
+
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb
+route-repair: $(FLOW_DIR)/route_repair.odb
 eco: $(FLOW_DIR)/eco.odb
 finish: $(FLOW_DIR)/final.odb
 
@@ -112,7 +146,7 @@ xprop-sim-bad:
 
 scan-shift-sim: $(FLOW_DIR)/final.odb tb/scan_shift_tb.sv
 	python3 scripts/scan_shift_sim.py --simulator "$(SIMULATOR)" --netlist $(FLOW_DIR)/final.v \
-	  --chains $(FLOW_DIR)/scan_chains.txt --work $(CHECKS_DIR)/scan $(MEMORY_MODELS)
+	  --chains $(FLOW_DIR)/eco_scan_chains.txt --work $(CHECKS_DIR)/scan $(MEMORY_MODELS)
 
 scan-shift-sim-bad:
 	! python3 scripts/scan_shift_sim.py --simulator "$(SIMULATOR)" --netlist tests/cases/scan_cut/charoite.v \

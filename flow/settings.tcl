@@ -1,5 +1,5 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
-set out_dir build/flow
+set out_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set top charoite
 
 # libraries
