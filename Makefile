@@ -25,7 +25,9 @@ own-checks: check-floorplan check-clock-tree check-slvt check-layers xprop-sim s
 own-checks-bad: check-floorplan-bad check-clock-tree-bad check-slvt-bad check-layers-bad xprop-sim-bad scan-shift-sim-bad \
   check-liberty-bad check-lef-pins-bad
 
-# whole sign-off from a clean checkout: every stage to GDS, the command, then the own checks
+SIGNOFF_FLAGS ?=
+
+# whole sign-off from a clean checkout: release 1.0 rebuilt, the ECO to GDS, the command, then the own checks
 signoff: $(FLOW_DIR)/final.gds views
-	signoff run $(SIGNOFF_CONFIG) -j 8
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
