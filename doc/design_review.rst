@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and reviewed a second time later from the same two documents. The final revision's jet calibration was reviewed in the same way before its RTL was written. Each finding below gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Test names are the testbench's runs (``+test=NAME``) and the model's cases (``tests/cases/NAME``).
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and reviewed a second time later from the same two documents. The final revision's jet calibration was reviewed in the same way before its RTL was written. Release 1.1's SATURATED register was reviewed in the same way, from the requirements, the specification and the interface. Each finding below gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Test names are the testbench's runs (``+test=NAME``) and the model's cases (``tests/cases/NAME``).
 
 First review
 ------------
@@ -161,3 +161,43 @@ Final revision
      - medium
      - The first address phase may be sampled at the third ``hclk`` edge after ``hresetn`` rises, so the fabric's masters must be released by a reset synchronized the same way or later. A transfer sampled earlier is lost.
      - runs ``reset_fabric`` and ``reset_factors``: a write at the second edge is not taken, and an access at the third is performed
+
+Release 1.1
+-----------
+
+A row marked open is a behaviour of the RTL that the documents state but that a change of the bridge, outside release 1.1, would remove. Checks not yet in the testbench are named in the last column as they are to be added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SR11-1
+     - RESP8 is written from 0x400 to 0x401 while a jet of bin 8 with ``s`` = 0xFFFF may be scaled by either value. Under 0x400 its rounded product is 0xFFFF and it is not clipped, under 0x401 it is 65,599 and clipped, and both give the beat 0xFFFF. The interface gave a single count for a read after the jet was presented, the model a single flag, and two citations pointed at sections that do not hold the text.
+     - medium
+     - The interface counts such a jet when the value that scaled it clips it, and says that where both values give the same beat the ports cannot show which was taken, so a read may return either of two values. The model gives the jet's flag under each factor set and cannot say which applies, and a testbench accepts either count. The citations name the specification's Saturation count under Clustering and the model's section Use.
+     - run ``saturation``, case ``factor_clip`` (not yet added): jets of bin 8 with ``s`` = 0xFFFF under 0x400 and set ``after`` with 0x401, a write of RESP8 swept across each jet, and every read of SATURATED between the jets clipped under both values and those clipped under either
+   * - SR11-2
+     - A read of STATUS is in flight when ``rst_n`` falls. If the bridge kept its request, the core would perform it after its reset, and the late acknowledgement would complete the first read of 0x014 with 0x3. A read of 0x014 in its last data-phase cycle as ``rst_n`` falls would return 0 if ``hrdata`` came from the core domain.
+     - medium
+     - Neither can arise. The bridge drops its request at the first ``hclk`` edge after ``rst_n`` falls and keeps its acknowledge synchronizer in reset until its own synchronized ``rst_n`` releases. After a pulse shorter than one ``hclk`` period the core can still perform the access once, but its acknowledgement ends at least two ``clk`` periods before that synchronizer first samples. ``hrdata`` is a register on ``hclk``. The specification's Reset section and the interface now say so, and say that a write performed that late holds in place of the reset value.
+     - run ``reset_core``: a read of SATURATED in its last data-phase cycle as ``rst_n`` falls keeps its count, and the first reads after each reset; run ``reset_short``: a 1 ns ``rst_n`` with a read of SATURATED in flight. Not yet added to ``reset_short``: a 0.4 ns and a 1 ns ``rst_n`` swept in 0.25 ns steps from the address phase of a read of STATUS to its last cycle, each followed by reads of 0x014 back to back, ERROR until the flag clears and then OKAY with 0 after four to six wait states
+   * - SR11-3
+     - A write of 0x014 has raised its request when ``hresetn`` falls. If the reset cleared the held offset and data, the core would write 0 to CTRL and stop the engine.
+     - medium, open
+     - The reported case cannot arise, because the offset, direction and write data held for the core are not reset and a raised request completes as issued. A related case remains open. When ``hresetn`` falls between a write's address phase and the edge that raises its request, the bridge raises it at the first ``hclk`` edge in reset and samples ``hwdata`` there, so a master that drives other data while in reset has its write of CTRL or RESPk performed with that data. The interface and the specification state this.
+     - not yet added to run ``reset_fabric``: ``hresetn`` falling 1 ns after the address phase of a write of CTRL = 1 and of one of RESP3, with other data on ``hwdata`` during the reset, then CTRL and every RESPk read back, each holding its old value, the issued value or the data driven in reset
+   * - SR11-4
+     - A read of 0x014 sampled at the first or second ``hclk`` edge after ``hresetn`` rises ends in one cycle with OKAY and ``hrdata`` 0 while the count is 57. In silicon the bridge's synchronizer can release one edge late, so a master released by a two-stage synchronizer of its own can start at the bridge's last edge in reset.
+     - medium
+     - The interface gives the response to a transfer that is not taken (one cycle, OKAY, ``hrdata`` zero, no effect) and excludes it from the SATURATED rule. The bridge takes its first address phase at the third edge, or the fourth when the pin rises within the recovery time, and the fabric's masters must start no transfer before the fourth, as a three-stage synchronizer ensures.
+     - run ``reset_fabric``: writes at the second edge are not taken and a read of SATURATED at the third is within its bounds; run ``reset_factors``: a write of RESP12 at the third edge. Not yet added to ``reset_fabric``: reads of 0x014 at the first and the second edge with a count above 0, each OKAY in one cycle with ``hrdata`` zero. The late release needs metastability and is not simulated.
+   * - SR11-5
+     - The wrap of SATURATED at 2^32 needs about 2^32 clipped jets, more than 2.5e10 core cycles, so bits 31:20 never toggle and a counter that saturates, or a carry broken at bit 24, survives. EVENTS, DROPPED and OVERRUN are the same.
+     - minor
+     - None in the design. The wrap is to be covered by a directed test that deposits a value near 0xFFFFFFFF into the counter flops through the hierarchy. It can run on the RTL only, because the netlist names the flops differently.
+     - run ``saturation``, check ``counter_wrap`` (not yet added): 0xFFFFFFF0 deposited into SATURATED's flops, then clipped jets of ``calibration_clip`` sent until the count has passed 0, every read within its bounds modulo 2^32, and the same for EVENTS, DROPPED and OVERRUN with events, dropped beats and a stalled sorter

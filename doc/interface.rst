@@ -158,7 +158,7 @@ In functional mode ``bcast_out[n]`` equals ``bcast_in[n]`` as sampled two rising
 AHB-Lite slave
 --------------
 
-A transfer starts in an address phase with ``hsel``, ``hready`` and ``htrans[1]`` high at a rising edge of ``hclk``. The bridge leaves reset at the second rising edge of ``hclk`` after ``hresetn`` rises, and the first address phase may be sampled at the third, so the fabric's masters must be released by a reset that is synchronized the same way or later. A transfer sampled earlier is lost even though ``hreadyout`` is high. Its write data is taken in the data phase. The data phase ends with ``hreadyout`` high. Every OKAY access crosses to the core domain, so it has wait states (four to six ``hclk`` cycles). Size, alignment, map and core-reset errors are answered on ``hclk`` without crossing. IDLE and BUSY transfers, and cycles without ``hsel``, get a zero-wait OKAY.
+A transfer starts in an address phase with ``hsel``, ``hready`` and ``htrans[1]`` high at a rising edge of ``hclk``. Its write data is taken in the data phase. The data phase ends with ``hreadyout`` high. Every OKAY access crosses to the core domain, so it has wait states (four to six ``hclk`` cycles). Size, alignment, map and core-reset errors are answered on ``hclk`` without crossing. IDLE and BUSY transfers, and cycles without ``hsel``, get a zero-wait OKAY.
 
 An ERROR response takes two cycles: ``hresp`` high with ``hreadyout`` low, then ``hresp`` high with ``hreadyout`` high. ``hrdata`` is zero on an ERROR and on every write. An access gets ERROR when:
 
@@ -168,7 +168,11 @@ An ERROR response takes two cycles: ``hresp`` high with ``hreadyout`` low, then 
 - it addresses the table while CTRL.ENABLE is 1 or STATUS.IDLE is 0,
 - the bridge's core-reset flag is set when the access starts, or sets before the access's last data-phase cycle. An access whose last cycle, with ``hreadyout`` high, has begun ends OKAY.
 
-A write that gets ERROR because of the core-reset flag may or may not have taken effect. So may a write in flight when ``hresetn`` asserts. Every other ERROR leaves the registers and the table unchanged.
+A write that gets ERROR because of the core-reset flag may or may not have taken effect. When ``rst_n`` is low for less than one ``hclk`` period, the core can perform such a write after its own reset has released, so the register can then hold the written value in place of its reset value. A read that gets ERROR has no effect. Every other ERROR leaves the registers and the table unchanged. Once the flag has cleared, the first access is performed with four to six wait states like any other and returns its own data, never that of an access cut by the reset.
+
+The bridge takes its first address phase at the third rising edge of ``hclk`` after ``hresetn`` rises, or at the fourth when the pin rises within the recovery time of the reset synchronizer's first stage. A simulation without metastability always gives the third. A transfer sampled while ``hresetn`` is low, or before the bridge takes its first address phase, is not taken. It ends in one cycle with OKAY and ``hrdata`` zero, and has no effect. The fabric's masters must therefore drive no address phase that is sampled before the fourth rising edge of ``hclk`` after ``hresetn`` rises, which a reset synchronizer of three stages on ``hclk`` ensures. Two synchronizers of two stages are not enough, because two of them can resolve the same rising edge one cycle apart.
+
+A write in flight when ``hresetn`` falls is performed at its own offset, or not at all. The bridge keeps its offset, direction and write data through the reset, and a request that it has already raised to the core completes its handshake. It raises the request at the first rising edge of ``hclk`` after the address phase, or later while the previous handshake returns to idle. A write whose request has not been raised when ``hresetn`` falls is either not performed or performed with the value that ``hwdata`` carries at the first rising edge of ``hclk`` after the fall, because the bridge samples the write data at that edge. A master that holds ``hwdata`` through that edge therefore has the write performed as issued or not at all. A read in flight has no effect.
 
 Register map
 ------------
@@ -249,18 +253,22 @@ To have every jet of an event scaled alike, software clears CTRL.ENABLE, waits f
    * - ``rst_n`` alone
      - Every factor returns to 0x400. A factor write whose last data-phase cycle has begun when the core-reset flag sets ends OKAY, and one in flight before that ends with ERROR. Either may or may not take effect, so that factor then holds 0x400 or the written value. A write that starts while the flag is set gets ERROR without crossing and has no effect. The first access after the core reset has released gets ERROR until the core's ready indication has crossed, and then OKAY with the values above.
    * - ``hresetn`` alone
-     - The factors keep their values, and jets keep being scaled by them. A factor write in flight when ``hresetn`` asserts may or may not take effect. The first access after the fabric reset has released waits, with ``hreadyout`` low, until the previous handshake has returned to idle, and is then performed as usual.
+     - The factors keep their values, and jets keep being scaled by them. A factor write in flight when ``hresetn`` asserts may or may not take effect, as given under AHB-Lite slave, so that factor holds its old value, the written value or the value on ``hwdata`` at the first rising edge of ``hclk`` after the fall. The first access after the fabric reset has released waits, with ``hreadyout`` low, until the previous handshake has returned to idle, and is then performed as usual.
 
 Saturation count (release 1.1)
 ------------------------------
 
-SATURATED counts the jets whose rounded product exceeds 0xFFFF, as defined in the specification (Calibration, Saturation count). A jet whose rounded product is exactly 0xFFFF leaves with the same pT as a clipped jet but is not counted, so the count cannot be derived from the jet beats. The reference model (Reference model) gives the clip flag of every jet of its cases.
+SATURATED counts the jets whose rounded product exceeds 0xFFFF, as defined in the specification (Charoite-JPS specification, Clustering, Saturation count). A jet whose rounded product is exactly 0xFFFF leaves with the same pT as a clipped jet but is not counted, so the count cannot be derived from the jet beats. The reference model gives the clip flag of every jet of its cases under each factor set of the case (Reference model, Use).
 
 A read of SATURATED is performed in one core cycle after its request has crossed from ``hclk`` and returns the count in that cycle, so a read performed in the cycle that ends with an increment returns the value before it. A clipped jet is counted no later than the rising edge of ``clk`` at which ``m_jet_tvalid`` first presents it. At the ports, a read that ends OKAY returns the number of clipped jets since the last core reset, modulo 2^32, where
 
 - every clipped jet presented on the jet stream (``m_jet_tvalid`` high with that jet) before the read's address phase starts is included,
 - no jet of an event whose last candidate beat is accepted after the read's data phase has ended is included,
 - any other clipped jet may or may not be included.
+
+These bounds apply to a read that the bridge takes. A transfer sampled before the bridge takes its first address phase after ``hresetn`` is not a read of SATURATED, whatever ``hrdata`` shows.
+
+A jet that meets a write to the factor of its bin can be scaled by either value, as given under Response factors, and it is counted when the value that scaled it clips it. Where the two values give different beats, the beat shows which value was taken. Where they give the same beat but only one of them clips the jet, the ports cannot show which value was taken, and the jet may or may not be counted, even after it has been presented. For example, a jet of bin 8 with ``s`` = 0xFFFF leaves as 0xFFFF under both 0x400 (rounded product 0xFFFF, not clipped) and 0x401 (65,599, clipped). A read after such a jet can therefore return either of two values for it. The reference model has no timing, so it cannot say which value such a jet took. It gives the jet's flag under each factor set, and a testbench counts the jet in the lower bound only when both flags are set and in the upper bound when either is.
 
 A sorter that holds ``m_jet_tready`` low does not delay the count, because a jet is counted one edge after its write into the jet FIFO whether or not it can be presented.
 
@@ -270,6 +278,6 @@ A sorter that holds ``m_jet_tready`` low does not delay the count, because a jet
    * - event
      - outcome
    * - ``rst_n`` alone
-     - SATURATED returns to 0. Jets in the subtraction and multiplier stages are abandoned and not counted. A read whose last data-phase cycle has begun when the core-reset flag sets ends OKAY with the count from before the reset, and a read in flight before that ends with ERROR. A read of 0x014 whose address phase is sampled at the first rising edge of ``hclk`` after ``rst_n`` rises gets ERROR without crossing, and so does every access until the core's ready indication has crossed. Once it has crossed, a read of 0x014 ends OKAY and returns 0 unless a clipped jet of an event accepted after the reset has been counted.
+     - SATURATED returns to 0. Jets in the subtraction and multiplier stages are abandoned and not counted. A read whose last data-phase cycle has begun when the core-reset flag sets ends OKAY with the count from before the reset, because ``hrdata`` is held on ``hclk`` and the core reset does not reach it. A read in flight before that ends with ERROR. A read of 0x014 whose address phase is sampled at the first rising edge of ``hclk`` after ``rst_n`` rises gets ERROR without crossing, and so does every access until the core's ready indication has crossed. Once it has crossed, a read of 0x014 is performed with four to six wait states, ends OKAY and returns 0 unless a clipped jet of an event accepted after the reset has been counted. It never returns the data of an access cut by the reset.
    * - ``hresetn`` alone
-     - SATURATED keeps its value and keeps counting. A read of 0x014 whose address phase is sampled at the third rising edge of ``hclk`` after ``hresetn`` rises, the first that the bridge accepts, waits with ``hreadyout`` low until the previous handshake has returned to idle, and is then performed as usual. It ends OKAY with a count within the bounds above.
+     - SATURATED keeps its value and keeps counting. A read of 0x014 sampled while ``hresetn`` is low, or before the bridge takes its first address phase (at the first or second rising edge of ``hclk`` after the pin rises), is not taken, and ends in one cycle with OKAY and ``hrdata`` zero. A read whose address phase is sampled at the third rising edge, the first that the bridge takes, waits with ``hreadyout`` low until the previous handshake has returned to idle, and is then performed as usual. It ends OKAY with a count within the bounds above.

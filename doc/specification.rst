@@ -342,7 +342,7 @@ Requests that meet on one resource resolve as follows.
 Reset
 -----
 
-Each domain has an active-low reset that asserts asynchronously at the pin and releases two edges of its own clock after the pin rises. Core logic and fabric logic use the synchronized resets synchronously.
+Each domain has an active-low reset that asserts asynchronously at the pin and releases two edges of its own clock after the pin rises, or three when the pin rises within the recovery time of the synchronizer's first stage. Core logic and fabric logic use the synchronized resets synchronously.
 
 .. list-table::
    :header-rows: 1
@@ -350,11 +350,13 @@ Each domain has an active-low reset that asserts asynchronously at the pin and r
    * - reset
      - effect
    * - ``rst_n`` alone
-     - Every event in the block is abandoned: the store is emptied, the working set cleared, the matrix buffers are free, the jet FIFO is emptied, and a half-sent jet packet is cut. The subtraction and multiplier stages are emptied. CTRL returns to 0, so the engine is disabled, the counters (SATURATED included in release 1.1) return to 0, and in the final revision every response factor returns to unity. A jet abandoned in the subtraction or multiplier stages is not counted in SATURATED. The table keeps its contents, except that an entry whose write was in flight may or may not hold the new value. ``s_cand_tready`` and ``m_jet_tvalid`` fall as the pin falls and stay low until the core reset has released. The broadcast pipeline is not reset and keeps its two-cycle latency. The AHB bridge sets its core-reset flag at once, and every access from then until the core's ready indication has crossed back gets an ERROR response, including one in flight when the flag sets.
+     - Every event in the block is abandoned: the store is emptied, the working set cleared, the matrix buffers are free, the jet FIFO is emptied, and a half-sent jet packet is cut. The subtraction and multiplier stages are emptied. CTRL returns to 0, so the engine is disabled, the counters (SATURATED included in release 1.1) return to 0, and in the final revision every response factor returns to unity. A jet abandoned in the subtraction or multiplier stages is not counted in SATURATED. The table keeps its contents, except that an entry whose write was in flight may or may not hold the new value. ``s_cand_tready`` and ``m_jet_tvalid`` fall as the pin falls and stay low until the core reset has released. The broadcast pipeline is not reset and keeps its two-cycle latency. The AHB bridge sets its core-reset flag at once, and every access from then until the core's ready indication has crossed back gets an ERROR response, including one in flight when the flag sets. An access whose last data-phase cycle has begun ends OKAY with its data, because ``hrdata`` is a register on ``hclk``, loaded at the edge that sees the synchronized acknowledgement. The bridge drops its request to the core at the first rising edge of ``hclk`` after ``rst_n`` falls, and holds its acknowledge and ready synchronizers in reset until the synchronized ``rst_n`` on ``hclk`` releases, so the flag clears with the acknowledgement low and the next access starts from an idle handshake.
    * - ``hresetn`` alone
-     - The AHB bridge returns to idle with ``hreadyout`` high and ``hresp`` low. An access in flight is abandoned on the fabric side, and a write in flight may or may not take effect in the core. The core keeps running, and its registers and table keep their values. SATURATED (release 1.1) keeps counting. The first access after the reset waits, with ``hreadyout`` low, until the previous handshake has returned to idle.
+     - The fabric side of the AHB bridge returns to idle with ``hreadyout`` high and ``hresp`` low, and an access in flight is abandoned there. The request to the core and the offset, direction and write data held for it are not reset, so a request already raised completes its handshake and is performed as issued. A request not yet raised is raised at the first rising edge of ``hclk`` after ``hresetn`` falls if the previous handshake is idle at that edge, with the write data that ``hwdata`` carries then, and is never raised otherwise. The core keeps running, and its registers and table keep their values apart from such a write. SATURATED (release 1.1) keeps counting. Until the bridge takes its first address phase, at the third rising edge of ``hclk`` after ``hresetn`` rises (the fourth when the pin rises within the recovery time), a transfer is not taken and gets OKAY at once. The first access that the bridge takes waits, with ``hreadyout`` low, until the previous handshake has returned to idle.
 
-Because ``rst_n`` is also the streams' ARESETn, the regionizer and the sorter reset with it, and an event half sent on either stream is abandoned on both sides. No port accepts a transfer while the logic behind it is in reset.
+Because ``rst_n`` is also the streams' ARESETn, the regionizer and the sorter reset with it, and an event half sent on either stream is abandoned on both sides. No port accepts a transfer while the logic behind it is in reset. The AHB port takes no action on a transfer sampled before the bridge leaves reset, but answers it with OKAY at once, so the fabric's masters must start no transfer before the fourth rising edge of ``hclk`` after ``hresetn`` rises (Charoite-JPS interface, AHB-Lite slave).
+
+When ``rst_n`` is so short that the core's request synchronizer samples again before the first rising edge of ``hclk`` after the pin fell, the core can still see the bridge's request and perform the interrupted access once, after its reset. A write performed then holds in place of the reset value. Its acknowledgement ends within six ``clk`` periods of that ``hclk`` edge, while the bridge's acknowledge synchronizer first samples two ``hclk`` periods after it, so the acknowledgement is never seen and two ``clk`` periods are left to spare. The margin rests on the ratio of the two clocks and must be checked again if either period changes.
 
 Matrix organisation
 -------------------
