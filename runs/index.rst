@@ -167,3 +167,11 @@ slow corner with ideal clocks until the clock tree is built.
      - 0
      - 0
      - 13,115
+   * - named_revisions
+     - sign-off PASS of the base from its listed commit 2378213, in a clone of 60b4371 without tags
+     - 26.6
+     - 0
+     - 6.4
+     - 0
+     - 0
+     - 12,169

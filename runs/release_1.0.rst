@@ -2,8 +2,8 @@ Release 1.0
 ===========
 
 Release 1.0 is commit f9a01cf, tagged ``v1.0`` (annotated). It holds the final revision with jet calibration, and
-builds the base revision from the tag ``charoite-base`` (commit 2378213). Each run below started from a clean clone
-with an empty build folder.
+builds the base revision from the tag ``charoite-base`` (commit 2378213). Both tags were made in a working copy
+(Tags, below). Each run below started from a clean clone with an empty build folder.
 
 Sign-off
 --------
@@ -118,6 +118,20 @@ passed on the release's views (1,523 pins and 1,616 shapes, 0 differences).
      - 1750a31927c63d84
 
 The two abstracts are the same file, since the final revision keeps the base's pins and obstructions.
+
+Tags
+----
+
+The tags ``v1.0`` and ``charoite-base`` were made in the working copy in which the release was prepared, and they
+were never part of the branch. The clean clones of the sign-off and hand-off runs above were cloned from that
+working copy with its tags, and depended on them. The base's ``make signoff`` ran on a checkout of the tag
+``charoite-base``, ``make base-signoff`` in the release clone found the base by that tag, and the final revision's
+set is named ``v1.0`` because ``git describe --tags`` gave that name in the release clone. The run of ``.ci/run``
+uses no tag.
+
+A clone of main has no tags, so these steps can't be repeated from it as written. From commit 4258cbb on, make
+takes each revision's commit from the list ``revisions.txt`` (``charoite-base`` at 2378213, ``v1.0`` at f9a01cf), and
+runs/named_revisions.rst records the base built and signed off from a clone of main without tags.
 
 Not checked
 -----------
