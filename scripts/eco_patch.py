@@ -452,19 +452,23 @@ def main():
             kind = re.match(r"^([A-Z0-9]+?)x", master).group(1).lower()
             spare_cells.append((f"{group}_{kind}_{master_index}", master, x, y, group))
 
+    # The layout database keeps the netlist's escaped brackets in instance names, so the patch writes them so too.
+    def escaped(name):
+        return name.replace("[", "\\[").replace("]", "\\]")
+
     # the patch
     with open(args.out, "w") as out:
         out.write("# functional ECO patch, written by scripts/eco_patch.py from the resynthesised netlist and the routed\n")
         out.write("# layout's netlist and DEF; flow/eco.tcl applies it\n")
         for cell in sorted(removed, key=natural_key):
-            out.write(f"remove {cell}\n")
+            out.write(f"remove {escaped(cell)}\n")
         for net in sorted(set(new_nets.values()), key=natural_key):
             out.write(f"net {net}\n")
         for name in list(created) + cone:
             x, y = position[name]
-            out.write(f"cell {name} {cell_lines[name]} {x:.3f} {y:.3f}\n")
+            out.write(f"cell {escaped(name)} {cell_lines[name]} {x:.3f} {y:.3f}\n")
         for cell, pin, net in connects:
-            out.write(f"connect {cell} {pin} {net}\n")
+            out.write(f"connect {escaped(cell)} {pin} {net}\n")
         for chain, count in sorted(chain_added.items()):
             out.write(f"chain {chain} {count}\n")
         for name, master, x, y, group in spare_cells:
