@@ -111,7 +111,7 @@ foreach record $records {
         set tie_net [find_net $tie_name]
         foreach iterm [$inst getITerms] {
           set mterm [$iterm getMTerm]
-          if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+          if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
             $iterm connect $tie_net
           }
         }
@@ -205,30 +205,69 @@ extract_routed $out_dir/eco_patch.spef
 write_stage_report eco_patch
 write_db $out_dir/eco_patch.odb
 
-# A repair round takes the slews, setup and hold that the routed patch breaks. Start cells keep their masters and
-# places, so only the patch's cells and new buffers change. Hold is repaired to just under zero here. The flow's
-# margin, and at zero the repair's own padding of narrow endpoints, would buffer paths of the start layout that
-# already meet hold (1,393 and 361 buffers in two trials).
+# Repair rounds take the slews, setup and hold that the routed patch breaks, until both meet or three rounds have
+# run. Start cells keep their masters and places, so only the patch's cells and new buffers change. Hold is repaired
+# to just under zero here. The flow's margin, and at zero the repair's own padding of narrow endpoints, would buffer
+# paths of the start layout that already meet hold (1,393 and 361 buffers in two trials).
 set hold_margin -0.1
+set start_names [dict create]
 foreach inst $start_cells {
-  $inst setDoNotTouch 1
+  dict set start_names [$inst getName] 1
 }
-global_route -start_incremental
-repair_design
-repair_setup_and_hold
-foreach inst $start_placed {
-  $inst setPlacementStatus LOCKED
+
+proc worst_slack {} {
+  set worst 0
+  foreach scene [sta::scenes] {
+    set worst [expr {min($worst, [sta::worst_slack_scene $scene max], [sta::worst_slack_scene $scene min])}]
+  }
+  return $worst
 }
-detailed_placement -max_displacement {200 40}
-foreach inst $start_placed {
-  $inst setPlacementStatus PLACED
+
+for {set round 1} {$round <= 3} {incr round} {
+  foreach inst $start_cells {
+    $inst setDoNotTouch 1
+  }
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    if {![dict exists $start_names [$inst getName]]} {
+      dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+  }
+  global_route -start_incremental
+  repair_design
+  repair_setup_and_hold
+  foreach inst $start_placed {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement -max_displacement {200 40}
+  foreach inst $start_placed {
+    $inst setPlacementStatus PLACED
+  }
+
+  # cells that the round resized or moved lose the wires to their pins
+  set rewired 0
+  dict for {name state} $before {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [list [[$inst getMaster] getName] {*}[$inst getLocation]] eq $state} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rewired
+      }
+    }
+  }
+  puts "repair round $round: nets rerouted after cells were moved or resized: $rewired"
+  global_route -end_incremental
+  detailed_route -output_drc $out_dir/reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+  foreach inst $start_cells {
+    $inst setDoNotTouch 0
+  }
+  extract_routed $out_dir/eco.spef
+  set worst [worst_slack]
+  puts "repair round $round: worst slack [sta::format_time $worst 1] ps"
+  if {$worst >= 0} break
 }
-global_route -end_incremental
-detailed_route -output_drc $out_dir/reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
-foreach inst $start_cells {
-  $inst setDoNotTouch 0
-}
-extract_routed $out_dir/eco.spef
 write_stage_report eco
 
 set channel [open $out_dir/reports/eco_drc.rpt]
