@@ -97,7 +97,7 @@ foreach record $records {
     }
     spare {
       # each group's inputs hang on its tie-low cell
-      lassign $fields - group name master_name x y
+      lassign $fields - group name master_name x y clock_name
       set master [$db findMaster $master_name]
       set inst [odb::dbInst_create $block $master $name]
       place_new $inst $x $y
@@ -111,7 +111,12 @@ foreach record $records {
         set tie_net [find_net $tie_name]
         foreach iterm [$inst getITerms] {
           set mterm [$iterm getMTerm]
-          if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
+          if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
+          if {[$mterm getSigType] eq "CLOCK" && $clock_name ne ""} {
+            set clock_net [find_net $clock_name]
+            $iterm connect $clock_net
+            touch $clock_net
+          } else {
             $iterm connect $tie_net
           }
         }

@@ -443,14 +443,33 @@ def main():
             x = low_x + margin + (high_x - low_x - 2 * margin) * (column + 0.5) / columns
             y = low_y + margin + (high_y - low_y - 2 * margin) * (row + 0.5) / rows
             sites.append(("core", x, y))
+    # Spare flops take the clock of the nearest flop that the clock port reaches through the tree's buffers alone.
+    def ungated_clock(net):
+        while net not in old.inputs:
+            driver = old.driver.get(net)
+            if driver is None or not re.match(r"(BUF|INV|CKINV)", old.cells[driver[0]][0]):
+                return None
+            net = old.cells[driver[0]][1]["A"]
+        return net
+
+    clock_port = change["spares"]["clock"]
+    clocked = []
+    for name, (master, pins) in old.cells.items():
+        if master.startswith("SDFH") and name in centre and ungated_clock(pins["CLK"]) == clock_port:
+            clocked.append((centre[name], pins["CLK"]))
+
+    def nearest_clock(x, y):
+        return min(clocked, key=lambda item: (item[0][0] - x) ** 2 + (item[0][1] - y) ** 2)[1]
+
     for index, (unit, x, y) in enumerate(sites):
         group = f"spare_{index:02d}_{unit}"
         tie = f"{group}_tie"
         tie_net = f"{group}_tie_low"
-        spare_cells.append((tie, spares["tie"], x, y, group))
+        spare_cells.append((tie, spares["tie"], x, y, group, ""))
         for master_index, master in enumerate(spares["cells"]):
             kind = re.match(r"^([A-Z0-9]+?)x", master).group(1).lower()
-            spare_cells.append((f"{group}_{kind}_{master_index}", master, x, y, group))
+            clock = nearest_clock(x, y) if re.match(r"(SDF|DFF)", master) else ""
+            spare_cells.append((f"{group}_{kind}_{master_index}", master, x, y, group, clock))
 
     # The layout database keeps the netlist's escaped brackets in instance names, so the patch writes them so too.
     def escaped(name):
@@ -471,8 +490,8 @@ def main():
             out.write(f"connect {escaped(cell)} {pin} {net}\n")
         for chain, count in sorted(chain_added.items()):
             out.write(f"chain {chain} {count}\n")
-        for name, master, x, y, group in spare_cells:
-            out.write(f"spare {group} {name} {master} {x:.3f} {y:.3f}\n")
+        for name, master, x, y, group, clock in spare_cells:
+            out.write(f"spare {group} {name} {master} {x:.3f} {y:.3f} {clock}".rstrip() + "\n")
 
     print(f"changed registers {len(changed)}, new sequential cells {len(created)}, cone cells {len(cone)}, "
           f"removed {len(removed)}, new nets {len(set(new_nets.values()))}, spare groups {len(sites)}, "

@@ -26,8 +26,10 @@ scan_after = "u_jets.scaled_valid"
 map = { DFFHQNx1 = "SDFHx1", DFFHQNx2 = "SDFHx2", DFFHQNx3 = "SDFHx3" }
 
 # Spare groups for later metal-only changes, each with its inputs on one tie-low cell. The kit has no two-input
-# multiplexer, so an AO22 with one of the inverters serves as one.
+# multiplexer, so an AO22 with one of the inverters serves as one. The spare flop's clock pin is on the tree of the
+# clock port named here, at the nearest ungated leaf, so that it is timed and ready for use.
 [spares]
+clock = "clk"
 tie = "TIELOx1_ASAP7_75t_L"
 cells = ["INVx1_ASAP7_75t_L", "INVx1_ASAP7_75t_L", "BUFx2_ASAP7_75t_L", "BUFx2_ASAP7_75t_L",
   "NAND2x1_ASAP7_75t_L", "NAND2x1_ASAP7_75t_L", "NOR2x1_ASAP7_75t_L", "NOR2x1_ASAP7_75t_L",
