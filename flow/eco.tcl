@@ -275,6 +275,24 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 write_stage_report eco
 
+# worst setup and hold into each part of the new logic, for the ECO record
+set new_logic_report [open $out_dir/reports/eco_new_logic.txt w]
+foreach {part pins} {
+  counter u_regs.saturated_count*/D
+  counter_gate u_regs.u_saturated_gate.u_icg/ENA
+  clip_flop u_jets.saturated*/D
+  read_data u_bridge.response_rdata*/D
+  bridge_decode u_bridge.error_q*/D
+} {
+  foreach {check scene} {max SS min FF} {
+    set path [lindex [find_timing_paths -to [get_pins $pins] -path_delay $check -scenes $scene] 0]
+    puts $new_logic_report "$part $check $scene [format %.1f [get_property $path slack]]\
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]"
+  }
+}
+close $new_logic_report
+puts [string trim [exec cat $out_dir/reports/eco_new_logic.txt]]
+
 set channel [open $out_dir/reports/eco_drc.rpt]
 set violations [regexp -all {violation type:} [read $channel]]
 close $channel
