@@ -29,7 +29,7 @@ The bench's top module is ``charoite_tb`` in ``tb/charoite_tb.sv``. It holds the
 
 The runs themselves are tasks in ``tb/charoite_tests.svh``, which the top module includes. One run is selected with ``+test=NAME``. The clock period is taken from ``+period_ns`` (1.25 ns), and ``hclk`` runs at 5.0 ns with its rising edge 0.8 ns after a ``clk`` edge, so the two clocks never share an edge. Inputs change 0.1 ns (``clk``) or 0.2 ns (``hclk``) after an edge, and outputs are sampled 50 ps before the next one, so each check sees what the design's flops see. ``+trace`` prints every AHB access.
 
-Most vectors come from the reference model's generator (Reference model). The ``stress`` and ``wide`` cases, and the table ``wide.table.hex`` with R = 8, are written by ``tb/make_stress.py``, which builds the events and takes their jets from the same model (``python3 tb/make_stress.py`` rewrites them). So are the ``scrambled`` case and its table, the R = 0.4 table with entries 1 to 151 shuffled. With a table whose pair scale and beam code never rise with pT, a merged candidate never moves away from anyone, and a nearest neighbour left stale by a faulty update almost never changes the jets (one event in several hundred, and never for the last slot in a search of 100,000 small events). The shuffled table lets a merged candidate move away, so the update of each slot's nearest neighbour shows in the jets.
+Most vectors come from the reference model's generator (Reference model). The ``stress`` and ``wide`` cases, and the table ``wide.table.hex`` with R = 8, are written by ``tb/make_stress.py``, which builds the events and takes their jets and clip flags from the same model (``python3 tb/make_stress.py`` rewrites them). So are the ``scrambled`` case and its table, the R = 0.4 table with entries 1 to 151 shuffled. With a table whose pair scale and beam code never rise with pT, a merged candidate never moves away from anyone, and a nearest neighbour left stale by a faulty update almost never changes the jets (one event in several hundred, and never for the last slot in a search of 100,000 small events). The shuffled table lets a merged candidate move away, so the update of each slot's nearest neighbour shows in the jets.
 
 A case run with response factors other than unity has them in ``NAME.factors.hex``, sixteen 12-bit values in bin order. The cases ``calibration`` and ``factor_write`` also have their jets under a second factor set, in ``NAME.SET.factors.hex`` and ``NAME.SET.jets.hex`` (``calibration.unity`` and ``factor_write.after``), so that a jet whose factor may take either of two values has a beat for each. ``factor_write`` has 16 events, event ``k`` with eight jets in eta bin ``k`` and one in each neighbouring bin. Its two sets differ by at least 0x100 in every bin, so every one of its jets shows which factor it took.
 
@@ -65,7 +65,22 @@ The sink keeps the factor of each eta bin, and every expected jet carries its be
 
 A write that ended with ERROR, or was cut by ``hresetn``, counts as taken from the end of a later read that returns its value, and as never made when that read returns the old value. Each AHB access and candidate beat is timed at its edge, and ``clk`` and ``hclk`` edges are at least 0.45 ns apart, so these comparisons have no ties.
 
-Register reads taken while traffic runs are held to what the ports have shown: EVENTS between the packets completed before the access and the events taken by its end, DROPPED likewise, STATUS.IDLE clear while an event was in the block for the whole access and STATUS equal to 0x3 when nothing was, STATUS.STORED not zero while an event was being received, and OVERRUN within the run's bounds. Once traffic has drained, CTRL, STATUS, EVENTS, DROPPED and OVERRUN are read and compared exactly.
+Register reads taken while traffic runs are held to what the ports have shown: EVENTS between the packets completed before the access and the events taken by its end, DROPPED likewise, STATUS.IDLE clear while an event was in the block for the whole access and STATUS equal to 0x3 when nothing was, STATUS.STORED not zero while an event was being received, OVERRUN within the run's bounds, and SATURATED within the bounds below. Once traffic has drained, CTRL, STATUS, EVENTS, DROPPED, OVERRUN and SATURATED are read and compared exactly.
+
+Saturation count
+~~~~~~~~~~~~~~~~
+
+Every expected jet carries the model's clip flag from ``NAME.clipped.hex``, and from ``NAME.SET.clipped.hex`` for its second factor set. The bench reads the flags beside the jets and requires the same ``tlast`` on every record. For a case of the model's generator the flags must also add up to the ``saturated N`` line of the case's info file. The bench computes no jet itself, so every flag comes from the model. The sink notes the ``clk`` edge at which each clipped jet is first presented, under the factor that its bin holds, and the bench notes the edge at which each event's last beat is taken and every fall of ``rst_n``.
+
+A read of SATURATED that ends OKAY is judged from the last fall of ``rst_n`` before its address phase was driven. It must return:
+
+- at least the number of clipped jets first presented before its address phase was driven,
+- at most the number of clipped jets of the events whose last beat was taken before its data phase ended and before the next fall of ``rst_n``,
+- no less than the previous OKAY read of SATURATED when no fall of ``rst_n`` lies between them.
+
+Once the jets have drained the two bounds are equal, so the read is an exact comparison. A read in its last data-phase cycle when ``rst_n`` falls is therefore held to the count from before that reset. A jet of a bin with a factor write open counts in the lower bound only when it is clipped under both of the bin's values, and in the upper bound when it is clipped under either. Each run prints how many SATURATED reads it judged, how many had equal bounds, and how many of the others returned more than the lower bound.
+
+These checks were seen to fail on copies of the RTL with one fault each: 0x014 left unmapped as in release 1.0 (every run), a rounded product of exactly 0xFFFF counted (``review``, ``random``, ``calibration``), bit 32 of the product ignored (``calibration``), the count cleared by a write (``calibration``), a clipped jet not counted when it is written while the sorter holds ``m_jet_tready`` low (``backpressure``, ``random``, ``calibration``), the count or its clock gate's reset term left out of the core reset (``backpressure``, ``reset_core``, ``reset_short``), and OVERRUN returned at 0x014 (ten runs).
 
 Runs
 ~~~~
@@ -89,26 +104,26 @@ Runs
      - CTRL.ENABLE cleared after eight beats of an event; the next event offered while disabled; disabled again with three events stored
      - the rest of the event is taken and clustered; the next first beat is held until re-enabled; STATUS reads 0x3 and the table opens once idle; stored events finish
    * - ``registers``
-     - reset values, RESP0 to RESP15 included; all 256 entries written and read back; entries 152 to 255 and walking ones; CTRL's reserved bits; the sixteen factors written with bits 31:12 set, each to its own value, and walking ones through RESP7; writes to the read-only registers; every size but a word, also on RESP8; misaligned offsets, also inside the factors; unmapped offsets on either side of 0x100 to 0x13C and elsewhere, reads and writes; IDLE, BUSY and second-slave transfers between ours; table accesses while enabled and idle, while running, and while disabled but busy; a factor write and read while running
-     - the response and data of every access, factor bits 31:12 reading 0, and that no ERROR access changed a register, a factor or an entry
+     - reset values, RESP0 to RESP15 included; all 256 entries written and read back; entries 152 to 255 and walking ones; CTRL's reserved bits; the sixteen factors written with bits 31:12 set, each to its own value, and walking ones through RESP7; writes to the read-only registers, SATURATED included, at reset and while running; every size but a word, also on RESP8 and SATURATED; misaligned offsets, also inside the factors and at 0x015 to 0x017; unmapped offsets from 0x018, on either side of 0x100 to 0x13C and elsewhere, reads and writes; IDLE, BUSY and second-slave transfers between ours; table accesses while enabled and idle, while running, and while disabled but busy; a factor write and read while running
+     - the response and data of every access, factor bits 31:12 reading 0, SATURATED mapped and reading 0 at reset, and that no ERROR access and no write of SATURATED changed a register, a factor or an entry
    * - ``backpressure``
      - ten events at the chip's rate with the sorter ready 30 to 99% of cycles; one small event whose jets wait in the FIFO for 1,500 cycles; eight events with the most jets while the sorter stops for 9,000 cycles; a core reset
      - jets exact under backpressure with OVERRUN = 0; STATUS.IDLE clear while only the jet FIFO holds jets; OVERRUN between 1 and 8 after the stall; counters back to 0 after the reset
    * - ``reset_core``
-     - ``rst_n`` low for about four ``hclk`` periods with twelve beats of an event taken, and again with one jet of a packet taken and the next waiting; a beat offered from the first cycle after each reset; an access during each reset and one whose address phase is at the first ``hclk`` edge after it
-     - DR-6: ready and valid fall with the pin and stay low, the event and the packet are abandoned and not continued, CTRL, STATUS and the counters are back to their reset values, the table is kept; DR-7: ERROR during the reset and at the first edge after it, then OKAY
+     - ``rst_n`` low for about four ``hclk`` periods with twelve beats of an event taken, and again with one jet of a packet taken and the next waiting, each time with clipped jets counted before it and an event with clipped jets sent after it; a beat offered from the first cycle after each reset; an access during each reset and a read of SATURATED whose address phase is at the first ``hclk`` edge after it; then ``rst_n`` low for 1 ns in the last data-phase cycle of a read of SATURATED
+     - DR-6: ready and valid fall with the pin and stay low, the event and the packet are abandoned and not continued, CTRL, STATUS and the counters are back to their reset values, the table is kept; DR-7: ERROR during the reset and at the first edge after it, then OKAY; SATURATED reads 0 after each reset and then counts the later events' clipped jets alone; the read in its last cycle ends OKAY with the count from before the reset
    * - ``reset_short``
-     - ``rst_n`` low for 1 ns between two ``hclk`` edges: during a read with an event in the block, with the bus idle and an access at the next ``hclk`` edge, during a table write, and at four points of an event; then ``rst_n`` low for 0.4 ns at each cycle from 12 cycles before the first jet of an event of eight lone jets (``calibration`` event 1) to 2 cycles after its last, timed from a first pass of the same event
-     - DR-7: ERROR for the access in flight and for the one at the first edge after the reset, then OKAY with STATUS.READY set; the table write lands or not and nothing else changes; the core state is reset each time; FR-2: no jet is presented after any of the resets
+     - ``rst_n`` low for 1 ns between two ``hclk`` edges: during a read of SATURATED with an event in the block, with the bus idle and an access at the next ``hclk`` edge, during a table write, and at four points of an event; then ``rst_n`` low for 0.4 ns at each cycle from 12 cycles before the first jet of an event of eight lone jets (``calibration`` event 1) to 2 cycles after its last, timed from a first pass of the same event; then the same from 12 cycles before to 2 cycles after the one clipped jet of ``dr12_full_scale`` event 0, with a read of SATURATED after each reset
+     - DR-7: ERROR for the access in flight and for the one at the first edge after the reset, then OKAY with STATUS.READY set; the table write lands or not and nothing else changes; the core state is reset each time; FR-2: no jet is presented after any of the resets; SATURATED reads 0 after every reset, so a clipped jet cut anywhere between the merge loop and the port is not counted
    * - ``reset_fabric``
-     - ``hresetn`` low during a read, during a write, with the bus idle, for 40 cycles, and during a table write, while eight events are clustered
-     - the access in flight is cut, ``hreadyout`` is high and ``hresp`` low during the reset, the access at the first cycle after the reset ends OKAY, CTRL and the table keep their values, and the core's jets and EVENTS are exact
+     - ``hresetn`` low during a read, during a write, with the bus idle, for 40 cycles, and during a table write, while eight events are clustered; then eight ``random`` events with clipped jets 500 cycles apart, with ``hresetn`` low during a read of SATURATED, with the bus idle and for 40 cycles, each followed by reads of SATURATED from the first cycle the bridge takes
+     - the access in flight is cut, ``hreadyout`` is high and ``hresp`` low during the reset, the access at the first cycle after the reset ends OKAY, CTRL and the table keep their values, and the core's jets and EVENTS are exact; SATURATED keeps its count and keeps counting through each fabric reset, and a read of it at the first cycle the bridge takes waits and ends OKAY within the bounds
    * - ``random``
      - the 40 events of ``random`` at random spacing (back to back, after a random wait, or after draining), idle cycles between beats, random ready, random bits 63:39 of each beat, register reads at random times; the 52 ``stress`` events in bursts of four; the table of ``wide.table.hex`` and the six ``wide`` events; the table of ``scrambled.table.hex`` and the 40 ``scrambled`` events
-     - jets exact, live register bounds, exact registers after each part; ties between equal distance codes, repairs around hubs, a last beat held while the median unit sorts the previous event, jet areas of 16 to 32 patches, and the neighbour update of every slot
+     - jets exact, live register bounds, exact registers after each part, SATURATED included (26 clipped jets in ``random``, 21 in ``stress`` and 22 in ``scrambled``); ties between equal distance codes, repairs around hubs, a last beat held while the median unit sorts the previous event, jet areas of 16 to 32 patches, and the neighbour update of every slot
    * - ``calibration``
-     - the factors of ``calibration`` written to RESP0 to RESP15 before enabling, its 8 events alone and back to back (a jet on each edge of every bin); those of ``calibration_limits`` after clearing CTRL.ENABLE and waiting for IDLE; then the factors of ``factor_write`` and writes of one bin's factor to its other value: 32 times at 40 to 257 cycles after the last beat of an event with eight jets in that bin, 8 times between an event's seventh and eighth beats, and 20 to 30 times at random during 24 events back to back with the sorter ready 70% of cycles
-     - calibrated pT, rounding, factor 0, the largest factor and saturation; every jet of a written bin within the interface's rules (above), and every jet of an event written mid-input with the new value; the factors read back after each part
+     - the factors of ``calibration`` written to RESP0 to RESP15 before enabling, its 8 events alone and back to back (a jet on each edge of every bin); those of ``calibration_limits`` after clearing CTRL.ENABLE and waiting for IDLE; then the factors of ``factor_write`` and writes of one bin's factor to its other value: 32 times at 40 to 257 cycles after the last beat of an event with eight jets in that bin, 8 times between an event's seventh and eighth beats, and 20 to 30 times at random during 24 events back to back with the sorter ready 70% of cycles. Between the two, the factors of ``calibration_clip`` and its six events alone, each followed by a read of SATURATED; writes of 0 and 0xFFFFFFFF to SATURATED; 40 passes of its event 0, each with three reads of SATURATED back to back, swept from 30 cycles before the first jet to after the last with the sorter always ready or ready at random; and its event 2 with the sorter stopped for 1,500 cycles
+     - calibrated pT, rounding, factor 0, the largest factor and saturation; every jet of a written bin within the interface's rules (above), and every jet of an event written mid-input with the new value; the factors read back after each part. SATURATED counts only the clipped jets: rounded products of 0xFFFE and exactly 0xFFFF are not counted, those above are, under factor 0 nothing is, and each of bits 26 to 32 counts alone. Writes change nothing, every read of the sweep lies within the bounds, and with the sorter stopped the second jet, which waits in the jet FIFO unpresented, is already counted
    * - ``reset_factors``
      - with the ``calibration`` factors: ``rst_n`` low for four ``hclk`` periods while jets of bins 4 to 7 leave, the next event is half taken and a write of RESP5 is in flight, with a factor write during the reset and one sampled at the first ``hclk`` edge after it; ``rst_n`` for 1 ns in the last data-phase cycle of a write of RESP9; ``hresetn`` during a read of RESP2, with a write of RESP6 driven at the second ``hclk`` edge after the pin rises, during a write of RESP10, and before a write of RESP12 in the first cycle the bridge takes, while 12 events run
      - after ``rst_n``: ERROR for the write in flight and for both writes during the flag, RESP6's first OKAY read gives 0x400, every factor reads 0x400 except that RESP5 may hold its written value, and the following jets are those of unity; the write in its last cycle ends OKAY and leaves 0x400 or its value. After ``hresetn``: the read in flight is cut, the access at the third edge is performed, the write at the second edge is not taken, RESP10 holds either value and its jets follow the one it holds, and every factor and jet keeps its value
@@ -118,7 +133,7 @@ The broadcast check runs in every run, so it also covers the core resets of ``re
 Mutants
 ~~~~~~~
 
-With the sign-off configuration's draw, the runs catch 27 of the 30 mutants drawn over all modules and all 20 drawn in control logic (a run that hangs counts as caught). Two more control mutants were proved to change no output and replaced, among them the ``fill_start`` condition of ``current_number`` that earlier draws left as a survivor. All runs together reach every one of the RTL's 966 lines and 428 branches. The fabric reset's synchroniser is covered by a write that ``reset_fabric`` drives at the second ``hclk`` edge after ``hresetn`` rises, while the bridge is still in reset. It must not be taken, and a second stage clocked on the wrong edge lets it through. The three survivors change no port in any cycle that a run can reach, so no run can catch them. They are kept as known weaknesses of the check, and not listed in ``tb/pending``, because the check passes with them.
+With the sign-off configuration's draw, the runs catch 27 of the 30 mutants drawn over all modules and all 20 drawn in control logic (a run that hangs counts as caught). Two more control mutants were proved to change no output and replaced, among them the ``fill_start`` condition of ``current_number`` that earlier draws left as a survivor. All runs together reach every one of the RTL's 974 lines and 431 branches. The fabric reset's synchroniser is covered by a write that ``reset_fabric`` drives at the second ``hclk`` edge after ``hresetn`` rises, while the bridge is still in reset. It must not be taken, and a second stage clocked on the wrong edge lets it through. The draw holds one mutant in the release 1.1 logic, the clip pulse of ``jet_subtract`` stuck at 0, which the runs catch. A lost core reset of the clip pulse would change no port, like that of ``operand_valid`` below, because the pulse is loaded from ``scaled_valid``, which the reset clears at its first edge, and the counter is held in reset at the second. A copy of the RTL without that reset passed every run. The three survivors change no port in any cycle that a run can reach, so no run can catch them. They are kept as known weaknesses of the check, and not listed in ``tb/pending``, because the check passes with them.
 
 .. list-table::
    :header-rows: 1
