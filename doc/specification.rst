@@ -412,6 +412,37 @@ Macros stand at absolute positions from the die origin, which the frozen outline
 
 Macros stand at R0 or MY on the placement grid, with halos that leave their rows tapped. West and east pins use M4 and M6, north and south pins M5 and M7, two tracks apart. Signals route on M1 to M7. Power rails on M1 and M2 follow the rows, and straps on M8 and M9 carry power across the block, joined to the macros' M4 pins by a macro grid. The static IR drop is held to 2% on each rail, with 1.2 mW for each 64x64 memory, 2.0 mW for each 128x64 memory and 1.0 mW for the table.
 
+Functional ECO and spare cells (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is laid out as a functional ECO on release 1.0's routed layout, so every cell of release 1.0 keeps its place and master. The new logic is the fan-in of the registers that the change alters (``u_bridge.error_q``, ``u_bridge.response_rdata``) and of the new ones (``u_regs.saturated_count``, its clock gate and ``u_jets.saturated``), taken from the resynthesised netlist. Release 1.0's cells that it leaves without a load are removed. The new cells are legalised into the whitespace beside the cells that they join, in the register block and at the subtraction unit's output stage. The new clock gate takes the master and the clock net of the OVERRUN counter's gate, and the clip flop the clock net of ``u_jets.scaled_valid``. The 33 new flops are scan flops, in chain 3 after ``u_regs.overrun_count[31]`` (32 flops) and in chain 6 after ``u_jets.scaled_valid`` (one flop), which leaves the chains at 1,745 to 1,777 flops, within 2% of one another.
+
+The same patch seeds the core with spare cells for later metal-only changes. There are 27 groups of 15 LVT cells, 405 cells in all. Each group holds two INVx1, two BUFx2, two NAND2x1, two NOR2x1, one each of AOI21x1, OAI21x1, AOI22x1, OAI22x1 and AO22x1, one SDFHx1 scan flop, and a TIELOx1 that ties every input of the group, the flop's clock included. The kit has no two-input multiplexer, so the AO22x1 with one of the inverters serves as one. Cells are named ``spare_NN_UNIT_KIND_K`` (for example ``spare_07_bridge_nand2_4``), so that a later patch finds a unit's spares by name and the nearest group by place. Spare cells are marked do-not-touch, so that no repair uses them.
+
+Twelve groups are weighted to four units, three each, at the medians of three slices of the unit's cells from west to east. Each of these units therefore has 39 spare gates and three spare flops within its own area, against a sizing of about 20 gates and two flops for one change. Fifteen more groups stand on a grid of five columns by three rows over the core. The places below are the centres of the groups after legalisation, in um from the die's lower-left corner, and the picture of them is in the ECO record (Release 1.1: the SATURATED counter as a functional ECO on release 1.0).
+
+.. list-table:: Spare groups
+   :header-rows: 1
+
+   * - groups
+     - unit
+     - centres (x, y)
+   * - 00 to 02
+     - merge core (``u_merge``)
+     - (71.9, 58.1), (107.7, 105.2), (168.6, 60.3)
+   * - 03 to 05
+     - subtraction unit (``u_jets``)
+     - (170.2, 123.2), (185.6, 119.4), (194.1, 116.2)
+   * - 06 to 08
+     - bridge and registers (``u_bridge``, ``u_regs``)
+     - (79.0, 68.5), (87.9, 72.1), (94.2, 20.9)
+   * - 09 to 11
+     - ingress (``u_ingress``)
+     - (12.2, 82.8), (17.7, 73.1), (67.0, 80.2)
+   * - 12 to 26
+     - core grid
+     - x at 29 to 34, 65, 100, 135 and 170, y at 30, 64 to 67 and 104
+
 Clocking
 --------
 
