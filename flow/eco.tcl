@@ -9,6 +9,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set patch_file $::env(ECO_PATCH)
+file mkdir $out_dir/reports
 
 # the start layout's cells keep their places; fill comes out here and goes back in the finishing stage
 remove_fillers
