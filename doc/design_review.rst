@@ -180,24 +180,24 @@ A row marked open is a behaviour of the RTL that the documents state but that a 
      - RESP8 is written from 0x400 to 0x401 while a jet of bin 8 with ``s`` = 0xFFFF may be scaled by either value. Under 0x400 its rounded product is 0xFFFF and it is not clipped, under 0x401 it is 65,599 and clipped, and both give the beat 0xFFFF. The interface gave a single count for a read after the jet was presented, the model a single flag, and two citations pointed at sections that do not hold the text.
      - medium
      - The interface counts such a jet when the value that scaled it clips it, and says that where both values give the same beat the ports cannot show which was taken, so a read may return either of two values. The model gives the jet's flag under each factor set and cannot say which applies, and a testbench accepts either count. The citations name the specification's Saturation count under Clustering and the model's section Use.
-     - run ``saturation``, case ``factor_clip`` (not yet added): jets of bin 8 with ``s`` = 0xFFFF under 0x400 and set ``after`` with 0x401, a write of RESP8 swept across each jet, and every read of SATURATED between the jets clipped under both values and those clipped under either
+     - run ``calibration``: event 38 of ``scrambled``, whose jet 11 has ``s`` = 0xFFFF and is alone in bin 2, sent 50 times, each after a core reset, with a write of RESP2 from 0x400 to 0x401 or back whose address phase is swept from 60 cycles before the jet to 12 after, and three reads of SATURATED behind it. Every read lies between the jets clipped under both values and those clipped under either, and none is lower than the read before it. The jet's flag under 0x401 is the interface's figure, because no case of the model has that factor set.
    * - SR11-2
      - A read of STATUS is in flight when ``rst_n`` falls. If the bridge kept its request, the core would perform it after its reset, and the late acknowledgement would complete the first read of 0x014 with 0x3. A read of 0x014 in its last data-phase cycle as ``rst_n`` falls would return 0 if ``hrdata`` came from the core domain.
      - medium
      - Neither can arise. The bridge drops its request at the first ``hclk`` edge after ``rst_n`` falls and keeps its acknowledge synchronizer in reset until its own synchronized ``rst_n`` releases. After a pulse shorter than one ``hclk`` period the core can still perform the access once, but its acknowledgement ends at least two ``clk`` periods before that synchronizer first samples. ``hrdata`` is a register on ``hclk``. The specification's Reset section and the interface now say so, and say that a write performed that late holds in place of the reset value.
-     - run ``reset_core``: a read of SATURATED in its last data-phase cycle as ``rst_n`` falls keeps its count, and the first reads after each reset; run ``reset_short``: a 1 ns ``rst_n`` with a read of SATURATED in flight. Not yet added to ``reset_short``: a 0.4 ns and a 1 ns ``rst_n`` swept in 0.25 ns steps from the address phase of a read of STATUS to its last cycle, each followed by reads of 0x014 back to back, ERROR until the flag clears and then OKAY with 0 after four to six wait states
+     - run ``reset_core``: a read of SATURATED in its last data-phase cycle as ``rst_n`` falls keeps its count, and the first reads after each reset; run ``reset_short``: a 1 ns ``rst_n`` with a read of SATURATED in flight, and a 0.4 ns and a 1 ns ``rst_n`` stepped by 0.25 ns from just before the address phase of a read of STATUS to its last cycle, and across a write of CTRL = 1 in the same way. Each is followed by reads of 0x014 back to back, which get ERROR until the flag clears and then OKAY with 0 after four to six wait states, and CTRL reads 0 or 1 after the write.
    * - SR11-3
      - A write of 0x014 has raised its request when ``hresetn`` falls. If the reset cleared the held offset and data, the core would write 0 to CTRL and stop the engine.
      - medium, open
      - The reported case cannot arise, because the offset, direction and write data held for the core are not reset and a raised request completes as issued. A related case remains open. When ``hresetn`` falls between a write's address phase and the edge that raises its request, the bridge raises it at the first ``hclk`` edge in reset and samples ``hwdata`` there, so a master that drives other data while in reset has its write of CTRL or RESPk performed with that data. The interface and the specification state this.
-     - not yet added to run ``reset_fabric``: ``hresetn`` falling 1 ns after the address phase of a write of CTRL = 1 and of one of RESP3, with other data on ``hwdata`` during the reset, then CTRL and every RESPk read back, each holding its old value, the issued value or the data driven in reset
+     - run ``reset_fabric``: ``hresetn`` falling 0.6, 1.0, 2.3, 4.3 and 5.6 ns after the address phase of a write of CTRL = 1 and of one of RESP3, with other data on ``hwdata`` while it is low. CTRL then reads 0 or 1, RESP3 holds its old value, the issued value or the data driven in reset, and every other factor keeps its value.
    * - SR11-4
      - A read of 0x014 sampled at the first or second ``hclk`` edge after ``hresetn`` rises ends in one cycle with OKAY and ``hrdata`` 0 while the count is 57. In silicon the bridge's synchronizer can release one edge late, so a master released by a two-stage synchronizer of its own can start at the bridge's last edge in reset.
      - medium
      - The interface gives the response to a transfer that is not taken (one cycle, OKAY, ``hrdata`` zero, no effect) and excludes it from the SATURATED rule. The bridge takes its first address phase at the third edge, or the fourth when the pin rises within the recovery time, and the fabric's masters must start no transfer before the fourth, as a three-stage synchronizer ensures.
-     - run ``reset_fabric``: writes at the second edge are not taken and a read of SATURATED at the third is within its bounds; run ``reset_factors``: a write of RESP12 at the third edge. Not yet added to ``reset_fabric``: reads of 0x014 at the first and the second edge with a count above 0, each OKAY in one cycle with ``hrdata`` zero. The late release needs metastability and is not simulated.
+     - run ``reset_fabric``: writes at the second edge are not taken, and with a count above 0 reads of 0x014 at the first and the second edge each end OKAY in one cycle with ``hrdata`` zero, while a read sampled at the third edge waits and returns the count within its bounds; run ``reset_factors``: a write of RESP12 at the third edge. The late release needs metastability and is not simulated.
    * - SR11-5
      - The wrap of SATURATED at 2^32 needs about 2^32 clipped jets, more than 2.5e10 core cycles, so bits 31:20 never toggle and a counter that saturates, or a carry broken at bit 24, survives. EVENTS, DROPPED and OVERRUN are the same.
      - minor
      - None in the design. The wrap is to be covered by a directed test that deposits a value near 0xFFFFFFFF into the counter flops through the hierarchy. It can run on the RTL only, because the netlist names the flops differently.
-     - run ``saturation``, check ``counter_wrap`` (not yet added): 0xFFFFFFF0 deposited into SATURATED's flops, then clipped jets of ``calibration_clip`` sent until the count has passed 0, every read within its bounds modulo 2^32, and the same for EVENTS, DROPPED and OVERRUN with events, dropped beats and a stalled sorter
+     - run ``calibration`` under the testbench top ``counter_wrap_tb``: SATURATED loaded with 0xFFFFFFF0, EVENTS and OVERRUN with 0xFFFFFFFF and DROPPED with 0xFFFFFFFA through the RTL's hierarchy, then two ``framing`` events, eight ``random`` events with the sorter stopped and ``calibration_clip`` twice, every read judged modulo 2^32 and every counter past 0 at the end. Sign-off's runs, on the RTL and on the netlist, have no such top and print that the step is skipped. No make target or CI job runs this top yet.

@@ -27,7 +27,7 @@ The bench's top module is ``charoite_tb`` in ``tb/charoite_tb.sv``. It holds the
      - ``tb/bcast_check.sv``
      - random data on ``bcast_in`` every cycle and the two-cycle check of ``bcast_out``
 
-The runs themselves are tasks in ``tb/charoite_tests.svh``, which the top module includes. One run is selected with ``+test=NAME``. The clock period is taken from ``+period_ns`` (1.25 ns), and ``hclk`` runs at 5.0 ns with its rising edge 0.8 ns after a ``clk`` edge, so the two clocks never share an edge. Inputs change 0.1 ns (``clk``) or 0.2 ns (``hclk``) after an edge, and outputs are sampled 50 ps before the next one, so each check sees what the design's flops see. ``+trace`` prints every AHB access.
+The runs themselves are tasks in ``tb/charoite_tests.svh``, which the top module includes. One run is selected with ``+test=NAME``. A second top, ``counter_wrap_tb`` in ``tb/counter_wrap_tb.sv``, holds ``charoite_tb`` as ``bench`` and loads the RTL's counters through the hierarchy when a run asks for it, which only the ``counter_wrap`` step of ``calibration`` does. Sign-off builds ``charoite_tb`` alone, because its testbench must not reach inside the design and the netlist names the counter flops differently, so on the RTL and on the netlist that step prints ``counter wrap: skipped`` and the run goes on. The second top is built from the same files with ``tb/counter_wrap_tb.sv`` added and run with ``+test=calibration``. No make target runs it yet. The clock period is taken from ``+period_ns`` (1.25 ns), and ``hclk`` runs at 5.0 ns with its rising edge 0.8 ns after a ``clk`` edge, so the two clocks never share an edge. Inputs change 0.1 ns (``clk``) or 0.2 ns (``hclk``) after an edge, and outputs are sampled 50 ps before the next one, so each check sees what the design's flops see. ``+trace`` prints every AHB access.
 
 Most vectors come from the reference model's generator (Reference model). The ``stress`` and ``wide`` cases, and the table ``wide.table.hex`` with R = 8, are written by ``tb/make_stress.py``, which builds the events and takes their jets and clip flags from the same model (``python3 tb/make_stress.py`` rewrites them). So are the ``scrambled`` case and its table, the R = 0.4 table with entries 1 to 151 shuffled. With a table whose pair scale and beam code never rise with pT, a merged candidate never moves away from anyone, and a nearest neighbour left stale by a faulty update almost never changes the jets (one event in several hundred, and never for the last slot in a search of 100,000 small events). The shuffled table lets a merged candidate move away, so the update of each slot's nearest neighbour shows in the jets.
 
@@ -80,7 +80,7 @@ A read of SATURATED that ends OKAY is judged from the last fall of ``rst_n`` bef
 
 Once the jets have drained the two bounds are equal, so the read is an exact comparison. A read in its last data-phase cycle when ``rst_n`` falls is therefore held to the count from before that reset. A jet of a bin with a factor write open counts in the lower bound only when it is clipped under both of the bin's values, and in the upper bound when it is clipped under either. Each run prints how many SATURATED reads it judged, how many had equal bounds, and how many of the others returned more than the lower bound.
 
-These checks were seen to fail on copies of the RTL with one fault each: 0x014 left unmapped as in release 1.0 (every run), a rounded product of exactly 0xFFFF counted (``review``, ``random``, ``calibration``), bit 32 of the product ignored (``calibration``), the count cleared by a write (``calibration``), a clipped jet not counted when it is written while the sorter holds ``m_jet_tready`` low (``backpressure``, ``random``, ``calibration``), the count or its clock gate's reset term left out of the core reset (``backpressure``, ``reset_core``, ``reset_short``), and OVERRUN returned at 0x014 (ten runs).
+These checks were seen to fail on copies of the RTL with one fault each: 0x014 left unmapped as in release 1.0 (every run), a rounded product of exactly 0xFFFF counted (``review``, ``random``, ``calibration``), bit 32 of the product ignored (``calibration``), the count cleared by a write (``calibration``), a clipped jet not counted when it is written while the sorter holds ``m_jet_tready`` low (``backpressure``, ``random``, ``calibration``), the count or its clock gate's reset term left out of the core reset (``backpressure``, ``reset_core``, ``reset_short``), and OVERRUN returned at 0x014 (ten runs). The checks of the release 1.1 review failed on a SATURATED counter that stops at 0xFFFFFFFF (``calibration`` under ``counter_wrap_tb``, while sign-off's top passes it) and on ``hrdata`` kept through a fabric reset (``reset_fabric``, the reads at the first and second edge). They also failed with a wrong expectation each: the jet's flag under 0x401 taken as 0 (``calibration``), ERROR forbidden after a pulse (``reset_short``) and the data driven in reset refused for RESP3 (``reset_fabric``, where the write took that data at 0.6 to 4.3 ns and the issued data at 5.6 ns). No fault of the bridge was found that fails the sweep of ``reset_short`` alone. A bridge that keeps its request through ``rst_n`` passes it, because the next access waits for an idle handshake, and one that also lets a stale acknowledgement end an access fails every run.
 
 Runs
 ~~~~
@@ -113,17 +113,17 @@ Runs
      - ``rst_n`` low for about four ``hclk`` periods with twelve beats of an event taken, and again with one jet of a packet taken and the next waiting, each time with clipped jets counted before it and an event with clipped jets sent after it; a beat offered from the first cycle after each reset; an access during each reset and a read of SATURATED whose address phase is at the first ``hclk`` edge after it; then ``rst_n`` low for 1 ns in the last data-phase cycle of a read of SATURATED
      - DR-6: ready and valid fall with the pin and stay low, the event and the packet are abandoned and not continued, CTRL, STATUS and the counters are back to their reset values, the table is kept; DR-7: ERROR during the reset and at the first edge after it, then OKAY; SATURATED reads 0 after each reset and then counts the later events' clipped jets alone; the read in its last cycle ends OKAY with the count from before the reset
    * - ``reset_short``
-     - ``rst_n`` low for 1 ns between two ``hclk`` edges: during a read of SATURATED with an event in the block, with the bus idle and an access at the next ``hclk`` edge, during a table write, and at four points of an event; then ``rst_n`` low for 0.4 ns at each cycle from 12 cycles before the first jet of an event of eight lone jets (``calibration`` event 1) to 2 cycles after its last, timed from a first pass of the same event; then the same from 12 cycles before to 2 cycles after the one clipped jet of ``dr12_full_scale`` event 0, with a read of SATURATED after each reset
-     - DR-7: ERROR for the access in flight and for the one at the first edge after the reset, then OKAY with STATUS.READY set; the table write lands or not and nothing else changes; the core state is reset each time; FR-2: no jet is presented after any of the resets; SATURATED reads 0 after every reset, so a clipped jet cut anywhere between the merge loop and the port is not counted
+     - ``rst_n`` low for 1 ns between two ``hclk`` edges: during a read of SATURATED with an event in the block, with the bus idle and an access at the next ``hclk`` edge, during a table write, and at four points of an event; then ``rst_n`` low for 0.4 ns at each cycle from 12 cycles before the first jet of an event of eight lone jets (``calibration`` event 1) to 2 cycles after its last, timed from a first pass of the same event; then the same from 12 cycles before to 2 cycles after the one clipped jet of ``dr12_full_scale`` event 0, with a read of SATURATED after each reset; then ``rst_n`` low for 0.4 ns and for 1 ns, falling in 0.25 ns steps from 0.33 ns before the address phase of a read of STATUS to its last data-phase cycle (100 steps each), and the same across a write of CTRL = 1, each followed by reads of SATURATED back to back
+     - DR-7: ERROR for the access in flight and for the one at the first edge after the reset, then OKAY with STATUS.READY set; the table write lands or not and nothing else changes; the core state is reset each time; FR-2: no jet is presented after any of the resets; SATURATED reads 0 after every reset, so a clipped jet cut anywhere between the merge loop and the port is not counted; SR11-2: a STATUS read cut by the pulse ends ERROR or OKAY with 0x3, the reads of SATURATED get ERROR until the flag clears and then OKAY with 0 after four to six wait states, never the cut access's data, and CTRL reads 0 or 1 after its write
    * - ``reset_fabric``
-     - ``hresetn`` low during a read, during a write, with the bus idle, for 40 cycles, and during a table write, while eight events are clustered; then eight ``random`` events with clipped jets 500 cycles apart, with ``hresetn`` low during a read of SATURATED, with the bus idle and for 40 cycles, each followed by reads of SATURATED from the first cycle the bridge takes
-     - the access in flight is cut, ``hreadyout`` is high and ``hresp`` low during the reset, the access at the first cycle after the reset ends OKAY, CTRL and the table keep their values, and the core's jets and EVENTS are exact; SATURATED keeps its count and keeps counting through each fabric reset, and a read of it at the first cycle the bridge takes waits and ends OKAY within the bounds
+     - ``hresetn`` low during a read, during a write, with the bus idle, for 40 cycles, and during a table write, while eight events are clustered; ``hresetn`` falling 0.6, 1.0, 2.3, 4.3 and 5.6 ns after the address phase of a write of CTRL = 1 and of one of RESP3, with other data on ``hwdata`` while it is low; then eight ``random`` events with clipped jets 500 cycles apart, with ``hresetn`` low during a read of SATURATED, with the bus idle and for 40 cycles, each followed by reads of SATURATED from the first cycle the bridge takes; last, reads of SATURATED at the first and the second ``hclk`` edge after ``hresetn`` rises and one queued during the reset
+     - the access in flight is cut, ``hreadyout`` is high and ``hresp`` low during the reset, the access at the first cycle after the reset ends OKAY, CTRL and the table keep their values, and the core's jets and EVENTS are exact; SR11-3: CTRL reads 0 or 1, RESP3 holds its old value, the issued value or the data driven in reset (the run prints how many of each), and the other factors keep theirs; SATURATED keeps its count and keeps counting through each fabric reset, and a read of it at the first cycle the bridge takes waits and ends OKAY within the bounds; SR11-4: the reads at the first and the second edge end in one cycle with OKAY and ``hrdata`` zero, and the queued read is sampled at the third edge, waits and returns the count
    * - ``random``
      - the 40 events of ``random`` at random spacing (back to back, after a random wait, or after draining), idle cycles between beats, random ready, random bits 63:39 of each beat, register reads at random times; the 52 ``stress`` events in bursts of four; the table of ``wide.table.hex`` and the six ``wide`` events; the table of ``scrambled.table.hex`` and the 40 ``scrambled`` events
      - jets exact, live register bounds, exact registers after each part, SATURATED included (26 clipped jets in ``random``, 21 in ``stress`` and 22 in ``scrambled``); ties between equal distance codes, repairs around hubs, a last beat held while the median unit sorts the previous event, jet areas of 16 to 32 patches, and the neighbour update of every slot
    * - ``calibration``
-     - the factors of ``calibration`` written to RESP0 to RESP15 before enabling, its 8 events alone and back to back (a jet on each edge of every bin); those of ``calibration_limits`` after clearing CTRL.ENABLE and waiting for IDLE; then the factors of ``factor_write`` and writes of one bin's factor to its other value: 32 times at 40 to 257 cycles after the last beat of an event with eight jets in that bin, 8 times between an event's seventh and eighth beats, and 20 to 30 times at random during 24 events back to back with the sorter ready 70% of cycles. Between the two, the factors of ``calibration_clip`` and its six events alone, each followed by a read of SATURATED; writes of 0 and 0xFFFFFFFF to SATURATED; 40 passes of its event 0, each with three reads of SATURATED back to back, swept from 30 cycles before the first jet to after the last with the sorter always ready or ready at random; and its event 2 with the sorter stopped for 1,500 cycles
-     - calibrated pT, rounding, factor 0, the largest factor and saturation; every jet of a written bin within the interface's rules (above), and every jet of an event written mid-input with the new value; the factors read back after each part. SATURATED counts only the clipped jets: rounded products of 0xFFFE and exactly 0xFFFF are not counted, those above are, under factor 0 nothing is, and each of bits 26 to 32 counts alone. Writes change nothing, every read of the sweep lies within the bounds, and with the sorter stopped the second jet, which waits in the jet FIFO unpresented, is already counted
+     - the factors of ``calibration`` written to RESP0 to RESP15 before enabling, its 8 events alone and back to back (a jet on each edge of every bin); those of ``calibration_limits`` after clearing CTRL.ENABLE and waiting for IDLE; then the factors of ``factor_write`` and writes of one bin's factor to its other value: 32 times at 40 to 257 cycles after the last beat of an event with eight jets in that bin, 8 times between an event's seventh and eighth beats, and 20 to 30 times at random during 24 events back to back with the sorter ready 70% of cycles. Between the two, the factors of ``calibration_clip`` and its six events alone, each followed by a read of SATURATED; writes of 0 and 0xFFFFFFFF to SATURATED; 40 passes of its event 0, each with three reads of SATURATED back to back, swept from 30 cycles before the first jet to after the last with the sorter always ready or ready at random; and its event 2 with the sorter stopped for 1,500 cycles. Then the step ``counter_wrap`` (under ``counter_wrap_tb`` only): SATURATED loaded with 0xFFFFFFF0, EVENTS and OVERRUN with 0xFFFFFFFF and DROPPED with 0xFFFFFFFA, then ``framing`` events 0 and 3, the eight ``random`` events with the most jets while the sorter stops for 9,000 cycles, and the six ``calibration_clip`` events twice with live reads. Last, the table of ``scrambled.table.hex`` and 50 passes of ``scrambled`` event 38, each after a core reset, with a write of RESP2 from 0x400 to 0x401 or back whose address phase steps from 60 cycles before the event's jet with ``s`` = 0xFFFF (jet 11, alone in bin 2) to 12 after, and three reads of SATURATED behind it
+     - calibrated pT, rounding, factor 0, the largest factor and saturation; every jet of a written bin within the interface's rules (above), and every jet of an event written mid-input with the new value; the factors read back after each part. SATURATED counts only the clipped jets: rounded products of 0xFFFE and exactly 0xFFFF are not counted, those above are, under factor 0 nothing is, and each of bits 26 to 32 counts alone. Writes change nothing, every read of the sweep lies within the bounds, and with the sorter stopped the second jet, which waits in the jet FIFO unpresented, is already counted. SR11-5: every counter reads within its bounds modulo 2^32 and has passed 0 at the end. SR11-1: every read lies between the jets clipped under both values of RESP2 and those clipped under either, none is lower than the read before it, and the run prints how many reads had open bounds. The jet's flag under 0x401 is the interface's figure (rounded product 65,599), because no case of the model has that factor set
    * - ``reset_factors``
      - with the ``calibration`` factors: ``rst_n`` low for four ``hclk`` periods while jets of bins 4 to 7 leave, the next event is half taken and a write of RESP5 is in flight, with a factor write during the reset and one sampled at the first ``hclk`` edge after it; ``rst_n`` for 1 ns in the last data-phase cycle of a write of RESP9; ``hresetn`` during a read of RESP2, with a write of RESP6 driven at the second ``hclk`` edge after the pin rises, during a write of RESP10, and before a write of RESP12 in the first cycle the bridge takes, while 12 events run
      - after ``rst_n``: ERROR for the write in flight and for both writes during the flag, RESP6's first OKAY read gives 0x400, every factor reads 0x400 except that RESP5 may hold its written value, and the following jets are those of unity; the write in its last cycle ends OKAY and leaves 0x400 or its value. After ``hresetn``: the read in flight is cut, the access at the third edge is performed, the write at the second edge is not taken, RESP10 holds either value and its jets follow the one it holds, and every factor and jet keeps its value
