@@ -429,10 +429,10 @@ Twelve groups are weighted to four units, three each, at the medians of three sl
      - centres (x, y)
    * - 00 to 02
      - merge core (``u_merge``)
-     - (71.9, 58.1), (107.7, 105.2), (168.6, 60.3)
+     - (71.8, 58.1), (107.7, 105.2), (168.6, 60.3)
    * - 03 to 05
      - subtraction unit (``u_jets``)
-     - (170.2, 123.2), (185.6, 119.4), (194.1, 116.2)
+     - (170.1, 123.1), (185.6, 119.4), (194.1, 116.2)
    * - 06 to 08
      - bridge and registers (``u_bridge``, ``u_regs``)
      - (79.0, 68.5), (87.9, 72.1), (94.2, 20.9)
