@@ -6,9 +6,11 @@ carries 54 engines side by side, which take bunch crossings in turn and pass the
 broadcast from one to the next. The function behind the ports is in the interface description (Charoite-JPS interface) and the
 specification (Charoite-JPS specification).
 
-The block has two revisions in one outline, the base and the final revision with jet calibration (Revisions, below).
-Figures of the final revision come from its sign-off run 5 on commit 6ff373e (``SIGNOFF PASS``) and the own checks on
-that layout. Figures of the base come from its hand-off set and the sign-off report of that set's layout
+The block has two revisions in one outline, the base and the final revision with jet calibration, and the final
+revision has two releases, 1.0 and 1.1, which adds the SATURATED register by a functional ECO (Revisions, below).
+Figures of the final revision come from release 1.0's sign-off run 5 on commit 6ff373e (``SIGNOFF PASS``) and the own
+checks on that layout. Release 1.1 keeps release 1.0's ports, pins and clock tree, and its figures are given under
+Revisions where they differ. Figures of the base come from its hand-off set and the sign-off report of that set's layout
 (``signoff run signoff/charoite.toml -j 4`` on the routed base of commit 65cfc8c, ``SIGNOFF PASS``). The timing
 models' figures are the base's, and the broadcast path behind them is the same logic in both revisions.
 
@@ -346,11 +348,22 @@ follows.
    * - worst-case clustering time
      - 1,047 cycles
      - 1,049 cycles
+   * - AHB offset 0x014
+     - ERROR
+     - ERROR in release 1.0, SATURATED in release 1.1: the jets whose calibrated pT was clipped, modulo 2^32
 
 With every factor at unity the final revision sends the base revision's bits 41:0. Its layout has the same outline,
 pins and macro places (sign-off's frozen table compares them with the base's), 64,305 cells after routing against
 58,409, 50.9% utilization against 47.3%, setup slack +28.2 ps against +26.6 ps at SS and hold slack +7.7 ps against
 +6.4 ps at FF. The records are runs/final_drop_closure.rst and runs/base_tag.rst.
+
+Release 1.1 is the final revision with SATURATED, laid out as a functional ECO on release 1.0's routed layout. Every
+cell of release 1.0 keeps its place and master, and the ports, pins, outline and clock tree are those of release 1.0
+(sign-off's frozen table), so a chip that integrated release 1.0 takes release 1.1's views without change to its
+floorplan. Release 1.1 adds 425 cells of logic, removes 263, and adds 405 spare cells in 27 groups for later
+metal-only changes (Charoite-JPS specification, Floorplan). Its sign-off run 6 gave setup +28.2 ps at SS and hold
++4.8 ps at FF, against +28.2 ps and +7.7 ps for release 1.0, with the same IR drop (1.01% on VDD) and power
+(75.5 mW); the record is runs/eco_release_1.1.rst.
 
 Either revision is rebuilt from a clone of main by its name in the list, with ``make revision-build
 REVISION_NAME=v1.0`` for release 1.0 and ``make base-build`` for the base, in ``build/revisions/NAME/``, and
