@@ -103,7 +103,7 @@ TECH_LEF = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 MEMORY_MODELS = rtl/models/fakeregfile_128x64.sv rtl/models/fakeregfile_64x64.sv rtl/models/fakeram7_256x32.sv
 CHECKS_DIR = $(FLOW_DIR)/checks
 
-.PHONY: check-clock-tree check-slvt check-layers xprop-sim scan-shift-sim
+.PHONY: check-clock-tree check-slvt check-layers xprop-sim scan-shift-sim counter-wrap
 .PHONY: check-clock-tree-bad check-slvt-bad check-layers-bad xprop-sim-bad scan-shift-sim-bad
 
 check-clock-tree: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/charoite.spef scripts/check_clock_tree.tcl
@@ -143,6 +143,17 @@ xprop-sim: $(RTL_LIST) tb/xprop_tb.sv
 
 xprop-sim-bad:
 	! python3 scripts/xprop_sim.py --simulator "$(SIMULATOR)" --work $(CHECKS_DIR)/xprop_bad tests/cases/xprop_bad/charoite.sv
+
+# The counters' wrap at 2^32 is out of reach of traffic, so a top around the bench loads them through the RTL's
+# hierarchy, which sign-off's bench may not do, and the calibration run then drives them past zero.
+BENCH_SOURCES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['bench']['files']))")
+
+counter-wrap: $(RTL_LIST) tb/counter_wrap_tb.sv
+	mkdir -p $(CHECKS_DIR)
+	$(SIMULATOR) -I tb $(MODEL_SOURCES) $(shell cat $(RTL_LIST)) $(BENCH_SOURCES) tb/counter_wrap_tb.sv \
+	  --top counter_wrap_tb +test=calibration > $(CHECKS_DIR)/counter_wrap.log 2>&1 || (tail -20 $(CHECKS_DIR)/counter_wrap.log; exit 1)
+	grep '^counter wrap: EVENTS' $(CHECKS_DIR)/counter_wrap.log
+	grep -qx 'BENCH PASS' $(CHECKS_DIR)/counter_wrap.log
 
 scan-shift-sim: $(FLOW_DIR)/final.odb tb/scan_shift_tb.sv
 	python3 scripts/scan_shift_sim.py --simulator "$(SIMULATOR)" --netlist $(FLOW_DIR)/final.v \

@@ -165,7 +165,7 @@ Final revision
 Release 1.1
 -----------
 
-A row marked open is a behaviour of the RTL that the documents state but that a change of the bridge, outside release 1.1, would remove. Checks not yet in the testbench are named in the last column as they are to be added.
+A row marked open is a behaviour of the RTL that the documents state but that a change of the bridge, outside release 1.1, would remove.
 
 .. list-table::
    :header-rows: 1
@@ -200,4 +200,4 @@ A row marked open is a behaviour of the RTL that the documents state but that a 
      - The wrap of SATURATED at 2^32 needs about 2^32 clipped jets, more than 2.5e10 core cycles, so bits 31:20 never toggle and a counter that saturates, or a carry broken at bit 24, survives. EVENTS, DROPPED and OVERRUN are the same.
      - minor
      - None in the design. The wrap is to be covered by a directed test that deposits a value near 0xFFFFFFFF into the counter flops through the hierarchy. It can run on the RTL only, because the netlist names the flops differently.
-     - run ``calibration`` under the testbench top ``counter_wrap_tb``: SATURATED loaded with 0xFFFFFFF0, EVENTS and OVERRUN with 0xFFFFFFFF and DROPPED with 0xFFFFFFFA through the RTL's hierarchy, then two ``framing`` events, eight ``random`` events with the sorter stopped and ``calibration_clip`` twice, every read judged modulo 2^32 and every counter past 0 at the end. Sign-off's runs, on the RTL and on the netlist, have no such top and print that the step is skipped. No make target or CI job runs this top yet.
+     - run ``calibration`` under the testbench top ``counter_wrap_tb``: SATURATED loaded with 0xFFFFFFF0, EVENTS and OVERRUN with 0xFFFFFFFF and DROPPED with 0xFFFFFFFA through the RTL's hierarchy, then two ``framing`` events, eight ``random`` events with the sorter stopped and ``calibration_clip`` twice, every read judged modulo 2^32 and every counter past 0 at the end. Sign-off's runs, on the RTL and on the netlist, have no such top and print that the step is skipped. ``make counter-wrap`` runs the top in the four-state simulator, among the own checks of `make signoff`.

@@ -27,7 +27,7 @@ The bench's top module is ``charoite_tb`` in ``tb/charoite_tb.sv``. It holds the
      - ``tb/bcast_check.sv``
      - random data on ``bcast_in`` every cycle and the two-cycle check of ``bcast_out``
 
-The runs themselves are tasks in ``tb/charoite_tests.svh``, which the top module includes. One run is selected with ``+test=NAME``. A second top, ``counter_wrap_tb`` in ``tb/counter_wrap_tb.sv``, holds ``charoite_tb`` as ``bench`` and loads the RTL's counters through the hierarchy when a run asks for it, which only the ``counter_wrap`` step of ``calibration`` does. Sign-off builds ``charoite_tb`` alone, because its testbench must not reach inside the design and the netlist names the counter flops differently, so on the RTL and on the netlist that step prints ``counter wrap: skipped`` and the run goes on. The second top is built from the same files with ``tb/counter_wrap_tb.sv`` added and run with ``+test=calibration``. No make target runs it yet. The clock period is taken from ``+period_ns`` (1.25 ns), and ``hclk`` runs at 5.0 ns with its rising edge 0.8 ns after a ``clk`` edge, so the two clocks never share an edge. Inputs change 0.1 ns (``clk``) or 0.2 ns (``hclk``) after an edge, and outputs are sampled 50 ps before the next one, so each check sees what the design's flops see. ``+trace`` prints every AHB access.
+The runs themselves are tasks in ``tb/charoite_tests.svh``, which the top module includes. One run is selected with ``+test=NAME``. A second top, ``counter_wrap_tb`` in ``tb/counter_wrap_tb.sv``, holds ``charoite_tb`` as ``bench`` and loads the RTL's counters through the hierarchy when a run asks for it, which only the ``counter_wrap`` step of ``calibration`` does. Sign-off builds ``charoite_tb`` alone, because its testbench must not reach inside the design and the netlist names the counter flops differently, so on the RTL and on the netlist that step prints ``counter wrap: skipped`` and the run goes on. The second top is built from the same files with ``tb/counter_wrap_tb.sv`` added and run with ``+test=calibration`` by ``make counter-wrap``, one of the own checks that ``make signoff`` runs after the sign-off command. The clock period is taken from ``+period_ns`` (1.25 ns), and ``hclk`` runs at 5.0 ns with its rising edge 0.8 ns after a ``clk`` edge, so the two clocks never share an edge. Inputs change 0.1 ns (``clk``) or 0.2 ns (``hclk``) after an edge, and outputs are sampled 50 ps before the next one, so each check sees what the design's flops see. ``+trace`` prints every AHB access.
 
 Most vectors come from the reference model's generator (Reference model). The ``stress`` and ``wide`` cases, and the table ``wide.table.hex`` with R = 8, are written by ``tb/make_stress.py``, which builds the events and takes their jets and clip flags from the same model (``python3 tb/make_stress.py`` rewrites them). So are the ``scrambled`` case and its table, the R = 0.4 table with entries 1 to 151 shuffled. With a table whose pair scale and beam code never rise with pT, a merged candidate never moves away from anyone, and a nearest neighbour left stale by a faulty update almost never changes the jets (one event in several hundred, and never for the last slot in a search of 100,000 small events). The shuffled table lets a merged candidate move away, so the update of each slot's nearest neighbour shows in the jets.
 
