@@ -175,3 +175,19 @@ slow corner with ideal clocks until the clock tree is built.
      - 0
      - 0
      - 12,169
+   * - eco_release_1.1
+     - trial sign-off PASS of release 1.1 from a clean clone of 9b01b45
+     - 28.2
+     - 0
+     - 4.8
+     - 0
+     - 0
+     - 13,185
+   * - eco_release_1.1
+     - sign-off run 6 PASS of release 1.1 from a clean clone of 439ec48, own checks, hand-off set
+     - 28.2
+     - 0
+     - 4.8
+     - 0
+     - 0
+     - 13,185
