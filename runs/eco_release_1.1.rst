@@ -201,6 +201,59 @@ The whole run took 2,326 s. The ECO itself, from the routed database to the repa
 against the 302 s of release 1.0's flow from RTL to GDS and the views, and it leaves every start cell where it was.
 In the trial on 9b01b45 the fill took 2 s and the GDS and views of release 1.1 90 s.
 
+Hand-off set
+------------
+
+``make handoff`` in the same clone wrote ``build/handoff/439ec48``, release 1.1's set, with the verdict
+``SIGNOFF PASS charoite`` and 29 passed checks in its ``signoff.txt``, 11 files and 257 MB. It also checked the base
+out at 2378213 in its worktree, built it to GDS and the views (``charoite-base: checked out
+2378213ef04e804c406f061966be558690e8d768 in build/revisions/charoite-base``) and wrote its set, which says "not
+signed off in this build" because this clone did not run ``make base-signoff``, so make then exited with an error,
+as the target does. The base's sign-off from a clone without tags is in runs/named_revisions.rst. A first call, made
+while the clone still held the run's renewed ``runs/signoff.csv``, named the set ``439ec48-dirty``, and the set was
+written again with the file restored. The abstract is byte for byte release 1.0's, since pins and obstructions did
+not change.
+
+.. list-table:: build/handoff/439ec48/MANIFEST
+   :header-rows: 1
+
+   * - file
+     - bytes
+     - SHA-256, first 16 digits
+   * - ``README.txt``
+     - 1,177
+     - 737d79389d1c053a
+   * - ``charoite.func.sdc``
+     - 678,646
+     - 5c8682753f3626ae
+   * - ``charoite.gds``
+     - 139,894,086
+     - d4217cd72095dc96
+   * - ``charoite.lef``
+     - 240,093
+     - d6af5d5e1dd7e7ee
+   * - ``charoite.shift.sdc``
+     - 679,606
+     - 8d76c2317676bd52
+   * - ``charoite.spef``
+     - 106,172,361
+     - bc23f45217c8b39a
+   * - ``charoite.v``
+     - 8,731,705
+     - 9cfde1ae6eafdae6
+   * - ``charoite_FF.lib``
+     - 4,143,907
+     - 6218794385d0a785
+   * - ``charoite_SS.lib``
+     - 4,013,638
+     - 2e0320fa5455be67
+   * - ``charoite_TT.lib``
+     - 4,190,402
+     - 7bfcc212511efa58
+   * - ``signoff.txt``
+     - 939
+     - 221894ce6b438c0c
+
 Not checked
 -----------
 
@@ -212,7 +265,8 @@ Not checked
 - The review's finding SR11-3 stays open: a fabric reset in a write's data phase can let the bridge take the data
   that the master drives during the reset. That is the bridge's behaviour since the base revision, and release 1.1
   does not change it.
-- Release 1.1's hand-off views were written by the same stages as release 1.0's, and ``make check-liberty`` still
-  fails on them as listed in signoff/pending.
+- ``make check-liberty`` still fails on release 1.1's timing models, as listed in signoff/pending: 15, 15 and 14 of
+  352 figures off at SS, TT and FF, worst +5.88 ps at SS on setup of rising ``s_cand_tdata[36]``, as in release
+  1.0. ``make check-lef-pins`` passes (1,523 pins, 1,616 shapes, 0 differences). Both ran in the clone of run 6.
 - Memory timing and power rest on typical-only views, and the DRC deck ran on a draw of 56 of the die's 280 windows,
   as for release 1.0.
