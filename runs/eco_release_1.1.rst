@@ -14,7 +14,7 @@ that commit's own make, to GDS and the views. The rebuild repeats release 1.0 to
 counts: its netlist, abstract and parasitics have the SHA-256 digests of release 1.0's manifest (f23228a99384d81c,
 d6af5d5e1dd7e7ee, 922d306d25ed1986). Its routed database, ``final.odb``, is the ECO's start, and its DEF is the
 start of sign-off's frozen table. Release 1.0's RTL and scripts stay as they are at that commit. The RTL change of
-release 1.1 stands in this branch's rtl/ (``git diff f9a01cf -- rtl`` shows it, 32 lines in four files), and is not
+release 1.1 stands in this branch's rtl/ (``git diff f9a01cf -- rtl`` shows it, 32 lines added and 4 removed in four files), and is not
 kept as a separate patch applied to a copy, because the branch's bench, coverage, mutants and CI run on it as on any
 RTL.
 
