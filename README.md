@@ -10,7 +10,8 @@ distance lanes and eleven SRAM macros.
 This branch holds release 1.1: the final revision with one more register, SATURATED at 0x014, which counts the jets
 whose calibrated pT was clipped. Release 1.1 is laid out as a functional ECO on release 1.0's routed layout, every
 cell of release 1.0 staying where it was, and the same patch seeds the core with 27 groups of spare cells
-([runs/eco_release_1.1.rst](runs/eco_release_1.1.rst)). Release 1.0 is commit f9a01cf, the named revision `v1.0`,
+([runs/eco_release_1.1.rst](runs/eco_release_1.1.rst)). Release 1.1 is commit 439ec48, the named revision `v1.1`,
+and its hand-off set passed sign-off. Release 1.0 is commit f9a01cf, the named revision `v1.0`,
 with its record in [runs/release_1.0.rst](runs/release_1.0.rst). There are two revisions in one outline. The base
 revision is the named revision `charoite-base` (commit 2378213). The final revision adds jet calibration: a
 constituent count and a leading-constituent pT in every jet, and sixteen eta-binned response factors that scale the
