@@ -352,9 +352,11 @@ Each domain has an active-low reset that asserts asynchronously at the pin and r
    * - ``rst_n`` alone
      - Every event in the block is abandoned: the store is emptied, the working set cleared, the matrix buffers are free, the jet FIFO is emptied, and a half-sent jet packet is cut. The subtraction and multiplier stages are emptied. CTRL returns to 0, so the engine is disabled, the counters (SATURATED included in release 1.1) return to 0, and in the final revision every response factor returns to unity. A jet abandoned in the subtraction or multiplier stages is not counted in SATURATED. The table keeps its contents, except that an entry whose write was in flight may or may not hold the new value. ``s_cand_tready`` and ``m_jet_tvalid`` fall as the pin falls and stay low until the core reset has released. The broadcast pipeline is not reset and keeps its two-cycle latency. The AHB bridge sets its core-reset flag at once, and every access from then until the core's ready indication has crossed back gets an ERROR response, including one in flight when the flag sets. An access whose last data-phase cycle has begun ends OKAY with its data, because ``hrdata`` is a register on ``hclk``, loaded at the edge that sees the synchronized acknowledgement. The bridge drops its request to the core at the first rising edge of ``hclk`` after ``rst_n`` falls, and holds its acknowledge and ready synchronizers in reset until the synchronized ``rst_n`` on ``hclk`` releases, so the flag clears with the acknowledgement low and the next access starts from an idle handshake.
    * - ``hresetn`` alone
-     - The fabric side of the AHB bridge returns to idle with ``hreadyout`` high and ``hresp`` low, and an access in flight is abandoned there. The request to the core and the offset, direction and write data held for it are not reset, so a request already raised completes its handshake and is performed as issued. A request not yet raised is raised at the first rising edge of ``hclk`` after ``hresetn`` falls if the previous handshake is idle at that edge, with the write data that ``hwdata`` carries then, and is never raised otherwise. The core keeps running, and its registers and table keep their values apart from such a write. SATURATED (release 1.1) keeps counting. Until the bridge takes its first address phase, at the third rising edge of ``hclk`` after ``hresetn`` rises (the fourth when the pin rises within the recovery time), a transfer is not taken and gets OKAY at once. The first access that the bridge takes waits, with ``hreadyout`` low, until the previous handshake has returned to idle.
+     - The fabric side of the AHB bridge returns to idle with ``hreadyout`` high and ``hresp`` low, and an access in flight is abandoned there. The request to the core and the offset, direction and write data held for it are not reset, so a request already raised completes its handshake and is performed as issued. From release 1.2 on, a request not yet raised is never raised while the bridge is in reset, so the access is not performed. The base revision and releases 1.0 and 1.1 raise it at the first rising edge of ``hclk`` after ``hresetn`` falls if the previous handshake is idle at that edge, with the write data that ``hwdata`` carries then. The core keeps running, and its registers and table keep their values apart from a write performed so. SATURATED (release 1.1) keeps counting. Until the bridge takes its first address phase, at the third rising edge of ``hclk`` after ``hresetn`` rises (the fourth when the pin rises within the recovery time), a transfer is not taken and gets OKAY at once. The first access that the bridge takes waits, with ``hreadyout`` low, until the previous handshake has returned to idle.
 
 Because ``rst_n`` is also the streams' ARESETn, the regionizer and the sorter reset with it, and an event half sent on either stream is abandoned on both sides. No port accepts a transfer while the logic behind it is in reset. The AHB port takes no action on a transfer sampled before the bridge leaves reset, but answers it with OKAY at once, so the fabric's masters must start no transfer before the fourth rising edge of ``hclk`` after ``hresetn`` rises (Charoite-JPS interface, AHB-Lite slave).
+
+In release 1.2 the bridge's synchronized fabric reset enters only the condition that raises the request, and not the enable of the registers that hold the offset, direction and write data for it. Because ``hresetn`` asserts asynchronously, a fall at the request edge could otherwise be resolved differently by the request register and by some of those 42 registers, and a raised request could carry bits of the access before it. With the reset on the request alone, that one register decides, and the access is performed whole or not at all. The held registers can load ``hwdata`` at an edge in reset, which is harmless because no request is raised for that data, and the next access loads them again before its request.
 
 When ``rst_n`` is so short that the core's request synchronizer samples again before the first rising edge of ``hclk`` after the pin fell, the core can still see the bridge's request and perform the interrupted access once, after its reset. A write performed then holds in place of the reset value. Its acknowledgement ends within six ``clk`` periods of that ``hclk`` edge, while the bridge's acknowledge synchronizer first samples two ``hclk`` periods after it, so the acknowledgement is never seen and two ``clk`` periods are left to spare. The margin rests on the ratio of the two clocks and must be checked again if either period changes.
 
@@ -417,7 +419,7 @@ Functional ECO and spare cells (release 1.1)
 
 Release 1.1 is laid out as a functional ECO on release 1.0's routed layout, so every cell of release 1.0 keeps its place and master. The new logic is the fan-in of the registers that the change alters (``u_bridge.error_q``, ``u_bridge.response_rdata``) and of the new ones (``u_regs.saturated_count``, its clock gate and ``u_jets.saturated``), taken from the resynthesised netlist. Release 1.0's cells that it leaves without a load are removed. The new cells are legalised into the whitespace beside the cells that they join, in the register block and at the subtraction unit's output stage. The new clock gate takes the master and the clock net of the OVERRUN counter's gate, and the clip flop the clock net of ``u_jets.scaled_valid``. The 33 new flops are scan flops, in chain 3 after ``u_regs.overrun_count[31]`` (32 flops) and in chain 6 after ``u_jets.scaled_valid`` (one flop), which leaves the chains at 1,745 to 1,777 flops, within 2% of one another.
 
-The same patch seeds the core with spare cells for later metal-only changes. There are 27 groups of 15 LVT cells, 405 cells in all. Each group holds two INVx1, two BUFx2, two NAND2x1, two NOR2x1, one each of AOI21x1, OAI21x1, AOI22x1, OAI22x1 and AO22x1, one SDFHx1 scan flop, and a TIELOx1 that ties every input of the group, the flop's clock included. The kit has no two-input multiplexer, so the AO22x1 with one of the inverters serves as one. Cells are named ``spare_NN_UNIT_KIND_K`` (for example ``spare_07_bridge_nand2_4``), so that a later patch finds a unit's spares by name and the nearest group by place. Spare cells are marked do-not-touch, so that no repair uses them.
+The same patch seeds the core with spare cells for later metal-only changes. There are 27 groups of 15 LVT cells, 405 cells in all. Each group holds two INVx1, two BUFx2, two NAND2x1, two NOR2x1, one each of AOI21x1, OAI21x1, AOI22x1, OAI22x1 and AO22x1, one SDFHx1 scan flop, and a TIELOx1 that ties every input of the group except the flop's clock. The flop's clock pin is on the nearest ungated leaf of the ``clk`` tree, so that the flop is timed in every mode and ready for use, and its data, scan input and scan enable are tied low. It is in no scan chain. The kit has no two-input multiplexer, so the AO22x1 with one of the inverters serves as one. Cells are named ``spare_NN_UNIT_KIND_K`` (for example ``spare_07_bridge_nand2_4``), so that a later patch finds a unit's spares by name and the nearest group by place. Spare cells are marked do-not-touch, so that no repair uses them.
 
 Twelve groups are weighted to four units, three each, at the medians of three slices of the unit's cells from west to east. Each of these units therefore has 39 spare gates and three spare flops within its own area, against a sizing of about 20 gates and two flops for one change. Fifteen more groups stand on a grid of five columns by three rows over the core. The places below are the centres of the groups after legalisation, in um from the die's lower-left corner, and the picture of them is in the ECO record (Release 1.1: the SATURATED counter as a functional ECO on release 1.0).
 
