@@ -130,11 +130,12 @@ module ahb_bridge (
   assign hresp = error_q & fabric_rst_n;
 
   // request to the core
-  // a fabric reset leaves the request to finish its handshake, and the next access waits for it
+  // a fabric reset raises no request but lets a raised one finish its handshake, and the next access waits for it.
+  // the reset is kept out of start, so that the request register alone resolves a reset at the request edge.
   always_ff @(posedge hclk) begin
     if (!core_live) begin
       request <= 1'b0;
-    end else if (start) begin
+    end else if (start & fabric_rst_n) begin
       request <= 1'b1;
     end else if (acknowledge_seen) begin
       request <= 1'b0;
