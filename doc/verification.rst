@@ -80,7 +80,7 @@ A read of SATURATED that ends OKAY is judged from the last fall of ``rst_n`` bef
 
 Once the jets have drained the two bounds are equal, so the read is an exact comparison. A read in its last data-phase cycle when ``rst_n`` falls is therefore held to the count from before that reset. A jet of a bin with a factor write open counts in the lower bound only when it is clipped under both of the bin's values, and in the upper bound when it is clipped under either. Each run prints how many SATURATED reads it judged, how many had equal bounds, and how many of the others returned more than the lower bound.
 
-These checks were seen to fail on copies of the RTL with one fault each: 0x014 left unmapped as in release 1.0 (every run), a rounded product of exactly 0xFFFF counted (``review``, ``random``, ``calibration``), bit 32 of the product ignored (``calibration``), the count cleared by a write (``calibration``), a clipped jet not counted when it is written while the sorter holds ``m_jet_tready`` low (``backpressure``, ``random``, ``calibration``), the count or its clock gate's reset term left out of the core reset (``backpressure``, ``reset_core``, ``reset_short``), and OVERRUN returned at 0x014 (ten runs). The checks of the release 1.1 review failed on a SATURATED counter that stops at 0xFFFFFFFF (``calibration`` under ``counter_wrap_tb``, while sign-off's top passes it) and on ``hrdata`` kept through a fabric reset (``reset_fabric``, the reads at the first and second edge). They also failed with a wrong expectation each: the jet's flag under 0x401 taken as 0 (``calibration``), ERROR forbidden after a pulse (``reset_short``) and the data driven in reset refused for RESP3 (``reset_fabric``, where the write took that data at 0.6 to 4.3 ns and the issued data at 5.6 ns). No fault of the bridge was found that fails the sweep of ``reset_short`` alone. A bridge that keeps its request through ``rst_n`` passes it, because the next access waits for an idle handshake, and one that also lets a stale acknowledgement end an access fails every run.
+These checks were seen to fail on copies of the RTL with one fault each: 0x014 left unmapped as in release 1.0 (every run), a rounded product of exactly 0xFFFF counted (``review``, ``random``, ``calibration``), bit 32 of the product ignored (``calibration``), the count cleared by a write (``calibration``), a clipped jet not counted when it is written while the sorter holds ``m_jet_tready`` low (``backpressure``, ``random``, ``calibration``), the count or its clock gate's reset term left out of the core reset (``backpressure``, ``reset_core``, ``reset_short``), and OVERRUN returned at 0x014 (ten runs). The checks of the release 1.1 review failed on a SATURATED counter that stops at 0xFFFFFFFF (``calibration`` under ``counter_wrap_tb``, while sign-off's top passes it) and on ``hrdata`` kept through a fabric reset (``reset_fabric``, the reads at the first and second edge). They also failed with a wrong expectation each: the jet's flag under 0x401 taken as 0 (``calibration``) and ERROR forbidden after a pulse (``reset_short``). No fault of the bridge was found that fails the sweep of ``reset_short`` alone. A bridge that keeps its request through ``rst_n`` passes it, because the next access waits for an idle handshake, and one that also lets a stale acknowledgement end an access fails every run.
 
 Runs
 ~~~~
@@ -116,8 +116,8 @@ Runs
      - ``rst_n`` low for 1 ns between two ``hclk`` edges: during a read of SATURATED with an event in the block, with the bus idle and an access at the next ``hclk`` edge, during a table write, and at four points of an event; then ``rst_n`` low for 0.4 ns at each cycle from 12 cycles before the first jet of an event of eight lone jets (``calibration`` event 1) to 2 cycles after its last, timed from a first pass of the same event; then the same from 12 cycles before to 2 cycles after the one clipped jet of ``dr12_full_scale`` event 0, with a read of SATURATED after each reset; then ``rst_n`` low for 0.4 ns and for 1 ns, falling in 0.25 ns steps from 0.33 ns before the address phase of a read of STATUS to its last data-phase cycle (100 steps each), and the same across a write of CTRL = 1, each followed by reads of SATURATED back to back
      - DR-7: ERROR for the access in flight and for the one at the first edge after the reset, then OKAY with STATUS.READY set; the table write lands or not and nothing else changes; the core state is reset each time; FR-2: no jet is presented after any of the resets; SATURATED reads 0 after every reset, so a clipped jet cut anywhere between the merge loop and the port is not counted; SR11-2: a STATUS read cut by the pulse ends ERROR or OKAY with 0x3, the reads of SATURATED get ERROR until the flag clears and then OKAY with 0 after four to six wait states, never the cut access's data, and CTRL reads 0 or 1 after its write
    * - ``reset_fabric``
-     - ``hresetn`` low during a read, during a write, with the bus idle, for 40 cycles, and during a table write, while eight events are clustered; ``hresetn`` falling 0.6, 1.0, 2.3, 4.3 and 5.6 ns after the address phase of a write of CTRL = 1 and of one of RESP3, with other data on ``hwdata`` while it is low; then eight ``random`` events with clipped jets 500 cycles apart, with ``hresetn`` low during a read of SATURATED, with the bus idle and for 40 cycles, each followed by reads of SATURATED from the first cycle the bridge takes; last, reads of SATURATED at the first and the second ``hclk`` edge after ``hresetn`` rises and one queued during the reset
-     - the access in flight is cut, ``hreadyout`` is high and ``hresp`` low during the reset, the access at the first cycle after the reset ends OKAY, CTRL and the table keep their values, and the core's jets and EVENTS are exact; SR11-3: CTRL reads 0 or 1, RESP3 holds its old value, the issued value or the data driven in reset (the run prints how many of each), and the other factors keep theirs; SATURATED keeps its count and keeps counting through each fabric reset, and a read of it at the first cycle the bridge takes waits and ends OKAY within the bounds; SR11-4: the reads at the first and the second edge end in one cycle with OKAY and ``hrdata`` zero, and the queued read is sampled at the third edge, waits and returns the count
+     - ``hresetn`` low during a read, during a write, with the bus idle, for 40 cycles, and during a table write, while eight events are clustered; ``hresetn`` falling 0.6, 1.0, 2.3, 4.3, 4.9, 5.1 and 5.6 ns after the address phase of a write of CTRL = 1 and of one of RESP3, 5.1 and 9.9 ns after that of a write of RESP3 that follows another back to back, 4.9 and 5.6 ns with ``hresetn`` low over one ``hclk`` edge only, and 0.6, 4.9, 5.1 and 5.6 ns after that of a read of RESP3, with other data on ``hwdata`` while it is low and a read of the register (of STATUS after a cut read) sampled at the third ``hclk`` edge after the pin rises; then eight ``random`` events with clipped jets 500 cycles apart, with ``hresetn`` low during a read of SATURATED, with the bus idle and for 40 cycles, each followed by reads of SATURATED from the first cycle the bridge takes; last, reads of SATURATED at the first and the second ``hclk`` edge after ``hresetn`` rises and one queued during the reset
+     - the access in flight is cut, ``hreadyout`` is high and ``hresp`` low during the reset, the access at the first cycle after the reset ends OKAY, CTRL and the table keep their values, and the core's jets and EVENTS are exact; SR11-3: a write cut before its request edge leaves its register unchanged and one cut after it is performed as issued, never with the data driven in reset. The request edge is 5 ns after the address phase, and no earlier than 10 ns behind another write, because that write's acknowledgement takes two ``hclk`` edges to cross back after its request drops. A cut read has no effect. The first access after each of these resets is sampled at the third edge, waits for a request raised before the reset (taken to end its handshake within ten ``hclk`` periods of its request edge), and ends OKAY after 4 to 6 further wait states with the value above, or 0x3 from STATUS. CTRL and the other factors keep their values, and the run prints the outcome at each offset; SATURATED keeps its count and keeps counting through each fabric reset, and a read of it at the first cycle the bridge takes waits and ends OKAY within the bounds; SR11-4: the reads at the first and the second edge end in one cycle with OKAY and ``hrdata`` zero, and the queued read is sampled at the third edge, waits and returns the count
    * - ``random``
      - the 40 events of ``random`` at random spacing (back to back, after a random wait, or after draining), idle cycles between beats, random ready, random bits 63:39 of each beat, register reads at random times; the 52 ``stress`` events in bursts of four; the table of ``wide.table.hex`` and the six ``wide`` events; the table of ``scrambled.table.hex`` and the 40 ``scrambled`` events
      - jets exact, live register bounds, exact registers after each part, SATURATED included (26 clipped jets in ``random``, 21 in ``stress`` and 22 in ``scrambled``); ties between equal distance codes, repairs around hubs, a last beat held while the median unit sorts the previous event, jet areas of 16 to 32 patches, and the neighbour update of every slot
@@ -129,6 +129,8 @@ Runs
      - after ``rst_n``: ERROR for the write in flight and for both writes during the flag, RESP6's first OKAY read gives 0x400, every factor reads 0x400 except that RESP5 may hold its written value, and the following jets are those of unity; the write in its last cycle ends OKAY and leaves 0x400 or its value. After ``hresetn``: the read in flight is cut, the access at the third edge is performed, the write at the second edge is not taken, RESP10 holds either value and its jets follow the one it holds, and every factor and jet keeps its value
 
 The broadcast check runs in every run, so it also covers the core resets of ``reset_core``, ``reset_short`` and ``backpressure``.
+
+The fabric-reset sweep of ``reset_fabric`` was also run with release 1.1's bridge in place of ``rtl/ahb_bridge.sv``, and fails there. That bridge performs a write cut before its request edge with the data driven in reset. With the bench's stop after five errors lifted in a copy, CTRL read 1 and RESP3 the driven data at every offset from 0.6 to 4.9 ns, and RESP3 the driven data behind another write (5.1 and 9.9 ns) and after one edge low at 4.9 ns. Every run passes with the current bridge.
 
 Mutants
 ~~~~~~~
