@@ -165,7 +165,7 @@ Final revision
 Release 1.1
 -----------
 
-A row marked open is a behaviour of the RTL that the documents state but that a change of the bridge, outside release 1.1, would remove.
+A row marked open is a behaviour of the RTL that the documents state but that a change of the bridge, outside release 1.1, would remove. SR11-3 was such a row until release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -188,9 +188,9 @@ A row marked open is a behaviour of the RTL that the documents state but that a 
      - run ``reset_core``: a read of SATURATED in its last data-phase cycle as ``rst_n`` falls keeps its count, and the first reads after each reset; run ``reset_short``: a 1 ns ``rst_n`` with a read of SATURATED in flight, and a 0.4 ns and a 1 ns ``rst_n`` stepped by 0.25 ns from just before the address phase of a read of STATUS to its last cycle, and across a write of CTRL = 1 in the same way. Each is followed by reads of 0x014 back to back, which get ERROR until the flag clears and then OKAY with 0 after four to six wait states, and CTRL reads 0 or 1 after the write.
    * - SR11-3
      - A write of 0x014 has raised its request when ``hresetn`` falls. If the reset cleared the held offset and data, the core would write 0 to CTRL and stop the engine.
-     - medium, open
-     - The reported case cannot arise, because the offset, direction and write data held for the core are not reset and a raised request completes as issued. A related case remains open. When ``hresetn`` falls between a write's address phase and the edge that raises its request, the bridge raises it at the first ``hclk`` edge in reset and samples ``hwdata`` there, so a master that drives other data while in reset has its write of CTRL or RESPk performed with that data. The interface and the specification state this.
-     - run ``reset_fabric``: ``hresetn`` falling 0.6, 1.0, 2.3, 4.3 and 5.6 ns after the address phase of a write of CTRL = 1 and of one of RESP3, with other data on ``hwdata`` while it is low. CTRL then reads 0 or 1, RESP3 holds its old value, the issued value or the data driven in reset, and every other factor keeps its value.
+     - medium
+     - The reported case cannot arise, because the offset, direction and write data held for the core are not reset and a raised request completes as issued. A related case was left open in release 1.1 and is closed in release 1.2. When ``hresetn`` fell between a write's address phase and the edge that raises its request, the bridge raised it at the first ``hclk`` edge in reset and sampled ``hwdata`` there, so a master that drove other data while in reset had its write of CTRL or RESPk performed with that data. From release 1.2 on, the request is raised only outside fabric reset.
+     - run ``reset_fabric``: ``hresetn`` falling 0.6, 1.0, 2.3, 4.3, 4.9, 5.1 and 5.6 ns after the address phase of a write of CTRL = 1 and of one of RESP3, and 5.1 and 9.9 ns after one whose request edge waits for the previous handshake, with other data on ``hwdata`` while it is low. Before the request edge the register keeps its old value, after it the issued value, and the data driven in reset is never taken. The run fails on release 1.1's bridge at 0.6 ns, with CTRL and RESP3 holding the data driven in reset, and passes on release 1.2's RTL and netlists in sign-off run 7. Sign-off's fault ``request_reset_dropped`` removes the new term from the RTL, and the bench fails.
    * - SR11-4
      - A read of 0x014 sampled at the first or second ``hclk`` edge after ``hresetn`` rises ends in one cycle with OKAY and ``hrdata`` 0 while the count is 57. In silicon the bridge's synchronizer can release one edge late, so a master released by a two-stage synchronizer of its own can start at the bridge's last edge in reset.
      - medium
@@ -201,3 +201,51 @@ A row marked open is a behaviour of the RTL that the documents state but that a 
      - minor
      - None in the design. The wrap is to be covered by a directed test that deposits a value near 0xFFFFFFFF into the counter flops through the hierarchy. It can run on the RTL only, because the netlist names the flops differently.
      - run ``calibration`` under the testbench top ``counter_wrap_tb``: SATURATED loaded with 0xFFFFFFF0, EVENTS and OVERRUN with 0xFFFFFFFF and DROPPED with 0xFFFFFFFA through the RTL's hierarchy, then two ``framing`` events, eight ``random`` events with the sorter stopped and ``calibration_clip`` twice, every read judged modulo 2^32 and every counter past 0 at the end. Sign-off's runs, on the RTL and on the netlist, have no such top and print that the step is skipped. ``make counter-wrap`` runs the top in the four-state simulator, among the own checks of `make signoff`.
+
+Release 1.2
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SR12-1
+     - A master whose ``hwdata`` register is cleared by ``hresetn`` issues a write of CTRL = 1. ``hresetn`` falls at the master 0.6 ns before the request edge, its ``hwdata`` clears, and the fall reaches this block's pin 0.05 ns before the edge and its request register after it. The request is raised and CTRL is written 0, which is the failure of SR11-3. If ``hwdata`` changes within the capture registers' setup window, RESP3 takes a word of old and new bits, against "performed whole".
+     - medium
+     - The outcomes are stated for a master whose ``hwdata`` changes only after rising edges of ``hclk``, also when ``hresetn`` falls, and the interface says what a master that changes it with the reset can get within the window of SR12-2. Raising the request one edge after the capture would close the case for any master, but it costs a wait state on every access and a flop on ``hclk``, which the spare cells do not hold without moving a clock pin, so the design is unchanged.
+     - run ``reset_fabric``: every cut write has other data driven on ``hwdata`` from the moment ``hresetn`` falls, and none reaches a register; the window's delays are reported in the ECO record (Release 1.2: the fabric-reset write fix as a metal-only ECO)
+   * - SR12-2
+     - ``hresetn`` falls 0.1 ns before the request edge. The first row of the table gives "not performed", the second "performed" when the fall reaches the register after the edge, and the specification, which measures at the pin, only "not performed". No bound on the delay was given.
+     - minor
+     - The table is measured at the pins. A fall 0.5 ns or more before the request edge is not performed, one 0.5 ns or more after it completes as issued, and one in between can do either, whole. The window holds the delay through the reset synchronizer to the request register with its setup, and the clock's delay to that register. A simulation without delays gives the first outcome before the edge and the third after it.
+     - run ``reset_fabric`` at 4.9 and 5.1 ns (the request edge at 5.0 ns); the delays at SS and FF in the ECO record of release 1.2
+   * - SR12-3
+     - A write raises its request, ``hresetn`` falls 1 ns later and ``rst_n`` 1 ns after that. The bridge drops the request and the write may or may not be performed, but the new table said "performed as issued". With both resets falling together and ``hresetn`` rising first, the new paragraph gave the first access four to six wait states, while the core-reset rules give it ERROR.
+     - minor
+     - The table and the paragraph after it are for ``hresetn`` alone, and the core-reset rules apply when the core-reset flag sets during the access or is set when it starts.
+     - runs ``reset_core`` and ``reset_short`` (the core-reset rules)
+   * - SR12-4
+     - The row of ``hresetn`` alone under Factors and resets said that the base revision can take the data driven in reset into a factor, but the base revision has no factors, and a write of 0x100 to 0x13C gets ERROR there.
+     - minor
+     - The row names releases 1.0 and 1.1.
+     - text only
+   * - SR12-5
+     - The specification said that every flop but the reset synchronizers' stages is in a scan chain, and that the 27 spare flops are in none, so a scan check written from the Test section would flag them.
+     - minor
+     - The Test section lists the spare flops among the exceptions, with the reason.
+     - ``make scan-shift-sim`` on release 1.2's layout, which shifts through the chains as laid out
+   * - SR12-6
+     - Release 1.2 appeared in the interface and the Reset section, but the specification's opening did not say what it contains or on which layout it is built.
+     - minor
+     - The opening defines release 1.2 as release 1.1 with the bridge change, made metal-only from the spare cells on release 1.1's routed layout.
+     - text only
+   * - SR12-7
+     - SR11-3 stood open, and its check accepted the data driven in reset, so a release 1.2 layout without the change would pass it.
+     - minor
+     - SR11-3 is closed with release 1.2's check, which takes only the old or the issued value.
+     - as SR11-3

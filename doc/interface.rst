@@ -172,21 +172,23 @@ A write that gets ERROR because of the core-reset flag may or may not have taken
 
 The bridge takes its first address phase at the third rising edge of ``hclk`` after ``hresetn`` rises, or at the fourth when the pin rises within the recovery time of the reset synchronizer's first stage. A simulation without metastability always gives the third. A transfer sampled while ``hresetn`` is low, or before the bridge takes its first address phase, is not taken. It ends in one cycle with OKAY and ``hrdata`` zero, and has no effect. The fabric's masters must therefore drive no address phase that is sampled before the fourth rising edge of ``hclk`` after ``hresetn`` rises, which a reset synchronizer of three stages on ``hclk`` ensures. Two synchronizers of two stages are not enough, because two of them can resolve the same rising edge one cycle apart.
 
-The bridge raises its request to the core at the first rising edge of ``hclk`` after the address phase, or later while the previous handshake returns to idle (the request edge), and samples ``hwdata`` at that edge. From release 1.2 on, it raises no request while it is in fabric reset, which begins when the fall of ``hresetn`` reaches the request register through the reset synchronizer's asynchronous set. An access in flight when ``hresetn`` falls therefore has one of the outcomes below, and data driven while the bridge is in reset never reaches a register or the table.
+The bridge raises its request to the core at the first rising edge of ``hclk`` after the address phase, or later while the previous handshake returns to idle (the request edge), and samples ``hwdata`` at that edge. From release 1.2 on, it raises no request while it is in fabric reset, so data driven during a fabric reset does not reach a register or the table. The table gives the outcome of ``hresetn`` alone falling during an access, by the time of the fall at the pin against the request edge at the ``hclk`` pin. It holds for a master whose ``hwdata`` changes only after rising edges of ``hclk``, also when ``hresetn`` falls. When the core-reset flag sets during the access, or is set when it starts, the core-reset rules above apply instead.
 
-.. list-table:: Fabric reset during an access (release 1.2)
+.. list-table:: ``hresetn`` alone during an access (release 1.2)
    :header-rows: 1
 
    * - ``hresetn`` falls
      - outcome
-   * - in the data phase, before the request edge
+   * - in the data phase, 0.5 ns or more before the request edge
      - No request is raised. The access is not performed, so a write leaves its register or table entry unchanged and a read has no effect.
-   * - at the request edge
-     - The request register alone decides. If the fall reaches it after the edge, the request is raised and the access completes in the core as issued, with the write data that ``hwdata`` carries at that edge. If the fall reaches it before the edge, the access is not performed. Either way the access is performed whole, at its own offset, or not at all.
-   * - after the request edge, with the request raised
+   * - less than 0.5 ns from the request edge
+     - The request register alone decides. Either the request is raised at that edge and the access completes in the core as issued, with the write data that ``hwdata`` carries at that edge, or the access is not performed. It is performed whole, at its own offset, or not at all.
+   * - 0.5 ns or more after the request edge, with the request raised
      - The request completes its handshake, and the core performs the access as issued. The bridge drops the response, so a read has no effect.
 
-The offset, direction and write data held for the core are not reset, and a raised request is cleared only by its acknowledgement or by the core-reset flag. The first access after the fabric reset has released waits with ``hreadyout`` low until a request raised before the reset has completed its handshake, and is then performed with four to six wait states. With no request raised before the reset it is performed at once with those wait states.
+The window of 0.5 ns holds the delay from the ``hresetn`` pin through the reset synchronizer's asynchronous set to the request register, with its setup time, and the clock's delay from the ``hclk`` pin to that register, at every corner. A simulation without delays gives the first outcome for any fall before the request edge and the third for any fall after it. A master whose ``hwdata`` changes as ``hresetn`` falls can have a write whose fall lies within the window performed with the data that ``hwdata`` carries at the request edge, bit by bit.
+
+The offset, direction and write data held for the core are not reset, and a raised request is cleared only by its acknowledgement or by the core-reset flag. A handshake returns to idle within ten rising edges of ``hclk`` from the edge that raised its request. The first access after a fabric reset waits with ``hreadyout`` low until a request raised before the reset has returned to idle, and then takes its own four to six wait states. With no request raised before the reset, it takes four to six wait states like any other.
 
 The base revision and releases 1.0 and 1.1 raise a request that has not been raised when ``hresetn`` falls at the first rising edge of ``hclk`` after the fall, if the previous handshake is idle at that edge, and sample ``hwdata`` there. In those revisions a write cut by the reset before its request edge is therefore either not performed or performed with the value that ``hwdata`` carries at that first edge.
 
@@ -269,7 +271,7 @@ To have every jet of an event scaled alike, software clears CTRL.ENABLE, waits f
    * - ``rst_n`` alone
      - Every factor returns to 0x400. A factor write whose last data-phase cycle has begun when the core-reset flag sets ends OKAY, and one in flight before that ends with ERROR. Either may or may not take effect, so that factor then holds 0x400 or the written value. A write that starts while the flag is set gets ERROR without crossing and has no effect. The first access after the core reset has released gets ERROR until the core's ready indication has crossed, and then OKAY with the values above.
    * - ``hresetn`` alone
-     - The factors keep their values, and jets keep being scaled by them. A factor write in flight when ``hresetn`` asserts takes effect as issued or not at all, as given under AHB-Lite slave, so that factor holds its old value or the written value. In the base revision and releases 1.0 and 1.1 it can also hold the value on ``hwdata`` at the first rising edge of ``hclk`` after the fall. The first access after the fabric reset has released waits, with ``hreadyout`` low, until the previous handshake has returned to idle, and is then performed as usual.
+     - The factors keep their values, and jets keep being scaled by them. A factor write in flight when ``hresetn`` asserts takes effect as issued or not at all, as given under AHB-Lite slave, so that factor holds its old value or the written value. In releases 1.0 and 1.1 it can also hold the value on ``hwdata`` at the first rising edge of ``hclk`` after the fall. The first access after the fabric reset has released waits, with ``hreadyout`` low, until the previous handshake has returned to idle, and is then performed as usual.
 
 Saturation count (release 1.1)
 ------------------------------

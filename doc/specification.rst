@@ -5,7 +5,7 @@ Charoite-JPS is the anti-kt jet clustering and pileup subtraction engine of the 
 
 The design has two revisions in one outline. The base revision sends the subtracted pT alone. The final revision, the final drop, adds jet calibration: every jet carries its constituent count and its leading constituent's pT, and its subtracted pT is multiplied by one of sixteen response factors. Items that only the final revision has are marked (final) below.
 
-Release 1.0 is the final revision. Release 1.1 is the final revision plus the SATURATED register, which counts the jets whose calibrated pT was clipped, and is made as a functional ECO on release 1.0's routed layout. Items new in release 1.1 are marked (release 1.1). The base revision does not change.
+Release 1.0 is the final revision. Release 1.1 is the final revision plus the SATURATED register, which counts the jets whose calibrated pT was clipped, and is made as a functional ECO on release 1.0's routed layout. Items new in release 1.1 are marked (release 1.1). Release 1.2 is release 1.1 with one change to the AHB bridge, which raises no request to the core while it is in fabric reset. It is made as a metal-only change, from spare cells of release 1.1's layout, on release 1.1's routed layout, and items new in it are marked (release 1.2). The base revision does not change.
 
 The block also carries the regionizer's 640-bit candidate broadcast from its west edge to its east edge in exactly two core cycles, and is configured over a 32-bit AHB-Lite port on the fabric clock. The ports, transfers and register map are in the interface description (Charoite-JPS interface). This document gives the function, the number formats, the algorithm and its timing, the floorplan and the clocking.
 
@@ -352,7 +352,7 @@ Each domain has an active-low reset that asserts asynchronously at the pin and r
    * - ``rst_n`` alone
      - Every event in the block is abandoned: the store is emptied, the working set cleared, the matrix buffers are free, the jet FIFO is emptied, and a half-sent jet packet is cut. The subtraction and multiplier stages are emptied. CTRL returns to 0, so the engine is disabled, the counters (SATURATED included in release 1.1) return to 0, and in the final revision every response factor returns to unity. A jet abandoned in the subtraction or multiplier stages is not counted in SATURATED. The table keeps its contents, except that an entry whose write was in flight may or may not hold the new value. ``s_cand_tready`` and ``m_jet_tvalid`` fall as the pin falls and stay low until the core reset has released. The broadcast pipeline is not reset and keeps its two-cycle latency. The AHB bridge sets its core-reset flag at once, and every access from then until the core's ready indication has crossed back gets an ERROR response, including one in flight when the flag sets. An access whose last data-phase cycle has begun ends OKAY with its data, because ``hrdata`` is a register on ``hclk``, loaded at the edge that sees the synchronized acknowledgement. The bridge drops its request to the core at the first rising edge of ``hclk`` after ``rst_n`` falls, and holds its acknowledge and ready synchronizers in reset until the synchronized ``rst_n`` on ``hclk`` releases, so the flag clears with the acknowledgement low and the next access starts from an idle handshake.
    * - ``hresetn`` alone
-     - The fabric side of the AHB bridge returns to idle with ``hreadyout`` high and ``hresp`` low, and an access in flight is abandoned there. The request to the core and the offset, direction and write data held for it are not reset, so a request already raised completes its handshake and is performed as issued. From release 1.2 on, a request not yet raised is never raised while the bridge is in reset, so the access is not performed. The base revision and releases 1.0 and 1.1 raise it at the first rising edge of ``hclk`` after ``hresetn`` falls if the previous handshake is idle at that edge, with the write data that ``hwdata`` carries then. The core keeps running, and its registers and table keep their values apart from a write performed so. SATURATED (release 1.1) keeps counting. Until the bridge takes its first address phase, at the third rising edge of ``hclk`` after ``hresetn`` rises (the fourth when the pin rises within the recovery time), a transfer is not taken and gets OKAY at once. The first access that the bridge takes waits, with ``hreadyout`` low, until the previous handshake has returned to idle.
+     - The fabric side of the AHB bridge returns to idle with ``hreadyout`` high and ``hresp`` low, and an access in flight is abandoned there. The request to the core and the offset, direction and write data held for it are not reset, so a request already raised completes its handshake and is performed as issued. From release 1.2 on, a request not yet raised is not raised once the bridge is in reset, so an access whose ``hresetn`` falls at least 0.5 ns before its request edge is not performed (Charoite-JPS interface, AHB-Lite slave, gives the outcome at each place of the fall). The base revision and releases 1.0 and 1.1 raise it at the first rising edge of ``hclk`` after ``hresetn`` falls if the previous handshake is idle at that edge, with the write data that ``hwdata`` carries then. The core keeps running, and its registers and table keep their values apart from a write performed so. SATURATED (release 1.1) keeps counting. Until the bridge takes its first address phase, at the third rising edge of ``hclk`` after ``hresetn`` rises (the fourth when the pin rises within the recovery time), a transfer is not taken and gets OKAY at once. The first access that the bridge takes waits, with ``hreadyout`` low, until the previous handshake has returned to idle.
 
 Because ``rst_n`` is also the streams' ARESETn, the regionizer and the sorter reset with it, and an event half sent on either stream is abandoned on both sides. No port accepts a transfer while the logic behind it is in reset. The AHB port takes no action on a transfer sampled before the bridge leaves reset, but answers it with OKAY at once, so the fabric's masters must start no transfer before the fourth rising edge of ``hclk`` after ``hresetn`` rises (Charoite-JPS interface, AHB-Lite slave).
 
@@ -419,7 +419,7 @@ Functional ECO and spare cells (release 1.1)
 
 Release 1.1 is laid out as a functional ECO on release 1.0's routed layout, so every cell of release 1.0 keeps its place and master. The new logic is the fan-in of the registers that the change alters (``u_bridge.error_q``, ``u_bridge.response_rdata``) and of the new ones (``u_regs.saturated_count``, its clock gate and ``u_jets.saturated``), taken from the resynthesised netlist. Release 1.0's cells that it leaves without a load are removed. The new cells are legalised into the whitespace beside the cells that they join, in the register block and at the subtraction unit's output stage. The new clock gate takes the master and the clock net of the OVERRUN counter's gate, and the clip flop the clock net of ``u_jets.scaled_valid``. The 33 new flops are scan flops, in chain 3 after ``u_regs.overrun_count[31]`` (32 flops) and in chain 6 after ``u_jets.scaled_valid`` (one flop), which leaves the chains at 1,745 to 1,777 flops, within 2% of one another.
 
-The same patch seeds the core with spare cells for later metal-only changes. There are 27 groups of 15 LVT cells, 405 cells in all. Each group holds two INVx1, two BUFx2, two NAND2x1, two NOR2x1, one each of AOI21x1, OAI21x1, AOI22x1, OAI22x1 and AO22x1, one SDFHx1 scan flop, and a TIELOx1 that ties every input of the group except the flop's clock. The flop's clock pin is on the nearest ungated leaf of the ``clk`` tree, so that the flop is timed in every mode and ready for use, and its data, scan input and scan enable are tied low. It is in no scan chain. The kit has no two-input multiplexer, so the AO22x1 with one of the inverters serves as one. Cells are named ``spare_NN_UNIT_KIND_K`` (for example ``spare_07_bridge_nand2_4``), so that a later patch finds a unit's spares by name and the nearest group by place. Spare cells are marked do-not-touch, so that no repair uses them.
+The same patch seeds the core with spare cells for later metal-only changes. There are 27 groups of 15 LVT cells, 405 cells in all. Each group holds two INVx1, two BUFx2, two NAND2x1, two NOR2x1, one each of AOI21x1, OAI21x1, AOI22x1, OAI22x1 and AO22x1, one SDFHx1 scan flop, and a TIELOx1 that ties every input of the group except the flop's clock. The flop's clock pin is on the nearest ungated leaf of the ``clk`` tree, so that the flop is timed in every mode and ready for use, and its data, scan input and scan enable are tied low. It is in no scan chain, because a chain through it would have to be cut and joined again by a change that uses it. The spare flops of the bridge groups are on ``clk`` leaves too, while the fabric side of the bridge runs on ``hclk``. A metal-only change that needs a flop on ``hclk`` takes the spare flop of group 08, which stands within 10 um of the bridge's ``hclk`` leaves, and moves its clock pin from its ``clk`` leaf to the nearest ``hclk`` leaf. That moves one sink between the two trees, so the run that makes such a change lists the flop against the frozen clock tree and checks both leaves' skew, latency and slew again. The kit has no two-input multiplexer, so the AO22x1 with one of the inverters serves as one. Cells are named ``spare_NN_UNIT_KIND_K`` (for example ``spare_07_bridge_nand2_4``), so that a later patch finds a unit's spares by name and the nearest group by place. Spare cells are marked do-not-touch, so that no repair uses them.
 
 Twelve groups are weighted to four units, three each, at the medians of three slices of the unit's cells from west to east. Each of these units therefore has 39 spare gates and three spare flops within its own area, against a sizing of about 20 gates and two flops for one change. Fifteen more groups stand on a grid of five columns by three rows over the core. The places below are the centres of the groups after legalisation, in um from the die's lower-left corner, and the picture of them is in the ECO record (Release 1.1: the SATURATED counter as a functional ECO on release 1.0).
 
@@ -476,4 +476,4 @@ In release 1.1 the 32-bit SATURATED counter has a gate of its own, like EVENTS, 
 Test
 ----
 
-Every flop is a scan flop in one of eight chains balanced within 10%, except the reset synchronizers' stages, which need the asynchronous reset that no ASAP7 scan flop has. A chain holds one clock domain, or crosses through a lockup latch, and never ends on a synchronizer's first stage. In shift mode the broadcast flops are in the chains, so ``bcast_out`` carries scan data, and the two-cycle rule holds in functional mode only.
+Every flop is a scan flop in one of eight chains balanced within 10%, except the reset synchronizers' stages, which need the asynchronous reset that no ASAP7 scan flop has, and the spare flops of release 1.1, which hold no state until a metal-only change takes one into use. A chain holds one clock domain, or crosses through a lockup latch, and never ends on a synchronizer's first stage. In shift mode the broadcast flops are in the chains, so ``bcast_out`` carries scan data, and the two-cycle rule holds in functional mode only.
