@@ -8,7 +8,7 @@ SIGNOFF_DIR = build/signoff
 
 .PHONY: all bench ci ci-checks own-checks own-checks-bad signoff
 
-all: views $(FLOW_DIR)/final.gds
+all: views $(FLOW_DIR)/final.gds $(FLOW_DIR)/synth/charoite.v
 
 # testbench, coverage and mutants on the RTL
 bench:
@@ -27,7 +27,8 @@ own-checks-bad: check-floorplan-bad check-clock-tree-bad check-slvt-bad check-la
 
 SIGNOFF_FLAGS ?=
 
-# whole sign-off from a clean checkout: release 1.0 rebuilt, the ECO to GDS, the command, then the own checks
-signoff: $(FLOW_DIR)/final.gds views
+# whole sign-off from a clean checkout: releases 1.0 and 1.1 rebuilt, the ECO to GDS, the netlist of this RTL for
+# equivalence, the command, then the own checks
+signoff: $(FLOW_DIR)/final.gds views $(FLOW_DIR)/synth/charoite.v
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks

@@ -18,23 +18,23 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/cts.odb flow/route.tcl $(POST_CTS)
 $(FLOW_DIR)/route_repair.odb: $(FLOW_DIR)/route.odb flow/route_repair.tcl $(POST_CTS)
 	$(call run_stage,route_repair)
 
-# Release 1.1 is a functional ECO on release 1.0's routed layout, which is rebuilt from its listed commit. The patch
-# is committed, and must equal what the generator writes from the resynthesised netlist and that layout.
-ECO_START_REVISION = v1.0
+# Release 1.2 is a metal-only ECO on release 1.1's routed layout, which is rebuilt from its listed commit (and
+# rebuilds release 1.0 under it). The patch is committed, and must equal what the generator writes from the change
+# and that layout.
+ECO_START_REVISION = v1.1
 ECO_START_TREE = build/revisions/$(ECO_START_REVISION)
 ECO_START = $(ECO_START_TREE)/build/flow/final.odb
-ECO_DIR = eco/release_1.1
+ECO_DIR = eco/release_1.2
 ECO_PATCH = $(ECO_DIR)/patch.txt
 export ECO_START ECO_PATCH
 
 $(ECO_START):
 	$(MAKE) revision-build REVISION_NAME=$(ECO_START_REVISION)
 
-$(FLOW_DIR)/eco/patch.txt: $(FLOW_DIR)/synth/charoite.v $(ECO_START) $(ECO_DIR)/change.toml scripts/eco_patch.py
+$(FLOW_DIR)/eco/patch.txt: $(ECO_START) $(ECO_DIR)/change.toml scripts/metal_patch.py
 	mkdir -p $(FLOW_DIR)/eco
-	python3 scripts/eco_patch.py --netlist $(FLOW_DIR)/synth/charoite.v --layout-netlist $(ECO_START_TREE)/build/flow/final.v \
-	  --layout-def $(ECO_START_TREE)/build/flow/final.def --change $(ECO_DIR)/change.toml \
-	  $(foreach lef,$(CELL_LEFS),--lef $(lef)) --out $@.part > $(FLOW_DIR)/eco/patch.log
+	python3 scripts/metal_patch.py --netlist $(ECO_START_TREE)/build/flow/final.v --def $(ECO_START_TREE)/build/flow/final.def \
+	  --change $(ECO_DIR)/change.toml $(foreach lef,$(CELL_LEFS),--lef $(lef)) --out $@.part > $(FLOW_DIR)/eco/patch.log
 	mv $@.part $@
 	cat $(FLOW_DIR)/eco/patch.log
 
