@@ -162,3 +162,24 @@ scan-shift-sim: $(FLOW_DIR)/final.odb tb/scan_shift_tb.sv
 scan-shift-sim-bad:
 	! python3 scripts/scan_shift_sim.py --simulator "$(SIMULATOR)" --netlist tests/cases/scan_cut/charoite.v \
 	  --chains tests/cases/scan_cut/scan_chains.txt --work $(CHECKS_DIR)/scan_cut
+
+# The layers that release 1.2's metal-only change alters, from a per-layer XOR of release 1.1's GDS and this one.
+# Release 1.1 against release 1.0, a change that adds cells, must fail.
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+LAYER_NAMES = $(PLATFORM)/KLayout/asap7.lyp
+ECO_START_GDS = $(ECO_START_TREE)/build/flow/final.gds
+ECO_BEFORE_GDS = $(ECO_START_TREE)/build/revisions/v1.0/build/flow/final.gds
+
+.PHONY: check-masks check-masks-bad
+check-masks: $(FLOW_DIR)/final.gds $(ECO_START)
+	mkdir -p $(CHECKS_DIR)
+	$(KLAYOUT_PYTHON) scripts/gds_xor.py --before $(ECO_START_GDS) --after $(FLOW_DIR)/final.gds --top charoite \
+	  --layers $(LAYER_NAMES) --out $(CHECKS_DIR)/masks.txt > $(CHECKS_DIR)/masks.log
+	tail -2 $(CHECKS_DIR)/masks.txt
+
+check-masks-bad: $(ECO_START)
+	mkdir -p $(CHECKS_DIR)
+	! $(KLAYOUT_PYTHON) scripts/gds_xor.py --before $(ECO_BEFORE_GDS) --after $(ECO_START_GDS) --top charoite \
+	  --layers $(LAYER_NAMES) --out $(CHECKS_DIR)/masks_bad.txt > $(CHECKS_DIR)/masks_bad.log
+	tail -2 $(CHECKS_DIR)/masks_bad.txt
+	grep -q '^FAIL layers outside the metal list differ: .*Active' $(CHECKS_DIR)/masks_bad.txt

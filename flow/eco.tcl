@@ -114,6 +114,7 @@ write_stage_report eco
 
 # worst setup and hold through each pin that the patch connected, for the ECO record
 set changed_report [open $out_dir/reports/eco_changed_logic.txt w]
+file delete $out_dir/reports/eco_reset_window.rpt
 foreach pin $connected_pins {
   foreach {check scene} {max SS min FF max shift_SS min shift_FF} {
     set path [lindex [find_timing_paths -through [get_pins $pin] -path_delay $check -scenes $scene] 0]
@@ -123,6 +124,21 @@ foreach pin $connected_pins {
 }
 close $changed_report
 puts [string trim [exec cat $out_dir/reports/eco_changed_logic.txt]]
+
+# The interface's window for hresetn at the request edge rests on the delay from the pin through the reset
+# synchronizer's asynchronous set, which timing follows only with the preset and clear arcs enabled. The clock's
+# delay to the register is in the same report.
+set sta_preset_clear_arcs_enabled 1
+foreach scene {SS FF} {
+  report_checks -from [get_ports hresetn] -through [get_pins $connected_pins] -path_delay max \
+    -scenes $scene -format full_clock_expanded -digits 1 >> $out_dir/reports/eco_reset_window.rpt
+}
+set sta_preset_clear_arcs_enabled 0
+foreach scene {SS FF} {
+  report_checks -through [get_pins $connected_pins] -path_delay max -scenes $scene -format full_clock_expanded \
+    -digits 1 >> $out_dir/reports/eco_reset_window.rpt
+}
+puts [exec grep -E {data arrival|library setup|slack|/CLK} $out_dir/reports/eco_reset_window.rpt]
 
 # the scan chains are the start layout's
 file copy -force [file join [file dirname $::env(ECO_START)] eco_scan_chains.txt] $out_dir/eco_scan_chains.txt
