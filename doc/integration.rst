@@ -7,10 +7,11 @@ broadcast from one to the next. The function behind the ports is in the interfac
 specification (Charoite-JPS specification).
 
 The block has two revisions in one outline, the base and the final revision with jet calibration, and the final
-revision has two releases, 1.0 and 1.1, which adds the SATURATED register by a functional ECO (Revisions, below).
+revision has three releases: 1.0, 1.1, which adds the SATURATED register by a functional ECO, and 1.2, which mends
+the bridge's behaviour in a fabric reset by a metal-only ECO (Revisions, below).
 Figures of the final revision come from release 1.0's sign-off run 5 on commit 6ff373e (``SIGNOFF PASS``) and the own
-checks on that layout. Release 1.1 keeps release 1.0's ports, pins and clock tree, and its figures are given under
-Revisions where they differ. Figures of the base come from its hand-off set and the sign-off report of that set's layout
+checks on that layout. Releases 1.1 and 1.2 keep release 1.0's ports, pins and clock tree, and their figures are
+given under Revisions where they differ. Figures of the base come from its hand-off set and the sign-off report of that set's layout
 (``signoff run signoff/charoite.toml -j 4`` on the routed base of commit 65cfc8c, ``SIGNOFF PASS``). The timing
 models' figures are the base's, and the broadcast path behind them is the same logic in both revisions.
 
@@ -197,9 +198,12 @@ rises. No port accepts a transfer while the logic behind it is in reset.
        from the assertion until the core is ready again.
    * - ``hresetn``
      - The fabric side of the AHB bridge alone. It returns to idle with ``hreadyout`` high and ``hresp`` low, and an
-       access in flight is abandoned, though a write in flight may or may not take effect in the core. The core
-       keeps running and keeps its registers and table. The first access after the release waits with
-       ``hreadyout`` low until the previous handshake has returned to idle.
+       access in flight is abandoned, though a write in flight may or may not take effect in the core. From
+       release 1.2 on, such a write is performed as issued or not at all, and data driven on ``hwdata`` during the
+       reset never reaches a register. The base revision and releases 1.0 and 1.1 keep the older behaviour, in
+       which a write cut before its request can be performed with the data on ``hwdata`` at the first ``hclk``
+       edge in reset. The core keeps running and keeps its registers and table. The first access after the
+       release waits with ``hreadyout`` low until the previous handshake has returned to idle.
 
 The bridge leaves reset at the second rising edge of ``hclk`` after ``hresetn`` rises, and may sample its first
 address phase at the third. The fabric's masters must therefore be released by a reset that is synchronized the
@@ -365,9 +369,20 @@ metal-only changes (Charoite-JPS specification, Floorplan). Its sign-off run 6 g
 +4.8 ps at FF, against +28.2 ps and +7.7 ps for release 1.0, with the same IR drop (1.01% on VDD) and power
 (75.5 mW); the record is runs/eco_release_1.1.rst.
 
-Either revision is rebuilt from a clone of main by its name in the list, with ``make revision-build
-REVISION_NAME=v1.0`` for release 1.0 and ``make base-build`` for the base, in ``build/revisions/NAME/``, and
-``revision-signoff`` or ``base-signoff`` signs off that build. ``make tags`` writes the list's annotated tags into a
+Release 1.2 is release 1.1 with the bridge raising no request while it is in fabric reset (Charoite-JPS interface,
+AHB-Lite slave), laid out as a metal-only ECO on release 1.1's routed layout from one spare AO22x1. Every cell,
+fill included, keeps its master and place, the ports, pins, outline and clock tree are release 1.1's, and only the
+wiring of four nets differs, on M2 to M4 and V1 to V3. A chip that integrated release 1.1 takes release 1.2's views
+without change to its floorplan. Its sign-off run 7 gave release 1.1's figures (setup +28.2 ps at SS, hold +4.8 ps
+at FF, IR drop 1.01% on VDD, 75.5 mW). Its Liberty models differ from release 1.1's by at most 0.4 ps, except at
+``hclk`` (2.6 ps) and at ``hreadyout`` and ``hresp``, whose clock-to-output grows by up to 21 ps at SS and 24 ps at
+FF, because the fabric reset synchronizer's output that drives them also reaches the new gate. The record is
+runs/eco_release_1.2.rst.
+
+Each revision is rebuilt from a clone of main by its name in the list, in ``build/revisions/NAME/``, with ``make
+revision-build REVISION_NAME=v1.1`` for release 1.1 (which builds release 1.0 under it) and ``make base-build`` for
+the base, and ``revision-signoff`` or ``base-signoff`` signs off that build. A clone of main itself builds release
+1.2. ``make tags`` writes the list's annotated tags into a
 clone, and fails where a tag of the same name points at another commit.
 
 Known limits
@@ -380,6 +395,10 @@ Known limits
   squares in the distance lanes, and on proof for the rest.
 - The DRC deck ran on a draw of 56 of the die's 280 windows, and its markers in rules that stock blocks also break
   (66,573 in the final revision, 65,657 in the base) were not judged.
+- In release 1.2, ``hresetn`` falling within 0.5 ns of a write's request edge lets the write be performed or not,
+  whole, provided the master changes ``hwdata`` only after rising edges of ``hclk``. A master that changes it as
+  the reset falls can have that write performed with the changed data. The window's delays come from the layout
+  tool's timing of the reset synchronizer's asynchronous set, which the sign-off timing does not follow.
 - The timing models disagree with the sign-off timing on setup of rising candidate data at the ingress registers:
   the final revision's models ask up to 5.9 ps more at SS, 3.8 ps at TT and 2.8 ps at FF (15 of 352 figures at each
   corner), and the base's up to 11.4 ps at SS, 7.3 ps at TT and 5.4 ps at FF. The timer that writes the models takes

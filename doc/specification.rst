@@ -429,21 +429,38 @@ Twelve groups are weighted to four units, three each, at the medians of three sl
    * - groups
      - unit
      - centres (x, y)
+     - in use
+     - left
    * - 00 to 02
      - merge core (``u_merge``)
      - (71.8, 58.1), (107.7, 105.2), (168.6, 60.3)
+     - none
+     - 39 gates, 3 flops
    * - 03 to 05
      - subtraction unit (``u_jets``)
      - (170.1, 123.1), (185.6, 119.4), (194.1, 116.2)
+     - none
+     - 39 gates, 3 flops
    * - 06 to 08
      - bridge and registers (``u_bridge``, ``u_regs``)
      - (79.0, 68.5), (87.9, 72.1), (94.2, 20.9)
+     - ``spare_08_bridge_ao22_12`` (release 1.2)
+     - 38 gates (two AO22x1, in groups 06 and 07), 3 flops
    * - 09 to 11
      - ingress (``u_ingress``)
      - (12.2, 82.8), (17.7, 73.1), (67.0, 80.2)
+     - none
+     - 39 gates, 3 flops
    * - 12 to 26
      - core grid
      - x at 29 to 34, 65, 100, 135 and 170, y at 30, 64 to 67 and 104
+     - none
+     - 195 gates, 15 flops
+
+Metal-only ECO (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is laid out on release 1.1's routed layout by changing wires alone. The request register's next state is ``(request | start & fabric_rst_n) & !acknowledge_seen & core_live``, and release 1.1's gate for it (an OA211x2) took ``start`` directly. The AO22x1 of group 08, 3.6 um from that gate, becomes a two-input AND of ``start`` and the fabric reset synchronizer's output, with its second pair left on the group's tie cell, and its output takes the place of ``start`` at that one gate input. No cell is added, removed, moved or resized, fill included, and only four nets are routed again: ``start``, the synchronized fabric reset, the new net and the group's tie net, which loses two pins. The wiring changes on M2 to M4 and V1 to V3, so the change costs six metal and via masks. The patch is ``eco/release_1.2/patch.txt``, written by ``scripts/metal_patch.py`` from ``eco/release_1.2/change.toml`` and release 1.1's routed netlist and DEF, which finds the gate from the register's data pin, ``start`` as the one input of that gate that also enables the 42 held registers, and the nearest unused AO22x1 of a bridge group.
 
 Clocking
 --------

@@ -29,7 +29,8 @@ stands beside. For each of them the generator copies the fan-in cone from the ne
 pins and ports, joins it to release 1.0's nets by register, macro and port names (a port behind its input buffer),
 and sweeps release 1.0's cells that are left without a load. Port buffers stay. ``flow/eco.tcl`` reads the patch in
 one stage, so that the next change is a new patch for the same script. ``make`` regenerates the patch and stops if
-it differs from the committed one.
+it differs from the committed one. These files stand at release 1.1's commit (439ec48), which ``make revision-build
+REVISION_NAME=v1.1`` rebuilds. From release 1.2 on the branch holds the metal-only ECO in their place.
 
 .. list-table:: The patch
    :header-rows: 1
@@ -151,7 +152,8 @@ figures and verdict, and the two ECO databases are identical.
      - 0, clean
 
 Sign-off's frozen table held ports, pins, pin order, outline, placement and clock tree against release 1.0's routed
-DEF, with 263 removed cells and 61 new clock-tree cells listed: cells_added 832 (425 of the patch, 405 spares and 2
+DEF, with 263 removed cells and the 61 new clock sinks listed (the 32 SATURATED flops, their clock gate, the clip
+flop and the 27 spare flops): cells_added 832 (425 of the patch, 405 spares and 2
 repair buffers), cells_removed 263, cells_resized 0, cells_moved 0, nets_rerouted 1,543. The ECO stage itself
 rerouted 974 nets for the patch, then 38 and 3 in its two repair rounds. The other 528 of the 1,543 are nets around
 the patch whose wiring the detailed router changed.

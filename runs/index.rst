@@ -191,3 +191,11 @@ slow corner with ideal clocks until the clock tree is built.
      - 0
      - 0
      - 13,185
+   * - eco_release_1.2
+     - sign-off run 7 PASS of release 1.2, a metal-only ECO on release 1.1, from a clean clone of 6be8a0f, own checks, hand-off set
+     - 28.2
+     - 0
+     - 4.8
+     - 0
+     - 0
+     - 13,185

@@ -8,8 +8,8 @@ charoite,exceptions,14
 charoite,hold_slack_ns,0.004789
 charoite,max_delays_ns,16.25
 charoite,period_ns,1.25
-charoite,power_mw,75.5408
+charoite,power_mw,75.5409
 charoite,setup_slack_ns,0.028175
-charoite,synth_cells,53067
+charoite,synth_cells,53051
 charoite,timed_endpoints,60714
-charoite,wire_length_um,648862
+charoite,wire_length_um,648881
