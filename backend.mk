@@ -183,3 +183,11 @@ check-masks-bad: $(ECO_START)
 	  --layers $(LAYER_NAMES) --out $(CHECKS_DIR)/masks_bad.txt > $(CHECKS_DIR)/masks_bad.log
 	tail -2 $(CHECKS_DIR)/masks_bad.txt
 	grep -q '^FAIL layers outside the metal list differ: .*Active' $(CHECKS_DIR)/masks_bad.txt
+
+# picture of release 1.2's changed wiring for its record
+runs/eco_release_1.2.png: $(FLOW_DIR)/final.gds $(ECO_START) scripts/mask_picture.py
+	$(KLAYOUT_PYTHON) scripts/mask_picture.py --before $(ECO_START_GDS) --after $(FLOW_DIR)/final.gds --top charoite \
+	  --window 86 0 106 26 --out $@ --pixels 700
+
+.PHONY: mask-picture
+mask-picture: runs/eco_release_1.2.png

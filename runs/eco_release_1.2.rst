@@ -155,6 +155,14 @@ and via, so the change costs six masks::
     layers that differ: M2, M3, M4, V1, V2, V3
     PASS only metal and via layers differ
 
+.. image:: eco_release_1.2.png
+   :width: 420
+
+The picture shows the layout from (86, 0) to (106, 26) um, with M1 to M4 and their vias pale and the shapes that
+differ from release 1.1 in red: the new route from the synchronizer at the bottom right up to the spare at the
+top, and the short pieces of the ``start`` and tie nets near the gate and the spare (``make mask-picture``,
+scripts/mask_picture.py, from the GDS files of release 1.1 and release 1.2 in run 7).
+
 Every other layer, M1 and V0 included, has no difference (polygon counts and XOR areas in um2). The same check
 fails, as it must, on release 1.1 against release 1.0, a change that added cells: ``FAIL layers outside the metal
 list differ: 7/0 Gate, 10/0 GCut, 11/0 Active, 16/0 LIG, 17/0 LISD, 18/0 V0, 88/0 SDT, 97/0 SLVT, 98/0 LVT``
