@@ -178,6 +178,26 @@ output, whose net now also reaches the spare, and their clock-to-output values g
 at FF, well inside the AHB budget of 2.25 ns. The ``hclk`` pin's figures move by up to 2.6 ps. The coupling change
 on the ``clk`` root moves the other ports' figures by fractions of a picosecond.
 
+Rebuilds and hand-off
+---------------------
+
+In the clone of run 7, release 1.1 and the release 1.0 under it rebuilt to the bit: release 1.1's parasitics and
+netlist have the digests of its manifest (bc23f45217c8b39a, 9cfde1ae6eafdae6), and release 1.0's parasitics those
+of its own (922d306d25ed1986). ``make handoff`` in the same clone then built the base from 2378213 (its parasitics
+digest 69d0eb275e66d1ed, as in the base's set) and wrote both sets, build/handoff/6be8a0f (verdict SIGNOFF PASS, 257
+MB) and build/handoff/charoite-base, which says not signed off in this build because that clone ran no
+``base-signoff``, so make handoff ended with its designed failure. The first attempt named the set
+``6be8a0f-dirty``, because ``--record`` had rewritten runs/signoff.csv in the clone, and was made again after that
+file was restored. Release 1.2's abstract (d6af5d5e1dd7e7ee) and both SDC files equal release 1.1's.
+``make handoff-checks`` on the set: ``check-lef-pins`` passes (1,523 pins, 1,616 shapes, 0 differences), and
+``check-liberty`` fails as in releases 1.0 and 1.1, 15, 15 and 14 of 352 figures off at SS, TT and FF, worst +5.87,
++3.83 and +2.80 ps at setup of rising ``s_cand_tdata[36]`` (signoff/pending).
+
+CI
+--
+
+``.ci/run`` passed from a clean clone of 5ab5a0e with an empty home in 9 min 32 s.
+
 Not done
 --------
 
