@@ -130,7 +130,7 @@ Runs
 
 The broadcast check runs in every run, so it also covers the core resets of ``reset_core``, ``reset_short`` and ``backpressure``.
 
-The fabric-reset sweep of ``reset_fabric`` was also run with release 1.1's bridge in place of ``rtl/ahb_bridge.sv``, and fails there. That bridge performs a write cut before its request edge with the data driven in reset. With the bench's stop after five errors lifted in a copy, CTRL read 1 and RESP3 the driven data at every offset from 0.6 to 4.9 ns, and RESP3 the driven data behind another write (5.1 and 9.9 ns) and after one edge low at 4.9 ns. Every run passes with the current bridge.
+The fabric-reset sweep of ``reset_fabric`` was also run with release 1.1's bridge in place of ``rtl/ahb_bridge.sv``, and fails there. That bridge performs a write cut before its request edge with the data driven in reset. With the bench's stop after five errors lifted in a copy, CTRL read 1 and RESP3 the driven data at every offset from 0.6 to 4.9 ns, and RESP3 the driven data behind another write (5.1 and 9.9 ns) and after one edge low at 4.9 ns. Every run passes with the current bridge. Sign-off holds this as a fault of its own, ``request_reset_dropped`` (tests/faults/request_reset_dropped.patch), which takes the new term out of the request's set condition in a copy of the project, and the bench must then fail. In sign-off run 7 it failed in ``reset_fabric`` at the first offset, 0.6 ns.
 
 Mutants
 ~~~~~~~
