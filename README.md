@@ -64,8 +64,9 @@ sinks it lists (the 32 SATURATED flops, their clock gate, the clip flop and the 
 outline, placement, base layers and clock tree with no exception (cells added, removed, resized and moved 0, nets
 rerouted 4), and its faults check showing the bench failing on a copy of the RTL without the new term. The own
 checks passed on every layout (clock trees at SS, TT and FF, SLVT share, layers, the four-state reset simulation,
-the shift through all eight chains, and in run 7 the counter wrap and the per-layer XOR against release 1.1's GDS). `signoff/pending` holds one row of the
-project's own, for the Liberty check of the hand-off views, which fails (below). The records are
+the shift through all eight chains, and in run 7 the counter wrap and the per-layer XOR against release 1.1's
+GDS). `signoff/pending` holds one row of the project's own, for the Liberty check of the hand-off views, which
+fails (below). The records are
 [runs/base_tag.rst](runs/base_tag.rst), [runs/final_drop_closure.rst](runs/final_drop_closure.rst),
 [runs/eco_release_1.1.rst](runs/eco_release_1.1.rst), [runs/eco_release_1.2.rst](runs/eco_release_1.2.rst) and
 [runs/named_revisions.rst](runs/named_revisions.rst), and `runs/signoff.csv` holds release 1.2's figures.
@@ -76,10 +77,9 @@ closes the finding that the review of release 1.1 left open (SR11-3 in doc/desig
 request edge a fabric reset still lets the write be performed or not, whole, and a master that changes `hwdata` as
 `hresetn` falls can have it performed with that data (SR12-1); the window's delays come from the layout tool's
 timing of the reset synchronizer's asynchronous set. The base revision and releases 1.0 and 1.1 keep the older
-behaviour. Listed as limits rather than failures: the
-memories' typical-only views, the compare points of the routed netlist that rest on random simulation (217 of
-44,241 in release 1.1), the DRC deck's draw of windows, three mutants that change no port (doc/verification.rst), and the
-counters' wrap at 2^32, which traffic never reaches, so that `make counter-wrap` runs it from a testbench top that
+behaviour. Listed as limits rather than failures: the memories' typical-only views, the compare points of the
+routed netlist that rest on random simulation (217 of 44,241 in releases 1.1 and 1.2), the DRC deck's draw of
+windows, three mutants that change no port (doc/verification.rst), and the counters' wrap at 2^32, which traffic never reaches, so that `make counter-wrap` runs it from a testbench top that
 loads the counters through the RTL's hierarchy, outside sign-off's bench.
 
 ## Building
