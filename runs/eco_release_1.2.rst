@@ -196,7 +196,7 @@ file was restored. Release 1.2's abstract (d6af5d5e1dd7e7ee) and both SDC files 
 CI
 --
 
-``.ci/run`` passed from a clean clone of 5ab5a0e with an empty home in 9 min 32 s.
+``.ci/run`` passed from a clean clone of 5ab5a0e with an empty home in 9 min 32 s, and of 8094560 in 9 min 21 s.
 
 Not done
 --------
