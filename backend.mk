@@ -163,6 +163,23 @@ scan-shift-sim-bad:
 	! python3 scripts/scan_shift_sim.py --simulator "$(SIMULATOR)" --netlist tests/cases/scan_cut/charoite.v \
 	  --chains tests/cases/scan_cut/scan_chains.txt --work $(CHECKS_DIR)/scan_cut
 
+# power of a sign-off run by unit, memory, clock tree and clock gate, beside release 1.2's (empty POWER_BEFORE: alone)
+POWER_SIGNOFF ?= $(SIGNOFF_DIR)/charoite
+POWER_BEFORE ?= build/revisions/v1.2/build/signoff/charoite
+POWER_OUT ?= $(CHECKS_DIR)/power_breakdown.rst
+
+.PHONY: power-breakdown power-breakdown-bad
+power-breakdown:
+	python3 scripts/power_breakdown.py $(POWER_SIGNOFF) $(if $(POWER_BEFORE),--before $(POWER_BEFORE)) --out $(POWER_OUT)
+
+power-breakdown-bad:
+	mkdir -p $(CHECKS_DIR)
+	sh tests/cases/power_breakdown_bad/write_case.sh $(POWER_SIGNOFF) $(CHECKS_DIR)/power_breakdown_bad
+	! python3 scripts/power_breakdown.py $(CHECKS_DIR)/power_breakdown_bad --out $(CHECKS_DIR)/power_breakdown_bad.rst \
+	  > $(CHECKS_DIR)/power_breakdown_bad.log
+	cat $(CHECKS_DIR)/power_breakdown_bad.log
+	grep -q '^FAIL power breakdown: .*instances.tsv:200001: unparsed line' $(CHECKS_DIR)/power_breakdown_bad.log
+
 # The layers that release 1.2's metal-only change alters, from a per-layer XOR of release 1.1's GDS and this one.
 # Release 1.1 against release 1.0, a change that adds cells, must fail.
 KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
