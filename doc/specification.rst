@@ -5,7 +5,7 @@ Charoite-JPS is the anti-kt jet clustering and pileup subtraction engine of the 
 
 The design has two revisions in one outline. The base revision sends the subtracted pT alone. The final revision, the final drop, adds jet calibration: every jet carries its constituent count and its leading constituent's pT, and its subtracted pT is multiplied by one of sixteen response factors. Items that only the final revision has are marked (final) below.
 
-Release 1.0 is the final revision. Release 1.1 is the final revision plus the SATURATED register, which counts the jets whose calibrated pT was clipped, and is made as a functional ECO on release 1.0's routed layout. Items new in release 1.1 are marked (release 1.1). Release 1.2 is release 1.1 with one change to the AHB bridge, which raises no request to the core while it is in fabric reset. It is made as a metal-only change, from spare cells of release 1.1's layout, on release 1.1's routed layout, and items new in it are marked (release 1.2). The base revision does not change.
+Release 1.0 is the final revision. Release 1.1 is the final revision plus the SATURATED register, which counts the jets whose calibrated pT was clipped, and is made as a functional ECO on release 1.0's routed layout. Items new in release 1.1 are marked (release 1.1). Release 1.2 is release 1.1 with one change to the AHB bridge, which raises no request to the core while it is in fabric reset. It is made as a metal-only change, from spare cells of release 1.1's layout, on release 1.1's routed layout, and items new in it are marked (release 1.2). Release 1.3 has release 1.2's function and ports in every cycle and gates each memory clock by the memory's own enables to save power. It is laid out in full from its RTL in the base revision's floorplan, and items new in it are marked (release 1.3). The base revision does not change.
 
 The block also carries the regionizer's 640-bit candidate broadcast from its west edge to its east edge in exactly two core cycles, and is configured over a 32-bit AHB-Lite port on the fabric clock. The ports, transfers and register map are in the interface description (Charoite-JPS interface). This document gives the function, the number formats, the algorithm and its timing, the floorplan and the clocking.
 
@@ -480,7 +480,7 @@ Clocking
 
 The two clocks are asynchronous. The only crossings are the bridge's request and acknowledge, each through a two-flop ``sync_cell``, with address, data and write data held stable from before the request until after the acknowledge, and the core's ready indication, which crosses to ``hclk`` through a ``sync_cell``. The core-reset flag on ``hclk`` is set asynchronously by ``rst_n``.
 
-Clock gates are ICG cells behind ``clock_gate``, with the test enable on ``scan_en``. They gate the working-set entries, the patch accumulators, the median unit's copy of the sums, the registers, the fill's tile registers and the jet FIFO. The broadcast pipeline is not gated.
+Clock gates are ICG cells behind ``clock_gate``, with the test enable on ``scan_en``. They gate the working-set entries, the patch accumulators, the median unit's copy of the sums, the registers, the fill's tile registers and the jet FIFO. The broadcast pipeline is not gated. In release 1.3 each memory clock pin has a gate of its own too (Power).
 
 The final revision's new registers are gated as follows.
 
@@ -489,6 +489,76 @@ The final revision's new registers are gated as follows.
 - The data flops of the multiplier's two stages are gated by the valid bit of the stage before. The valid bits themselves are not gated and reset synchronously with the core, so a stage that is not loaded empties, and a core reset clears every stage.
 
 In release 1.1 the 32-bit SATURATED counter has a gate of its own, like EVENTS, DROPPED and OVERRUN, enabled by the registered clip pulse or by the core reset. The core reset enables it because the counter is cleared synchronously.
+
+Power (release 1.3)
+-------------------
+
+Release 1.3 has release 1.2's function and the same values on every output port in every cycle, and draws less power. Power is measured as sign-off measures it: the workload run of the testbench, the whole run, in functional mode at the typical corner, on the routed netlist with extracted wires. The target is at most 64.0 mW, 15% below release 1.2's 75.5 mW. Every other target of this specification is unchanged.
+
+Release 1.2's power on the workload is broken down below, from sign-off's power figures and its per-instance table for the layout of sign-off run 7 (runs/power_release_1.2.rst gives the whole breakdown). Sign-off adds the specification's fixed allowance for each memory (1.2, 2.0 and 1.0 mW) to the memories' own Liberty power.
+
+.. list-table:: Release 1.2 on the workload
+   :header-rows: 1
+
+   * - part
+     - mW
+     - share
+   * - memory clock pins, 21 pins
+     - 45.2
+     - 60%
+   * - fixed allowance for the 11 memories
+     - 14.6
+     - 19%
+   * - memory leakage and other pins
+     - 1.4
+     - 2%
+   * - flops and latches
+     - 6.3
+     - 8%
+   * - clock tree buffers and clock gates
+     - 4.8
+     - 6%
+   * - logic, hold buffers included
+     - 3.2
+     - 4%
+
+Each memory clock pin draws 1.345 pJ on each edge, whatever the enables, so a pin that toggles every cycle draws 2.15 mW at 800 MHz. Every memory clock pin ran on ``clk`` directly. Over the workload the ports are used in few cycles: a matrix bank is read in 5.9% of the cycles and written in 4.7 to 5.2%, a store bank is read in 3.9% and written in 0.9%, and the table is enabled in 5.3%.
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+Each memory clock pin is driven by a clock gate of its own inside the memory's wrapper, enabled by the enable of that port: ``wr_en`` for a write clock, ``rd_en`` for a read clock, and ``en`` for the table. There are 21 such gates. The memory's enable pins stay connected as before. A port that is not clocked in a cycle does exactly what it did in that cycle when it was clocked with its enable low: a write port writes nothing, and a read port keeps on its read data the word of its last read, so the read data seen by the logic is the same in every cycle. The read registers behind the store and the table load every cycle, as before. As with the other gates, ``scan_en`` opens the memory gates in shift mode.
+
+Each gate stands at its memory's clock pin and takes its clock from the net that feeds the nearest ungated leaf buffer of the ``clk`` tree, so the gate replaces release 1.2's buffer at that place and the memory is clocked at the registers' depth of the tree. The gate's enable must then meet setup at the gate's clock pin, which is one buffer earlier than the memory pin that it reached before, and the enable nets gain the gate's input as a load. The memory clocks' latency and skew are reported against release 1.2's.
+
+Expected saving: the 45.2 mW of the clock pins falls by their idle share, to about 2.2 mW, and the 21 gates draw about 0.1 mW (release 1.2's 292 gates draw 0.19 mW), so the workload's power falls by about 43 mW to about 33 mW. The saving rests on the clock-pin energy of the memories' typical-only Liberty views, which is an estimate and not a characterised figure. The fixed allowance (14.6 mW) does not change.
+
+Other candidates
+~~~~~~~~~~~~~~~~
+
+The memory gates alone are expected to bring the power to about half the target, so the other candidates are not taken. Each would save a few milliwatts at most, and most would put new enable logic on timed paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - candidate
+     - release 1.2's figure
+     - decision
+   * - gating units that are idle between events
+     - 5,264 flops on ungated ``clk`` leaves draw 6.2 mW and their leaves most of the tree's 4.6 mW. The 8,674 gated flops draw 0.1 mW. The broadcast pipeline has 1,280 of the ungated flops (2.3 mW) and carries data in every cycle. The matrix's pipeline (1.3 mW), the fill (1.0 mW) and the merge core (0.6 mW) hold most of the rest
+     - not taken. Their enables would be the merge loop's and the fill's own controls, which set the clock
+   * - gates placed so that no ungated buffer hangs behind a gate
+     - 693 buffers behind the 292 gates draw 0.014 mW in all
+     - not taken, nothing to recover
+   * - fewer clock-tree levels and buffers
+     - 549 ungated buffers, 4.6 mW, most of it switching the leaves' wires and pins
+     - not taken. The tree's skew bound serves the port budgets, and fewer buffers would mean longer leaves with the same load
+   * - threshold-voltage and size recovery on paths with slack
+     - all leakage 1.5 mW, SLVT 5.9% of the cells
+     - not taken. At most about 1 mW could be saved
+   * - fewer hold buffers
+     - 4,769 cells, 0.3 mW
+     - not taken
 
 Test
 ----
