@@ -1,6 +1,7 @@
 module cand_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        alloc,
   output logic [2:0]  alloc_slot,
@@ -86,7 +87,8 @@ module cand_store (
 
   // banks by candidate parity
   sram_store u_even_bank (
-    .clk     (clk),
+    .clk         (clk),
+    .test_enable (scan_en),
     .wr_en   (wr_en & !wr_index[0]),
     .wr_addr ({wr_slot, wr_index[4:1]}),
     .wr_data (wr_data),
@@ -96,7 +98,8 @@ module cand_store (
   );
 
   sram_store u_odd_bank (
-    .clk     (clk),
+    .clk         (clk),
+    .test_enable (scan_en),
     .wr_en   (wr_en & wr_index[0]),
     .wr_addr ({wr_slot, wr_index[4:1]}),
     .wr_data (wr_data),

@@ -197,6 +197,7 @@ module charoite #(
   cand_store u_store (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .alloc          (alloc),
     .alloc_slot     (alloc_slot),
     .slot_free_next (slot_free_next),
@@ -249,6 +250,7 @@ module charoite #(
 
   invpt_table u_table (
     .clk           (clk),
+    .scan_en       (scan_en),
     .core_req      (table_req),
     .core_index    (table_index),
     .ingress_req   (ingress_table_req),
@@ -359,6 +361,7 @@ module charoite #(
   ) u_matrix (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .fill_wr_valid (fill_wr_valid),
     .fill_wr_addr  (fill_wr_addr),
     .fill_wr_data  (fill_wr_data),

@@ -1,5 +1,6 @@
 module invpt_table (
   input  logic        clk,
+  input  logic        scan_en,
 
   input  logic        core_req,
   input  logic [7:0]  core_index,
@@ -37,7 +38,8 @@ module invpt_table (
   end
 
   sram_table u_ram (
-    .clk     (clk),
+    .clk         (clk),
+    .test_enable (scan_en),
     .en      (ram_en),
     .wr_en   (ram_write),
     .addr    (ram_addr),

@@ -3,6 +3,7 @@ module pair_matrix #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic [7:0]           fill_wr_valid,
   input  logic [47:0]          fill_wr_addr,
@@ -154,7 +155,8 @@ module pair_matrix #(
     end
 
     sram_matrix u_bank (
-      .clk      (clk),
+      .clk         (clk),
+      .test_enable (scan_en),
       .wr_en    (bank_wr_en[bank]),
       .wr_addr  (bank_wr_addr[bank]),
       .wr_data  (bank_wr_data[bank]),
