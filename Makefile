@@ -20,15 +20,15 @@ ci: model-test bench place equivalence early check-floorplan ci-checks
 ci-checks: check-floorplan-bad xprop-sim xprop-sim-bad check-revisions check-revisions-bad
 
 # the project's own checks on the finished layout, and each on an input that must fail
-own-checks: check-floorplan check-clock-tree check-slvt check-layers xprop-sim scan-shift-sim counter-wrap check-masks
+own-checks: check-floorplan check-clock-tree check-slvt check-layers xprop-sim scan-shift-sim counter-wrap
 
 own-checks-bad: check-floorplan-bad check-clock-tree-bad check-slvt-bad check-layers-bad xprop-sim-bad scan-shift-sim-bad \
-  check-liberty-bad check-lef-pins-bad check-masks-bad
+  check-liberty-bad check-lef-pins-bad
 
 SIGNOFF_FLAGS ?=
 
-# whole sign-off from a clean checkout: releases 1.0 and 1.1 rebuilt, the ECO to GDS, the netlist of this RTL for
-# equivalence, the command, then the own checks
+# whole sign-off from a clean checkout: every stage from this RTL to GDS and the views, the command, then the own
+# checks
 signoff: $(FLOW_DIR)/final.gds views $(FLOW_DIR)/synth/charoite.v
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks

@@ -5,58 +5,26 @@ PLATFORM = $(FLOW_HOME)/platforms/asap7
 VIEWS_DIR = $(FLOW_DIR)/views
 CORNERS = SS TT FF
 
-.PHONY: cts route eco finish gds views route-picture
+.PHONY: cts route finish gds views route-picture
 
-# clock tree, routing and ECO, each from the database of the one before
+# clock tree, routing and the repair round, each from the database of the one before
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/place.odb flow/cts.tcl $(BACKEND_COMMON) flow/post_cts.tcl
 	$(call run_stage,cts)
 
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/cts.odb flow/route.tcl $(POST_CTS)
 	$(call run_stage,route)
 
-# a repair round on the routed wires of a layout built from this RTL, outside the release path below
+# a repair round on the routed wires, only where the extracted timing still fails, then fill
 $(FLOW_DIR)/route_repair.odb: $(FLOW_DIR)/route.odb flow/route_repair.tcl $(POST_CTS)
 	$(call run_stage,route_repair)
 
-# Release 1.2 is a metal-only ECO on release 1.1's routed layout, which is rebuilt from its listed commit (and
-# rebuilds release 1.0 under it). The patch is committed, and must equal what the generator writes from the change
-# and that layout.
-ECO_START_REVISION = v1.1
-ECO_START_TREE = build/revisions/$(ECO_START_REVISION)
-ECO_START = $(ECO_START_TREE)/build/flow/final.odb
-ECO_DIR = eco/release_1.2
-ECO_PATCH = $(ECO_DIR)/patch.txt
-export ECO_START ECO_PATCH
-
-$(ECO_START):
-	$(MAKE) revision-build REVISION_NAME=$(ECO_START_REVISION)
-
-$(FLOW_DIR)/eco/patch.txt: $(ECO_START) $(ECO_DIR)/change.toml scripts/metal_patch.py
-	mkdir -p $(FLOW_DIR)/eco
-	python3 scripts/metal_patch.py --netlist $(ECO_START_TREE)/build/flow/final.v --def $(ECO_START_TREE)/build/flow/final.def \
-	  --change $(ECO_DIR)/change.toml $(foreach lef,$(CELL_LEFS),--lef $(lef)) --out $@.part > $(FLOW_DIR)/eco/patch.log
-	mv $@.part $@
-	cat $(FLOW_DIR)/eco/patch.log
-
-$(FLOW_DIR)/eco/patch.ok: $(FLOW_DIR)/eco/patch.txt $(ECO_PATCH)
-	cmp $(FLOW_DIR)/eco/patch.txt $(ECO_PATCH) || { diff $(ECO_PATCH) $(FLOW_DIR)/eco/patch.txt | head -20; \
-	  echo "$(ECO_PATCH) is not what the generator writes now: make eco-patch"; exit 1; }
-	touch $@
-
-$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco/patch.ok $(ECO_START) flow/eco.tcl $(POST_CTS)
-	$(call run_stage,eco)
-
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.odb flow/finish.tcl flow/settings.tcl
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/route_repair.odb flow/finish.tcl flow/settings.tcl
 	$(call run_stage,finish)
 
-.PHONY: eco-patch route-repair
-eco-patch: $(FLOW_DIR)/eco/patch.txt
-	cp $(FLOW_DIR)/eco/patch.txt $(ECO_PATCH)
-
+.PHONY: route-repair
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb
 route-repair: $(FLOW_DIR)/route_repair.odb
-eco: $(FLOW_DIR)/eco.odb
 finish: $(FLOW_DIR)/final.odb
 
 # GDS from the kit's cell layouts; the memories have none and stay empty
@@ -157,7 +125,7 @@ counter-wrap: $(RTL_LIST) tb/counter_wrap_tb.sv
 
 scan-shift-sim: $(FLOW_DIR)/final.odb tb/scan_shift_tb.sv
 	python3 scripts/scan_shift_sim.py --simulator "$(SIMULATOR)" --netlist $(FLOW_DIR)/final.v \
-	  --chains $(FLOW_DIR)/eco_scan_chains.txt --work $(CHECKS_DIR)/scan $(MEMORY_MODELS)
+	  --chains $(FLOW_DIR)/scan_chains.txt --work $(CHECKS_DIR)/scan $(MEMORY_MODELS)
 
 scan-shift-sim-bad:
 	! python3 scripts/scan_shift_sim.py --simulator "$(SIMULATOR)" --netlist tests/cases/scan_cut/charoite.v \
@@ -180,31 +148,3 @@ power-breakdown-bad:
 	cat $(CHECKS_DIR)/power_breakdown_bad.log
 	grep -q '^FAIL power breakdown: .*instances.tsv:200001: unparsed line' $(CHECKS_DIR)/power_breakdown_bad.log
 
-# The layers that release 1.2's metal-only change alters, from a per-layer XOR of release 1.1's GDS and this one.
-# Release 1.1 against release 1.0, a change that adds cells, must fail.
-KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
-LAYER_NAMES = $(PLATFORM)/KLayout/asap7.lyp
-ECO_START_GDS = $(ECO_START_TREE)/build/flow/final.gds
-ECO_BEFORE_GDS = $(ECO_START_TREE)/build/revisions/v1.0/build/flow/final.gds
-
-.PHONY: check-masks check-masks-bad
-check-masks: $(FLOW_DIR)/final.gds $(ECO_START)
-	mkdir -p $(CHECKS_DIR)
-	$(KLAYOUT_PYTHON) scripts/gds_xor.py --before $(ECO_START_GDS) --after $(FLOW_DIR)/final.gds --top charoite \
-	  --layers $(LAYER_NAMES) --out $(CHECKS_DIR)/masks.txt > $(CHECKS_DIR)/masks.log
-	tail -2 $(CHECKS_DIR)/masks.txt
-
-check-masks-bad: $(ECO_START)
-	mkdir -p $(CHECKS_DIR)
-	! $(KLAYOUT_PYTHON) scripts/gds_xor.py --before $(ECO_BEFORE_GDS) --after $(ECO_START_GDS) --top charoite \
-	  --layers $(LAYER_NAMES) --out $(CHECKS_DIR)/masks_bad.txt > $(CHECKS_DIR)/masks_bad.log
-	tail -2 $(CHECKS_DIR)/masks_bad.txt
-	grep -q '^FAIL layers outside the metal list differ: .*Active' $(CHECKS_DIR)/masks_bad.txt
-
-# picture of release 1.2's changed wiring for its record
-runs/eco_release_1.2.png: $(FLOW_DIR)/final.gds $(ECO_START) scripts/mask_picture.py
-	$(KLAYOUT_PYTHON) scripts/mask_picture.py --before $(ECO_START_GDS) --after $(FLOW_DIR)/final.gds --top charoite \
-	  --window 86 0 106 26 --out $@ --pixels 700
-
-.PHONY: mask-picture
-mask-picture: runs/eco_release_1.2.png

@@ -7,20 +7,33 @@ source flow/repair.tcl
 
 set block [ord::get_db_block]
 
-# memory clock pins off the tree
-# The tree builder would put the memories on a macro tree of their own, clocked well before the registers that
-# read them, so they are taken off the clock net here and put back on the register tree after it.
+# memory clock gates off the tree
+# Each memory clock pin is driven by a clock gate of its own (release 1.3). The tree builder would treat each gate as a
+# sink of the register tree and the memory would then be clocked a gate's delay after the registers, so the gates
+# are taken off the clock net here and put back after the tree, one level above the register leaves.
 set clock_net [[$block findBTerm clk] getNet]
-set memory_clock_pins {}
-foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend memory_clock_pins $iterm
+set memory_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set memory_pins 0
+  set other_pins 0
+  foreach load [$gated_net getITerms] {
+    if {$load eq [$inst findITerm GCLK]} continue
+    if {[[[$load getInst] getMaster] isBlock]} {
+      incr memory_pins
+    } else {
+      incr other_pins
+    }
+  }
+  if {$memory_pins > 0 && $other_pins == 0} {
+    lappend memory_gates $inst
   }
 }
-foreach iterm $memory_clock_pins {
-  $iterm disconnect
+foreach inst $memory_gates {
+  [$inst findITerm CLK] disconnect
 }
-puts "memory clock pins taken off the tree: [llength $memory_clock_pins]"
+puts "memory clock gates taken off the tree: [llength $memory_gates]"
 
 # trees of both clocks
 # The skew limit keeps the port registers well inside the 30 ps about the mean arrival that sign-off allows them.
@@ -32,10 +45,10 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root -sink_cluste
   -max_skew $max_skew
 repair_clock_nets
 
-# memory clock pins on buffers of their own
-# Each clock pin of the memories loads 25 fF, so one memory on a register leaf slowed that leaf by 70 ps. A buffer
-# for each memory, fed from the net that feeds the nearest leaf buffer, keeps the memory at the registers' depth
-# of the tree.
+# memory clock gates one level above the leaves
+# Each memory clock pin loads 25 fF, twice a leaf of 30 flops, so it never hangs on a register leaf. Its gate takes
+# the net that feeds the nearest ungated leaf buffer and stands at the memory's pin, so that the gate and the leaf
+# buffer are at the same depth and the memory is clocked with the registers. The gate is sized for the pin's load.
 
 # whether a buffer hangs on the clock port through buffers alone, with no clock gate ahead of it
 proc ungated {inst clock_net} {
@@ -75,16 +88,16 @@ proc leaf_buffers {clock_net} {
 }
 
 set db [ord::get_db]
-set memory_buffer [$db findMaster BUFx12f_ASAP7_75t_L]
+set memory_gate_master [$db findMaster ICGx4_ASAP7_75t_L]
 set leaves [leaf_buffers $clock_net]
-set memory_pins [dict create]
-foreach iterm $memory_clock_pins {
-  dict lappend memory_pins [$iterm getInst] $iterm
-}
-dict for {memory pins} $memory_pins {
+foreach gate $memory_gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
   set xs {}
   set ys {}
-  foreach iterm $pins {
+  set memory ""
+  foreach iterm [$gated_net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} continue
+    set memory [$iterm getInst]
     set box [$iterm getBBox]
     lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
     lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -102,18 +115,12 @@ dict for {memory pins} $memory_pins {
     }
   }
 
-  regsub -all {[^A-Za-z0-9]+} [$memory getName] _ name
-  set buffer [odb::dbInst_create $block $memory_buffer clkbuf_memory_$name]
-  set net [odb::dbNet_create $block clknet_memory_$name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  foreach iterm $pins {
-    $iterm connect $net
-  }
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts "[$memory getName]: fed beside [$nearest getName], [format %.1f [expr {$nearest_distance / 1000.0}]] um away"
+  $gate swapMaster $memory_gate_master
+  [$gate findITerm CLK] connect [[$nearest findITerm A] getNet]
+  $gated_net setSigType CLOCK
+  $gate setLocation $pin_x $pin_y
+  $gate setPlacementStatus PLACED
+  puts "[$gate getName] ([$memory getName]): fed beside [$nearest getName], [format %.1f [expr {$nearest_distance / 1000.0}]] um away"
 }
 global_connect
 detailed_placement

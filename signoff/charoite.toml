@@ -10,12 +10,13 @@ synth = "build/flow/synth/charoite.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
-# Release 1.2 is a metal-only ECO on release 1.1's routed layout (eco/release_1.2, flow/eco.tcl), which is rebuilt
-# from its listed commit in build/revisions/v1.1. No cell is added, removed, moved or resized, fill included.
+# Release 1.3 is laid out in full from its RTL in the base revision's frozen floorplan. signoff/base_floorplan.def is
+# written from the routed base by signoff/base_floorplan.tcl, and holds the die, the core's first and last rows, every
+# pin and the eleven macros, so placement compares the macros alone.
 [frozen]
-start = "build/revisions/v1.1/build/flow/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-reason = "release 1.2 takes the bridge's request set through a spare AND gate, as a metal-only ECO on release 1.1"
+start = "signoff/base_floorplan.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "release 1.3 is laid out from its RTL in the base revision's frozen floorplan"
 
 [[mode]]
 name = "func"
@@ -85,3 +86,8 @@ reason = "held on clk from before the acknowledge rises until the next request, 
 name = "request_reset_dropped"
 patch = "tests/faults/request_reset_dropped.patch"
 fails = "bench"
+
+# release 1.3's power target on the workload, 15% below release 1.2's 75.5 mW
+[[goal]]
+figure = "power_mw"
+max = 64.0
