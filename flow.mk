@@ -44,7 +44,10 @@ $(FLOW_DIR)/global_place.odb: $(FLOW_DIR)/scan_swap.odb flow/global_place.tcl $(
 $(FLOW_DIR)/scan_stitch.odb: $(FLOW_DIR)/global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON)
 	$(call run_stage,scan_stitch)
 
-$(FLOW_DIR)/place.odb: $(FLOW_DIR)/scan_stitch.odb flow/place.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/spares.odb: $(FLOW_DIR)/scan_stitch.odb flow/spares.tcl $(FLOW_COMMON)
+	$(call run_stage,spares)
+
+$(FLOW_DIR)/place.odb: $(FLOW_DIR)/spares.odb flow/place.tcl $(FLOW_COMMON)
 	$(call run_stage,place)
 
 $(FLOW_DIR)/reports/place_summary.txt: $(FLOW_DIR)/place.odb flow/placed_timing.tcl $(FLOW_COMMON)

@@ -1,5 +1,5 @@
 source flow/load.tcl
-read_db $out_dir/scan_stitch.odb
+read_db $out_dir/spares.odb
 source flow/timing.tcl
 
 # shift paths are repaired too

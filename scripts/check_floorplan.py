@@ -412,7 +412,15 @@ def check_chains(layout, library, settings, checks):
         if last and "sync_first" in last:
             faults.append(f"chain {chain} ends on the synchroniser stage {last}")
         lengths.append(length)
-    missing = flops - seen
+    # Spare flops hold no state until a metal-only change takes one into use, so they stand in no chain. Only a
+    # flop named as a spare, with its data, scan input and scan enable on a tie-low cell, counts as one.
+    def tied_low(net):
+        source = driver(net) if net else None
+        return source is not None and source[0] != "PIN" and master(source[0]).startswith("TIELO")
+
+    spares = {inst for inst in flops - seen if inst.startswith("spare_")
+              and all(tied_low(pins_of[inst].get(pin)) for pin in ("D", "SI", "SE"))}
+    missing = flops - seen - spares
     if missing:
         faults.append(f"{len(missing)} scan flops are in no chain, such as {sorted(missing)[0]}")
     if lengths and min(lengths) and max(lengths) > 1.1 * min(lengths):
@@ -430,7 +438,8 @@ def check_chains(layout, library, settings, checks):
         faults.append("scan_en has no net")
     elif len(direct) > 64:
         faults.append(f"scan_en drives {len(direct)} scan pins without buffers")
-    figure = f"{len(lengths)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops"
+    figure = f"{len(lengths)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops" \
+        + (f", {len(spares)} spare flops outside them" if spares else "")
     checks.record("scan chains", faults, figure)
 
 
