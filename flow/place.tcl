@@ -1,6 +1,7 @@
 source flow/load.tcl
 read_db $out_dir/spares.odb
 source flow/timing.tcl
+source flow/repair.tcl
 
 # shift paths are repaired too
 unset_case_analysis [get_ports scan_en]
@@ -49,6 +50,7 @@ set_dont_touch [get_cells {port_in* port_out*}]
 
 # buffering and legal rows
 estimate_parasitics -placement
+hold_spare_flops 1
 repair_design
 detailed_placement
 optimize_mirroring
@@ -56,6 +58,7 @@ optimize_mirroring
 # setup repair at the slow corner, clocks ideal
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+hold_spare_flops 0
 detailed_placement
 check_placement
 

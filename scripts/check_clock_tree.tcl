@@ -63,10 +63,12 @@ foreach clock [all_clocks] {
   set limit [expr {max(0.05 * $period, 30.0)}]
 
   set flops {}
+  set memory_pins {}
   set memory_arrivals {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [get_property [get_cells -of_objects $pin] ref_name]
     if {$cell in $memories} {
+      lappend memory_pins $pin
       lappend memory_arrivals [arrival $pin]
     } else {
       lappend flops $pin
@@ -107,6 +109,10 @@ foreach clock [all_clocks] {
     $name $corner [llength $flops] $earliest $latest $mean [expr {$latest - $earliest}]]
   puts [format "clock %s corner %s: %d memory clock pins, at most %.1f ps from the mean" \
     $name $corner [llength $memory_arrivals] $memory_offset]
+  foreach pin $memory_pins value $memory_arrivals {
+    puts [format "memory %s corner %s: arrival %.1f ps, %+.1f ps from the mean" \
+      [get_full_name $pin] $corner $value [expr {$value - $mean}]]
+  }
   set verdict [expr {$worst_offset <= $limit ? "PASS" : "FAIL"}]
   puts [format "%s clock %s corner %s: %d port registers within %.1f ps of the mean (limit %.1f ps), worst %s" \
     $verdict $name $corner $port_count $worst_offset $limit $worst_register]
