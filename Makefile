@@ -20,10 +20,10 @@ ci: model-test bench place equivalence early check-floorplan ci-checks
 ci-checks: check-floorplan-bad xprop-sim xprop-sim-bad check-revisions check-revisions-bad
 
 # the project's own checks on the finished layout, and each on an input that must fail
-own-checks: check-floorplan check-clock-tree check-slvt check-layers xprop-sim scan-shift-sim counter-wrap
+own-checks: check-floorplan check-clock-tree check-slvt check-layers xprop-sim scan-shift-sim counter-wrap check-ports
 
 own-checks-bad: check-floorplan-bad check-clock-tree-bad check-slvt-bad check-layers-bad xprop-sim-bad scan-shift-sim-bad \
-  check-liberty-bad check-lef-pins-bad
+  check-liberty-bad check-lef-pins-bad check-ports-bad
 
 SIGNOFF_FLAGS ?=
 

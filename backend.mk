@@ -148,3 +148,19 @@ power-breakdown-bad:
 	cat $(CHECKS_DIR)/power_breakdown_bad.log
 	grep -q '^FAIL power breakdown: .*instances.tsv:200001: unparsed line' $(CHECKS_DIR)/power_breakdown_bad.log
 
+# The memories' clock gates must leave every output port as release 1.2 has it at each rising edge of clk and hclk,
+# in every run of the bench. The bad input enables the matrix banks' read clock gate one cycle late, so the first
+# read of every burst leaves a bank's read data stale and the jets differ in every run.
+PORTS_DIR = build/ports
+PORTS_REFERENCE = v1.2
+
+.PHONY: check-ports check-ports-bad
+check-ports:
+	python3 scripts/check_ports.py --work $(PORTS_DIR) --reference $(PORTS_REFERENCE) --name current
+
+check-ports-bad:
+	mkdir -p $(PORTS_DIR)
+	! python3 scripts/check_ports.py --work $(PORTS_DIR) --reference $(PORTS_REFERENCE) --name bad \
+	  --patch tests/cases/ports_bad/enable_cut_short.patch > $(PORTS_DIR)/bad.log
+	tail -1 $(PORTS_DIR)/bad.log
+	grep -m1 -E '^FAIL test=[a-z_]+: at [0-9.]+ ns \(clk edge [0-9]+\) m_jet_tdata is ' $(PORTS_DIR)/bad.log
