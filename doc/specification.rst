@@ -460,7 +460,7 @@ Twelve groups are weighted to four units, three each, at the medians of three sl
 Metal-only ECO (release 1.2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 is laid out on release 1.1's routed layout by changing wires alone. The request register's next state is ``(request | start & fabric_rst_n) & !acknowledge_seen & core_live``, and release 1.1's gate for it (an OA211x2) took ``start`` directly. The AO22x1 of group 08, 3.6 um from that gate, becomes a two-input AND of ``start`` and the fabric reset synchronizer's output, with its second pair left on the group's tie cell, and its output takes the place of ``start`` at that one gate input. No cell is added, removed, moved or resized, fill included, and only four nets are routed again: ``start``, the synchronized fabric reset, the new net and the group's tie net, which loses two pins. The wiring changes on M2 to M4 and V1 to V3, so the change costs six metal and via masks. The patch is ``eco/release_1.2/patch.txt``, written by ``scripts/metal_patch.py`` from ``eco/release_1.2/change.toml`` and release 1.1's routed netlist and DEF, which finds the gate from the register's data pin, ``start`` as the one input of that gate that also enables the 42 held registers, and the nearest unused AO22x1 of a bridge group.
+Release 1.2 is laid out on release 1.1's routed layout by changing wires alone. The request register's next state is ``(request | start & fabric_rst_n) & !acknowledge_seen & core_live``, and release 1.1's gate for it (an OA211x2) took ``start`` directly. The AO22x1 of group 08, 3.6 um from that gate, becomes a two-input AND of ``start`` and the fabric reset synchronizer's output, with its second pair left on the group's tie cell, and its output takes the place of ``start`` at that one gate input. No cell is added, removed, moved or resized, fill included, and only four nets are routed again: ``start``, the synchronized fabric reset, the new net and the group's tie net, which loses two pins. The wiring changes on M2 to M4 and V1 to V3, so the change costs six metal and via masks. The patch, its change file and its generator stand at release 1.2's commit (``v1.2``), where the generator writes the patch from the change file and release 1.1's routed netlist and DEF. It finds the gate from the register's data pin, ``start`` as the one input of that gate that also enables the 42 held registers, and the nearest unused AO22x1 of a bridge group.
 
 Clocking
 --------
@@ -495,7 +495,7 @@ Power (release 1.3)
 
 Release 1.3 has release 1.2's function and the same values on every output port in every cycle, and draws less power. Power is measured as sign-off measures it: the workload run of the testbench, the whole run, in functional mode at the typical corner, on the routed netlist with extracted wires. The target is at most 64.0 mW, 15% below release 1.2's 75.5 mW. Every other target of this specification is unchanged.
 
-Release 1.2's power on the workload is broken down below, from sign-off's power figures and its per-instance table for the layout of sign-off run 7 (runs/power_release_1.2.rst gives the whole breakdown). Sign-off adds the specification's fixed allowance for each memory (1.2, 2.0 and 1.0 mW) to the memories' own Liberty power.
+Release 1.2's power on the workload is broken down below, from sign-off's power figures and its per-instance table for the layout of sign-off run 7 (the run record Power breakdown of release 1.2 gives the whole breakdown and how each figure was counted). Sign-off adds the specification's fixed allowance for each memory (1.2, 2.0 and 1.0 mW) to the memories' own Liberty power. The memories' part of every figure here, release 1.2's 75.5 mW and release 1.3's measured figure included, rests on their typical-only Liberty views, so these figures are estimates.
 
 .. list-table:: Release 1.2 on the workload
    :header-rows: 1
@@ -527,11 +527,11 @@ Each memory clock pin draws 1.345 pJ on each edge, whatever the enables, so a pi
 Memory clock gates
 ~~~~~~~~~~~~~~~~~~
 
-Each memory clock pin is driven by a clock gate of its own inside the memory's wrapper, enabled by the enable of that port: ``wr_en`` for a write clock, ``rd_en`` for a read clock, and ``en`` for the table. There are 21 such gates. The memory's enable pins stay connected as before. A port that is not clocked in a cycle does exactly what it did in that cycle when it was clocked with its enable low: a write port writes nothing, and a read port keeps on its read data the word of its last read, so the read data seen by the logic is the same in every cycle. The read registers behind the store and the table load every cycle, as before. As with the other gates, ``scan_en`` opens the memory gates in shift mode.
+Each memory clock pin is driven by a clock gate of its own inside the memory's wrapper, enabled by the enable of that port: ``wr_en`` for a write clock, ``rd_en`` for a read clock, and ``en`` for the table. There are 21 such gates. The memory's enable pins stay connected as before. A port that is not clocked in a cycle does exactly what it did in that cycle when it was clocked with its enable low: a write port writes nothing, and a read port keeps on its read data the word of its last read, so the read data seen by the logic is the same in every cycle. This rests on the memories' behavioural models, which are the only statement of their function: the register files change their read data only on a clocked edge with ``ren_in`` high, and the table only on a clocked edge with ``ce_in`` high and ``we_in`` low. The read registers behind the store and the table load every cycle, as before. An own check (``make check-ports``) runs every run of the testbench on release 1.2's RTL and on release 1.3's and compares every output port at every edge of ``clk`` and ``hclk``. As with the other gates, ``scan_en`` opens the memory gates in shift mode.
 
-Each gate stands at its memory's clock pin and takes its clock from the net that feeds the nearest ungated leaf buffer of the ``clk`` tree, so the gate replaces release 1.2's buffer at that place and the memory is clocked at the registers' depth of the tree. The gate's enable must then meet setup at the gate's clock pin, which is one buffer earlier than the memory pin that it reached before, and the enable nets gain the gate's input as a load. The memory clocks' latency and skew are reported against release 1.2's.
+Each gate stands at its memory's clock pin. Both gates of a memory take their clock from the net that feeds the ungated leaf buffer nearest the memory's pins, so the gates are at the leaf buffers' depth, the memory is clocked with the registers, and its write and read clocks differ only by the two gates' delays. In releases 1.0 to 1.2 the memory clock pins hung on leaves of the register tree, the two pins of a memory on one leaf or on two. The gate's enable must meet setup at the gate's clock pin, which is one buffer earlier than the memory pin that it reached before, and the enable nets gain the gate's input as a load. Some of these enables are the merge loop's own controls (the matrix banks' read enable and the table's enable). The run record gives, against release 1.2, each memory clock's latency and offset from the registers' mean, the write-to-read skew of each memory, and the setup and hold slack of every enable at its gate and at its memory pin.
 
-Expected saving: the 45.2 mW of the clock pins falls by their idle share, to about 2.2 mW, and the 21 gates draw about 0.1 mW (release 1.2's 292 gates draw 0.19 mW), so the workload's power falls by about 43 mW to about 33 mW. The saving rests on the clock-pin energy of the memories' typical-only Liberty views, which is an estimate and not a characterised figure. The fixed allowance (14.6 mW) does not change.
+Expected saving: the 45.2 mW of the clock pins falls by their idle share, to about 2.2 mW, and the 21 gates draw about 0.1 mW (release 1.2's 292 gates draw 0.19 mW), so the workload's power falls by about 43 mW to about 33 mW. The saving rests on the clock-pin energy of the memories' typical-only Liberty views, which is an estimate and not a characterised figure. The fixed allowance (14.6 mW) does not change. The sign-off configuration holds the target as a goal on ``power_mw``, so a run above 64.0 mW fails.
 
 Other candidates
 ~~~~~~~~~~~~~~~~

@@ -46,9 +46,10 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root -sink_cluste
 repair_clock_nets
 
 # memory clock gates one level above the leaves
-# Each memory clock pin loads 25 fF, twice a leaf of 30 flops, so it never hangs on a register leaf. Its gate takes
-# the net that feeds the nearest ungated leaf buffer and stands at the memory's pin, so that the gate and the leaf
-# buffer are at the same depth and the memory is clocked with the registers. The gate is sized for the pin's load.
+# Each memory clock pin loads 25 fF, twice a leaf of 30 flops, so it never hangs on a register leaf. A memory's
+# gates take the net that feeds the ungated leaf buffer nearest its pins, and each stands at its own pin, so that
+# the gates and the leaf buffers are at the same depth and the memory is clocked with the registers. The gates are
+# sized for the pin's load.
 
 # whether a buffer hangs on the clock port through buffers alone, with no clock gate ahead of it
 proc ungated {inst clock_net} {
@@ -90,37 +91,59 @@ proc leaf_buffers {clock_net} {
 set db [ord::get_db]
 set memory_gate_master [$db findMaster ICGx4_ASAP7_75t_L]
 set leaves [leaf_buffers $clock_net]
+
+# the gates of each memory, and its clock pins
+set gates_of [dict create]
+set pins_of [dict create]
 foreach gate $memory_gates {
-  set gated_net [[$gate findITerm GCLK] getNet]
-  set xs {}
-  set ys {}
-  set memory ""
-  foreach iterm [$gated_net getITerms] {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     if {![[[$iterm getInst] getMaster] isBlock]} continue
     set memory [$iterm getInst]
-    set box [$iterm getBBox]
-    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict lappend gates_of $memory [list $gate $iterm]
+    dict lappend pins_of $memory $iterm
   }
-  set pin_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set pin_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Both gates of a two-port memory take one feeding net, so its write and read clocks differ only by the two gates'
+# delays, as they did when both pins shared a leaf.
+dict for {memory gates} $gates_of {
+  set xs {}
+  set ys {}
+  foreach iterm [dict get $pins_of $memory] {
+    lassign [pin_centre $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set memory_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set memory_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 
   set nearest ""
   foreach leaf $leaves {
     lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set distance [expr {abs($x - $memory_x) + abs($y - $memory_y)}]
     if {$nearest eq "" || $distance < $nearest_distance} {
       set nearest $leaf
       set nearest_distance $distance
     }
   }
+  set feed [[$nearest findITerm A] getNet]
 
-  $gate swapMaster $memory_gate_master
-  [$gate findITerm CLK] connect [[$nearest findITerm A] getNet]
-  $gated_net setSigType CLOCK
-  $gate setLocation $pin_x $pin_y
-  $gate setPlacementStatus PLACED
-  puts "[$gate getName] ([$memory getName]): fed beside [$nearest getName], [format %.1f [expr {$nearest_distance / 1000.0}]] um away"
+  foreach pair $gates {
+    lassign $pair gate iterm
+    lassign [pin_centre $iterm] pin_x pin_y
+    $gate swapMaster $memory_gate_master
+    [$gate findITerm CLK] connect $feed
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
+    $gate setLocation $pin_x $pin_y
+    $gate setPlacementStatus PLACED
+    puts "[$gate getName] ([$memory getName] [[$iterm getMTerm] getName]): fed from [$feed getName] beside\
+ [$nearest getName], [format %.1f [expr {$nearest_distance / 1000.0}]] um away"
+  }
 }
 global_connect
 detailed_placement

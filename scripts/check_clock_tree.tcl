@@ -67,11 +67,19 @@ foreach clock [all_clocks] {
   set memory_arrivals {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [get_property [get_cells -of_objects $pin] ref_name]
-    if {$cell in $memories} {
+    if {$cell ni $memories} {
+      lappend flops $pin
+    }
+  }
+
+  # Every clock pin of a memory counts, since a write port alone is not a register that launches.
+  foreach inst [get_cells -hierarchical *] {
+    if {[get_property $inst ref_name] ni $memories} continue
+    foreach pin [get_pins -quiet [get_full_name $inst]/*clk] {
+      set arrival_clocks [get_property $pin clocks]
+      if {[lsearch -exact [lmap item $arrival_clocks { get_full_name $item }] $name] < 0} continue
       lappend memory_pins $pin
       lappend memory_arrivals [arrival $pin]
-    } else {
-      lappend flops $pin
     }
   }
   if {[llength $flops] == 0} {
