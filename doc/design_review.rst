@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and reviewed a second time later from the same two documents. The final revision's jet calibration was reviewed in the same way before its RTL was written. Release 1.1's SATURATED register was reviewed in the same way, from the requirements, the specification and the interface. Each finding below gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Test names are the testbench's runs (``+test=NAME``) and the model's cases (``tests/cases/NAME``).
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and reviewed a second time later from the same two documents. The final revision's jet calibration was reviewed in the same way before its RTL was written. Release 1.1's SATURATED register was reviewed in the same way, from the requirements, the specification and the interface. So were release 1.2's bridge change and release 1.3's Power section, the latter read with the requirements and the interface. Each finding below gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Test names are the testbench's runs (``+test=NAME``) and the model's cases (``tests/cases/NAME``).
 
 First review
 ------------
@@ -249,3 +249,51 @@ Release 1.2
      - minor
      - SR11-3 is closed with release 1.2's check, which takes only the old or the issued value.
      - as SR11-3
+
+Release 1.3
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P13-1
+     - The Power section rested its choice of change, and its rejection of every other candidate, on a breakdown of release 1.2 that no record held, so the duties, the clock-pin energy and the flop and buffer counts could not be checked.
+     - medium
+     - The run record Power breakdown of release 1.2 gives every figure with the report lines it comes from and how each duty was counted, written by ``scripts/power_breakdown.py`` from sign-off's power output on release 1.2's rebuilt layout.
+     - ``make power-breakdown`` on that layout; ``make power-breakdown-bad`` on a cut instance table
+   * - P13-2
+     - The section said each gate replaces release 1.2's buffer at its memory, but each gate took the net above the leaf nearest its own pin, so the write and read gates of a matrix bank could hang on two feeding nets and the memory's two clocks could part by the tree's skew, while nothing measured it.
+     - minor
+     - Both gates of a memory take the net above the leaf buffer nearest the memory's pins, so its two clocks differ only by the two gates' delays. The text was corrected: in releases 1.0 to 1.2 the memory pins hung on register leaves, sometimes on two leaves for one memory (up to 10 ps apart at SS in release 1.2).
+     - ``make check-clock-tree``, which lists every memory clock pin's arrival and offset from the registers' mean, on both layouts (release 1.3's record)
+   * - P13-3
+     - Some enables of the new gates are the merge loop's controls (the matrix read enable, the table enable). Each must now meet setup at its gate's clock pin, one buffer ahead of the memory pin, and the plan gave no slack for them.
+     - medium
+     - Each enable's setup and hold slack at its gate and at its memory pin is reported at SS and FF for release 1.3, against release 1.2's slack at the memory pins.
+     - ``scripts/memory_enable_slack.tcl`` on both routed layouts, and sign-off's slack check (release 1.3's record)
+   * - P13-4
+     - Only the saving was marked as an estimate, while 62% of the 75.5 mW baseline, and release 1.3's measured figure, rest on the same typical-only memory views.
+     - minor
+     - The section marks every memory figure as an estimate, the baseline and the measured figure included.
+     - text only
+   * - P13-5
+     - The rule that an unclocked port holds its read data was stated as the memories' behaviour, with no source and no check of the ports in every cycle.
+     - minor
+     - The section says the rule rests on the memories' behavioural models, and names the own check that compares every output port at every clock edge of every testbench run between release 1.2's RTL and release 1.3's.
+     - ``make check-ports`` (12 runs, 655,897 clock edges, 9 output ports equal); ``make check-ports-bad``, which fails on a copy whose matrix read gate is enabled one cycle late
+   * - P13-6
+     - The section set 64.0 mW without saying which check fails above it.
+     - minor
+     - The sign-off configuration holds it as a goal on ``power_mw``, which the section states.
+     - sign-off's goals check
+   * - P13-7
+     - The Metal-only ECO section named release 1.2's patch, change file and generator by path, and release 1.3's build removed them from the branch.
+     - minor
+     - The section says they stand at release 1.2's commit, where its make builds them.
+     - text only
