@@ -507,12 +507,14 @@ def ordered_keys(runs, field, weight):
 
 def write_document(runs, path):
     if len(runs) == 2:
-        opening = (f"The power of sign-off run ``{runs[1]['folder']}`` on its workload at TT is set beside that "
-                   f"of ``{runs[0]['folder']}``. Figures are in mW unless a column says otherwise.")
+        opening = (f"The power of {runs[1]['label']} on its workload at TT is set beside that of {runs[0]['label']}, "
+                   f"from sign-off's instance table, activity and netlist of each. Figures are in mW unless a column "
+                   f"says otherwise.")
     else:
-        opening = (f"This is the power of sign-off run ``{runs[0]['folder']}`` on its workload at TT, taken from its "
-                   f"instance table, activity and netlist. Figures are in mW unless a column says otherwise.")
-    parts = ["Power breakdown", "===============", "", opening, ""]
+        opening = (f"This is the power of {runs[0]['label']} on its workload at TT, taken from sign-off's instance "
+                   f"table, activity and netlist. Figures are in mW unless a column says otherwise.")
+    parts = ["Power breakdown", "===============", "",
+             "Written by scripts/power_breakdown.py; do not edit by hand.", "", opening, ""]
 
     keys = [key for key, _, _ in FIGURES]
     figure_units = {key: unit for key, _, unit in FIGURES}
@@ -723,6 +725,8 @@ def main():
     parser.add_argument("--before-netlist", help="netlist of the earlier run (default: its layout/final.v)")
     parser.add_argument("--limits", default="signoff/charoite.limits.toml",
                         help="limits with the memories' fixed power in [power] macro_mw")
+    parser.add_argument("--name", help="what the run is, for the document (default: its folder)")
+    parser.add_argument("--before-name", help="what the earlier run is (default: its folder)")
     parser.add_argument("--out", required=True, help="reStructuredText file to write")
     arguments = parser.parse_args()
 
@@ -734,7 +738,9 @@ def main():
         runs = []
         if arguments.before:
             runs.append(analyse(arguments.before, arguments.before_netlist, macro_mw))
+            runs[-1]["label"] = arguments.before_name or f"sign-off run ``{arguments.before}``"
         runs.append(analyse(arguments.folder, arguments.netlist, macro_mw))
+        runs[-1]["label"] = arguments.name or f"sign-off run ``{arguments.folder}``"
         write_document(runs, arguments.out)
         print(summary(runs))
     except Failure as failure:
