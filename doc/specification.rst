@@ -457,6 +457,8 @@ Twelve groups are weighted to four units, three each, at the medians of three sl
      - none
      - 195 gates, 15 flops
 
+Release 1.3 is laid out from its RTL, so its layout places the spare groups again, in a flow stage after global placement and before detailed placement. The groups, their mix, names, ties and do-not-touch marks, and the rules for their centres are release 1.1's, taken from release 1.3's own global placement, and a group that would overlap a memory's halo or a broadcast column is moved beside it. The spare flops are held against repair, so they keep their LVT master, and are connected to the clock nets before the tree is built, so the tree builder puts them on ungated leaves. One spare flop of the bridge groups, in the group nearest the bridge's ``hclk`` registers (group 07 in release 1.3), is on an ``hclk`` leaf, and the rest are on ``clk`` leaves, so a later metal-only change can take an ``hclk`` flop without moving a sink between the trees. The centres of release 1.3's groups are in its run record.
+
 Metal-only ECO (release 1.2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
