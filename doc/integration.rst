@@ -7,8 +7,9 @@ broadcast from one to the next. The function behind the ports is in the interfac
 specification (Charoite-JPS specification).
 
 The block has two revisions in one outline, the base and the final revision with jet calibration, and the final
-revision has three releases: 1.0, 1.1, which adds the SATURATED register by a functional ECO, and 1.2, which mends
-the bridge's behaviour in a fabric reset by a metal-only ECO (Revisions, below).
+revision has four releases: 1.0, 1.1, which adds the SATURATED register by a functional ECO, 1.2, which mends
+the bridge's behaviour in a fabric reset by a metal-only ECO, and 1.3, which gates the memory clocks to save power
+and is laid out anew from its RTL in the same floorplan (Revisions, below).
 Figures of the final revision come from release 1.0's sign-off run 5 on commit 6ff373e (``SIGNOFF PASS``) and the own
 checks on that layout. Releases 1.1 and 1.2 keep release 1.0's ports, pins and clock tree, and their figures are
 given under Revisions where they differ. Figures of the base come from its hand-off set and the sign-off report of that set's layout
@@ -316,7 +317,7 @@ powers of the specification (1.2 mW for each 64x64 memory, 2.0 mW for each 128x6
 and the workload's activity, so the chip's budget must leave the block 2% of each rail at its M9 pins and hold its
 own grid's drop to those pins within the rest. Sign-off measured the final revision's drop at 1.01% on VDD (7.09 mV)
 and 0.73% on VSS (5.13 mV), with 75.5 mW in the workload at TT, and the base's at 0.91% (6.37 mV) and 0.73%, with
-75.6 mW.
+75.6 mW. Release 1.3 draws 32.6 mW and drops 0.61% on VDD (4.27 mV) and 0.46% on VSS (3.21 mV).
 
 Routing layers
 --------------
@@ -379,17 +380,29 @@ at FF, IR drop 1.01% on VDD, 75.5 mW). Its Liberty models differ from release 1.
 FF, because the fabric reset synchronizer's output that drives them also reaches the new gate. The record is
 runs/eco_release_1.2.rst.
 
+Release 1.3 has release 1.2's function, with the same values on every output port in every cycle of every testbench
+run, and draws 32.6 mW on the workload at TT in place of 75.5 mW, because each memory clock pin has a clock gate of
+its own, opened by that port's enable and by ``scan_en`` (Charoite-JPS specification, Power). It is laid out anew
+from its RTL in the base's frozen floorplan, so its ports, pins, pin order, outline and macro places are those of
+every earlier release (sign-off's frozen table), while its cells, clock tree and wiring are new. A chip that
+integrated release 1.2 takes release 1.3's views without change to its floorplan, and must take all of them, since
+the timing models differ. Its sign-off run 8 gave setup +33.6 ps at SS and hold +8.3 ps at FF. The memories are
+clocked 19 to 25 ps after the registers' mean at SS, in place of within 9 ps, which the block's own timing covers
+and the views include. The spare cell groups are placed again, with one bridge spare flop on ``hclk``. The record is
+runs/power_release_1.3.rst.
+
 Each revision is rebuilt from a clone of main by its name in the list, in ``build/revisions/NAME/``, with ``make
-revision-build REVISION_NAME=v1.1`` for release 1.1 (which builds release 1.0 under it) and ``make base-build`` for
-the base, and ``revision-signoff`` or ``base-signoff`` signs off that build. A clone of main itself builds release
-1.2. ``make tags`` writes the list's annotated tags into a
+revision-build REVISION_NAME=v1.2`` for release 1.2 (which builds releases 1.1 and 1.0 under it) and ``make
+base-build`` for the base, and ``revision-signoff`` or ``base-signoff`` signs off that build. A clone of main itself
+builds release 1.3. ``make tags`` writes the list's annotated tags into a
 clone, and fails where a tag of the same name points at another commit.
 
 Known limits
 ------------
 
 - The memories have typical-only timing and power views, which serve every corner under a 10% derate on their own
-  arcs, so memory timing and power are estimates.
+  arcs, so memory timing and power are estimates. Release 1.3's saving rests on the clock-pin energy of those views
+  (1.345 pJ an edge), which is not a characterised figure.
 - Sign-off's comparison of the routed netlist with the RTL rests on random simulation (64 runs of 20,000 cycles,
   ``scan_en`` low) for 216 of its 44,142 compare points in the final revision and 192 of 40,128 in the base, the
   squares in the distance lanes, and on proof for the rest.
@@ -403,5 +416,6 @@ Known limits
   the final revision's models ask up to 5.9 ps more at SS, 3.8 ps at TT and 2.8 ps at FF (15 of 352 figures at each
   corner), and the base's up to 11.4 ps at SS, 7.3 ps at TT and 5.4 ps at FF. The timer that writes the models takes
   the falling delay of an ``AO32x1`` input for its rising output, which the sign-off timer does not, so the models
-  are pessimistic there. Every other clock-to-output and setup figure of the stream ports agrees within 2 ps or 1%
+  are pessimistic there. Release 1.3's models ask up to 13.3 ps more at SS, 8.6 ps at TT and 6.3 ps at FF (34, 34
+  and 33 of 352 figures), all on the same setup figures; the cause was not traced again on its new ingress paths. Every other clock-to-output and setup figure of the stream ports agrees within 2 ps or 1%
   (``make check-liberty``).

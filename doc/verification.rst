@@ -153,6 +153,13 @@ With the sign-off configuration's draw, the runs catch 27 of the 30 mutants draw
      - the multiplier's operand stage would keep a valid bit through the first edge of a core reset
      - the synchronized core reset lasts at least two ``clk`` edges, and the stage is loaded again before it releases. With the mutant on, no jet came out after a reset in the sweep of ``reset_short`` (a 0.4 ns ``rst_n`` at each cycle over a packet of lone jets), in a sweep of 1 ns and 0.2 ns pulses at 180 points over the same packet, or in 60 resets with the sorter stopped and the jet FIFO full.
 
+In sign-off run 8 on release 1.3 the draw was the same apart from one control mutant that sign-off set aside by its rule and redrew, without proof: the bridge's condition ``request_seen & !performing & !acknowledge`` stuck at 1 for ``access_address``, which changes only a memory's pins in cycles where it is not used.
+
+Release 1.3 against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3 the testbench and the workload's case files are locked, equal to release 1.2's. Release 1.3 must give the same value on every output port in every cycle, valid or not, so ``make check-ports`` (``scripts/check_ports.py``) builds the bench on release 1.2's RTL, taken from its listed commit, and on the current RTL, with a recorder (``scripts/port_recorder.sv``) bound to the top module that writes every output port at every rising edge of ``clk`` and ``hclk``, and compares the two records of each of the twelve runs. On release 1.3 all twelve runs are equal, 655,897 edges in all. ``make check-ports-bad`` applies ``tests/cases/ports_bad/enable_cut_short.patch``, which enables the matrix banks' read clock gate one cycle late, and the check fails there in every run, the first at 9,445.625 ns in the workload run on ``m_jet_tdata``. The check runs Verilator, as sign-off's bench does, with the kit's cells and memories from ``rtl/models/``.
+
 Misses
 ~~~~~~
 

@@ -199,3 +199,27 @@ slow corner with ideal clocks until the clock tree is built.
      - 0
      - 0
      - 13,185
+   * - power_release_1.2
+     - sign-off's power check alone on release 1.2 rebuilt from 6be8a0f by make, equal to run 7
+     - not timed
+     - not timed
+     - not timed
+     - not judged
+     - not run
+     - not measured
+   * - power_release_1.3
+     - trial sign-off of release 1.3 in the working copy, all passed but the record of power
+     - 33.6
+     - 0
+     - 8.3
+     - 0
+     - 0
+     - 13,310
+   * - power_release_1.3
+     - sign-off run 8 PASS of release 1.3 from a clean clone of c954b6b, own checks, power 32.6 mW
+     - 33.6
+     - 0
+     - 8.3
+     - 0
+     - 0
+     - 13,310
