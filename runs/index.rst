@@ -216,7 +216,7 @@ slow corner with ideal clocks until the clock tree is built.
      - 0
      - 13,310
    * - power_release_1.3
-     - sign-off run 8 PASS of release 1.3 from a clean clone of c954b6b, own checks, power 32.6 mW
+     - sign-off run 8 PASS of release 1.3 from a clean clone of c954b6b, own checks, hand-off set, power 32.6 mW
      - 33.6
      - 0
      - 8.3

@@ -273,13 +273,30 @@ at most a few um:
      - core grid
      - x at 30.4 to 35.0, 65.2 to 67.4, 99.9, 134.6 and 169.3 to 169.6, y at 31.0, 63.6 to 67.0 and 102.9
 
-Views
------
+Views, hand-off and rebuilds
+----------------------------
 
-``make handoff-checks`` on release 1.3's views: the abstract's pins match the layout, and the Liberty check fails as
-in every earlier release, on setup of rising ``s_cand_tdata`` at the ingress registers, for the reason given in
-``signoff/pending`` (the layout tool's model writer takes the falling delay of an AO32x1 input). Its figures are in
-that row.
+In the run 8 clone, ``make handoff`` wrote the set ``build/handoff/c954b6b`` (verdict ``SIGNOFF PASS charoite``,
+30 checks, 258 MB) and the base's set from ``charoite-base`` rebuilt in its worktree. make then exited 1, as
+designed, because that clone ran no base sign-off. Release 1.3's abstract is byte for byte release 1.2's, so the
+pins have not moved; its constraints differ only in the registers that the port budgets take as the clock's
+reference.
+
+``make check-lef-pins`` passes (1,523 pins, 0 differences). ``make check-liberty`` fails as in every earlier
+release, on setup of rising ``s_cand_tdata`` at the ingress registers, the figures that the pending row puts down
+to the layout tool's model writer::
+
+    FAIL liberty build/flow/views/charoite_SS.lib at SS: 352 figures compared, 34 off, worst +13.26 ps at setup s_cand_tdata[30] rise (tolerance 2 ps or 1%)
+    FAIL liberty build/flow/views/charoite_TT.lib at TT: 352 figures compared, 34 off, worst +8.59 ps at setup s_cand_tdata[30] rise (tolerance 2 ps or 1%)
+    FAIL liberty build/flow/views/charoite_FF.lib at FF: 352 figures compared, 33 off, worst +6.33 ps at setup s_cand_tdata[30] rise (tolerance 2 ps or 1%)
+
+Release 1.2 had 15, 15 and 14 figures off, worst +5.87 ps at SS. The cause was not traced again on release 1.3's
+new ingress paths.
+
+In the same clone ``make revision-build REVISION_NAME=v1.2`` rebuilt release 1.2 from its listed commit, with
+releases 1.1 and 1.0 under it, in 7 min 41 s, and its SPEF digest equals that of the rebuild in the working copy
+whose power this release was measured against. The base rebuilt for the hand-off set. ``.ci/run`` passed from a
+clean clone of 979b8a5 with an empty home in 10 min 18 s.
 
 Not done
 --------
