@@ -23,7 +23,7 @@ ci-checks: check-floorplan-bad xprop-sim xprop-sim-bad check-revisions check-rev
 own-checks: check-floorplan check-clock-tree check-slvt check-layers xprop-sim scan-shift-sim counter-wrap check-ports
 
 own-checks-bad: check-floorplan-bad check-clock-tree-bad check-slvt-bad check-layers-bad xprop-sim-bad scan-shift-sim-bad \
-  check-liberty-bad check-lef-pins-bad check-ports-bad
+  check-liberty-bad check-lef-pins-bad check-ports-bad speed-classes-bad
 
 SIGNOFF_FLAGS ?=
 

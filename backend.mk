@@ -164,3 +164,31 @@ check-ports-bad:
 	  --patch tests/cases/ports_bad/enable_cut_short.patch > $(PORTS_DIR)/bad.log
 	tail -1 $(PORTS_DIR)/bad.log
 	grep -m1 -E '^FAIL test=[a-z_]+: at [0-9.]+ ns \(clk edge [0-9]+\) m_jet_tdata is ' $(PORTS_DIR)/bad.log
+
+# setup at SS and hold at FF of a routed layout at the SDC's period, with the parasitics of a sign-off run, sorted by
+# path class with each class's worst path; SPEED_BELOW widens the sort to endpoints that pass by less
+SPEED_DEF ?= $(FLOW_DIR)/final.def
+SPEED_PARASITICS ?= $(SIGNOFF_DIR)/charoite/parasitics
+SPEED_OUT ?= $(CHECKS_DIR)/speed
+SPEED_BELOW ?= 0
+
+.PHONY: speed-classes speed-classes-bad
+speed-classes:
+	mkdir -p $(SPEED_OUT)
+	for run in setup:SS hold:FF; do \
+	  check=$${run%:*}; corner=$${run#*:}; \
+	  (SLACK_BELOW=$(SPEED_BELOW) DEF=$(SPEED_DEF) SPEF=$(SPEED_PARASITICS)/$$corner.spef SDC=$(FUNC_SDC) CORNER=$$corner \
+	    CHECK=$$check OUT=$(SPEED_OUT)/$${check}_$$corner.tsv openroad -exit -no_init -threads 4 scripts/speed_classes.tcl \
+	    > $(SPEED_OUT)/$${check}_$$corner.log 2>&1; echo $$? > $(SPEED_OUT)/$${check}_$$corner.status) & \
+	done; wait
+	status=0; for run in setup_SS hold_FF; do \
+	  grep -E '^(speed|class|memory|FAIL) ' $(SPEED_OUT)/$$run.log || status=1; \
+	  test "$$(cat $(SPEED_OUT)/$$run.status)" = 0 || status=1; \
+	done; exit $$status
+
+# parasitics that cannot be read must stop the sort
+speed-classes-bad:
+	mkdir -p $(CHECKS_DIR)
+	! DEF=$(SPEED_DEF) SPEF=$(CHECKS_DIR)/missing.spef SDC=$(FUNC_SDC) CORNER=SS CHECK=setup OUT=$(CHECKS_DIR)/speed_bad.tsv \
+	  openroad -exit -no_init -threads 1 scripts/speed_classes.tcl > $(CHECKS_DIR)/speed_bad.log 2>&1
+	grep '^FAIL speed classes: .*missing.spef cannot be read' $(CHECKS_DIR)/speed_bad.log
