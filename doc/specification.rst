@@ -474,7 +474,7 @@ Clocking
      - period
      - domain
    * - ``clk``
-     - 1.25 ns (func), 10 ns (shift)
+     - 1.136 ns from release 1.4, 1.25 ns before (func), 10 ns (shift)
      - every unit but the AHB side of the bridge, and all memories
    * - ``hclk``
      - 5.0 ns (func), 10 ns (shift)
@@ -561,6 +561,124 @@ The memory gates alone are expected to bring the power to about half the target,
    * - fewer hold buffers
      - 4,769 cells, 0.3 mW
      - not taken
+
+Timing at 880 MHz (release 1.4)
+-------------------------------
+
+Release 1.4 is a speed grade of release 1.3. Its ``clk`` period is 1.136 ns (880 MHz) at SS, 0.63 V and 100 C, with 38 ps of setup uncertainty, and hold is met at FF with 8 ps. At 880 MHz a bunch crossing is 22 cycles, so a chip of 49 engines gives each engine 1,078 cycles for a region-event, which is above the bound of 1,050 cycles, and the chip can carry 49 engines in place of 54. The function, the cycle bound, the outline, the pins and every other target are release 1.3's. The port budgets stay in nanoseconds, because the neighbours' delays do not scale with the block's clock, so the logic behind a port loses the whole 114 ps by which the period shrinks. The scan ports' budget stays at 40% of the period, 454 ps. ``hclk`` stays at 5.0 ns and shift mode at 10 ns. The sign-off configuration holds the period as a goal on ``period_ns``, beside the power goal.
+
+Release 1.3 at the new period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's routed layout was timed at 1.136 ns with the parasitics that sign-off extracted from it, and nothing else changed (``scripts/speed_classes.tcl``). At SS, 354 endpoints fail setup, the worst by 80.4 ps. Hold at FF passes with 8.3 ps, as at 1.25 ns. The failing endpoints fall into the classes below. The cell delay of a path includes the clock-to-output delay of its launching flop, and the skew is the capture clock's arrival less the launch clock's, after the common path's pessimism is removed.
+
+.. list-table:: Release 1.3 at 1.136 ns, setup at SS
+   :header-rows: 1
+
+   * - class
+     - endpoints
+     - worst, ps
+     - worst path
+     - cells, ps (count)
+     - wires, ps
+     - skew, ps
+   * - merge loop, select tree and select registers
+     - 137
+     - -69.7
+     - ``u_merge.g_entry[23].neighbour_q[18]`` to ``u_merge.node_a_q[2][15]``
+     - 1,122.7 (33)
+     - 6.1
+     - -18.4
+   * - merge loop, neighbour update
+     - 74
+     - -55.2
+     - ``u_merge.accumulator[4]`` to ``u_merge.accumulator[0]``
+     - 1,101.9 (36)
+     - 6.9
+     - -22.8
+   * - pair and table reads (row minimum)
+     - 27
+     - -68.2
+     - ``u_matrix.bank_minimum_q[3][4]`` to ``u_matrix.min_dist[9]``
+     - 1,076.9 (35)
+     - 16.8
+     - -39.0
+   * - distance lanes
+     - 68
+     - -80.4
+     - ``u_fill.g_lane[3].u_lane.scale_q[0]`` to ``product_q[26]``
+     - 1,141.5 (30)
+     - 4.2
+     - -10.7
+   * - memory enables and read data
+     - 29
+     - -34.8
+     - ``u_fill.loaded`` to ``u_matrix.read_mask_q[9]``
+     - 1,059.5 (30)
+     - 10.8
+     - -27.3
+   * - ingress
+     - 1
+     - -30.8
+     - ``s_cand_tvalid`` to ``u_ingress.ready_q``
+     - 514.6 (13)
+     - 31.1
+     - port budget 500
+   * - jet egress
+     - 18
+     - -58.8
+     - ``u_jets.operand_factor[4]`` to ``u_jets.scaled_product[29]``
+     - 1,092.3 (25)
+     - 5.3
+     - -23.3
+   * - broadcast, bridge, scan and reset
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - 
+
+In every class the worst path is logic: 25 to 36 cells take 1,060 to 1,140 ps, while its wires take at most 17 ps and its clocks cost 11 to 39 ps. The lane's worst path, for example, is a ripple of 15 full adders in LVT and RVT cells after an RVT scan flop whose clock-to-output delay is 102 ps. Release 1.3 was synthesised and repaired for 1.25 ns, so every path with slack was mapped and sized for area, and SLVT cells are 7.7% of its cells against a limit of 28%.
+
+Each memory's read data has 756 to 791 ps of slack at 1.136 ns, because every read port is followed by a register. The memories' inputs bind instead: the matrix banks' read addresses have -2.2 to +32.5 ps, the store's inputs 240 ps and more, and the table's 297 ps. The memory clocks arrive 19 to 25 ps after the registers' mean at SS, which gives that time to the inputs and takes it from read data that has over 750 ps to spare. Their latency is therefore kept.
+
+Fixes
+~~~~~
+
+The period is the fix that every class calls for. The SDC's period sets the goal of synthesis and of every repair in the flow, so a layout built from release 1.3's RTL at 1.136 ns maps these paths for speed and chooses faster cells and thresholds where they are needed. A trial of the unchanged flow at the new period, judged at placement with estimated wires and ideal clocks, met setup with 27.9 ps in every class, against release 1.3's placement timed at the new period, which failed by 86.9 ps.
+
+.. list-table:: Fixes by class
+   :header-rows: 1
+
+   * - class
+     - fix
+     - gain expected at placement, ps
+   * - select tree and select registers
+     - synthesis and repair at 1.136 ns
+     - from -75.7 to +34.4
+   * - neighbour update
+     - synthesis and repair at 1.136 ns
+     - from -79.0 to +40.9
+   * - pair and table reads
+     - synthesis and repair at 1.136 ns
+     - from -86.9 to +34.6
+   * - distance lanes
+     - synthesis and repair at 1.136 ns
+     - from -82.1 to +27.9
+   * - memory enables and read data
+     - synthesis and repair at 1.136 ns, memory clock latency kept
+     - from -29.7 to above +60
+   * - ingress
+     - synthesis and repair at 1.136 ns
+     - passing at placement in both, above +60 after
+   * - jet egress
+     - synthesis and repair at 1.136 ns
+     - from -71.1 to +58.3
+
+RTL fixes that keep the cycle count were weighed against this and not taken, because no path report after synthesis at the new period calls for them, and the RTL is frozen. Moving the sum of squares into the lane's first stage would take a 21-bit carry-propagate adder, about 100 ps, off the lane's product stage. Keeping each entry's select key, the lesser of its neighbour and beam distances, in a register would take a 16-bit comparison off the select tree's first stage, and would put it on the neighbour update instead. A third multiplier stage in the subtraction unit would move every jet by one cycle and raise the bound to 1,050 cycles, with nothing to spare. A pipeline stage in the lanes or the loop adds a cycle to each merge step, and 23 cycles a step give 1,064 cycles, over the bound. No macro moves, because no class's worst path spends more than 17 ps in wires. The clock tree keeps its structure, since skew costs each worst path at most 39 ps and the worst lane path 11 ps.
+
+Two other figures depend on the period. The bridge's bound from ``hclk`` to ``clk`` and back is one core period, 1.136 ns. When ``rst_n`` is short enough for the core to perform an interrupted access after its reset (Reset), the acknowledgement ends within six ``clk`` periods, 6.8 ns, while the bridge's acknowledge synchronizer first samples two ``hclk`` periods, 10 ns, after the request edge, so 2.8 ``clk`` periods are left to spare in place of 2.
 
 Test
 ----
