@@ -131,9 +131,9 @@ scan-shift-sim-bad:
 	! python3 scripts/scan_shift_sim.py --simulator "$(SIMULATOR)" --netlist tests/cases/scan_cut/charoite.v \
 	  --chains tests/cases/scan_cut/scan_chains.txt --work $(CHECKS_DIR)/scan_cut
 
-# power of a sign-off run by unit, memory, clock tree and clock gate, beside release 1.2's (empty POWER_BEFORE: alone)
+# power of a sign-off run by unit, memory, clock tree and clock gate, beside release 1.3's (empty POWER_BEFORE: alone)
 POWER_SIGNOFF ?= $(SIGNOFF_DIR)/charoite
-POWER_BEFORE ?= build/revisions/v1.2/build/signoff/charoite
+POWER_BEFORE ?= build/revisions/v1.3/build/signoff/charoite
 POWER_OUT ?= $(CHECKS_DIR)/power_breakdown.rst
 
 .PHONY: power-breakdown power-breakdown-bad
@@ -148,11 +148,11 @@ power-breakdown-bad:
 	cat $(CHECKS_DIR)/power_breakdown_bad.log
 	grep -q '^FAIL power breakdown: .*instances.tsv:200001: unparsed line' $(CHECKS_DIR)/power_breakdown_bad.log
 
-# The memories' clock gates must leave every output port as release 1.2 has it at each rising edge of clk and hclk,
-# in every run of the bench. The bad input enables the matrix banks' read clock gate one cycle late, so the first
-# read of every burst leaves a bank's read data stale and the jets differ in every run.
+# Every output port must stay as release 1.3 has it at each rising edge of clk and hclk, in every run of the bench.
+# The bad input enables the matrix banks' read clock gate one cycle late, so the first read of every burst leaves a
+# bank's read data stale and the jets differ in every run.
 PORTS_DIR = build/ports
-PORTS_REFERENCE = v1.2
+PORTS_REFERENCE = v1.3
 
 .PHONY: check-ports check-ports-bad
 check-ports:

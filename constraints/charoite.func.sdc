@@ -1,4 +1,4 @@
-set core_period 1250
+set core_period 1136
 set fabric_period 5000
 
 # core clock

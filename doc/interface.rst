@@ -20,7 +20,7 @@ Ports
      - 1
      -
      - south
-     - core clock, 800 MHz
+     - core clock, 880 MHz from release 1.4, 800 MHz before
    * - ``hclk``
      - in
      - 1

@@ -91,3 +91,8 @@ fails = "bench"
 [[goal]]
 figure = "power_mw"
 max = 64.0
+
+# release 1.4's speed grade, 880 MHz at the slow corner
+[[goal]]
+figure = "period_ns"
+max = 1.136
