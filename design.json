@@ -30,7 +30,7 @@
     {
       "port": "clk",
       "period_ns": 1.25,
-      "target_ns": 1.25
+      "target_ns": 1.136
     },
     {
       "port": "hclk",

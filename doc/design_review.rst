@@ -297,3 +297,68 @@ Release 1.3
      - minor
      - The section says they stand at release 1.2's commit, where its make builds them.
      - text only
+
+Release 1.4
+-----------
+
+The section Timing at 880 MHz of the specification was reviewed from the requirements and the interface description before release 1.4's layout was signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R14-1
+     - The section kept the memory clocks' latency because it gives 19 to 25 ps to the memories' inputs, but the matrix banks' read clock gates fail harder (-23.9 ps at bank 3, six banks failing) and are timed at the gates, where the latency gives them nothing.
+     - medium
+     - The section names the gates' enables and the read mask, all from ``u_fill.loaded``, says that the latency helps only the memory pins, and that the enables close with the period's synthesis and repair.
+     - ``scripts/memory_enable_slack.tcl`` at SS and FF on release 1.3 and release 1.4 at 1.136 ns (release 1.4's run record)
+   * - R14-2
+     - The design description set ``clk`` to 1.25 ns, so the testbench, gate-level runs and port comparison ran at 800 MHz, and the short-reset margin at the new clock ratio was checked only by arithmetic.
+     - medium
+     - ``clk``'s target in the design description is 1.136 ns. Run at 1.136 ns, two of the testbench's twelve runs fail on release 1.3's RTL and release 1.4's alike, so the testbench keeps 1.25 ns and the miss is listed (Verification, Misses). Open.
+     - ``signoff run --only design,bench,gatesim`` with the period at 1.136 ns (release 1.4's run record)
+   * - R14-3
+     - The ranges of wire and clock cost quoted for every class left out the ingress path (31.1 ps of wire, 51.7 ps of skew), on which the macro and clock-tree decisions rested.
+     - minor
+     - The table gives the ingress path's figures, and the decisions are restated with them.
+     - ``make speed-classes``
+   * - R14-4
+     - The lane's worst path was called LVT and RVT (11 of its 30 cells are SLVT), and moving the sum of squares was said to shorten it, though the routed worst lane path starts at ``scale_q`` and never passes that adder.
+     - minor
+     - Both statements corrected.
+     - ``make speed-classes`` path reports
+   * - R14-5
+     - The interface, integration notes, README and the specification's opening still gave 800 MHz, 1.25 ns, the old clock arrivals and a 500 ps scan budget.
+     - medium
+     - Each updated for release 1.4, with the clock arrivals of its layout.
+     - release 1.4's hand-off views and run record
+   * - R14-6
+     - 48 engines already meet the bound, the section gave no reason for 49, and the Deadline section and the workload still assume events 1,080 cycles apart.
+     - minor
+     - The section gives 48 as the least count and 49 as the chip's choice with 28 cycles over the bound. The Deadline section names 1,078 cycles. The workload, which is part of the locked testbench, keeps 1,080, and the section says what that does to power.
+     - ``cluster_cycles`` of the workload (722) against the bound
+   * - R14-7
+     - The fixes rested on placement figures with ideal clocks, though a routed trial existed, and the median unit's placement miss was left out.
+     - minor
+     - The fixes table gives both layouts at placement and after routing, class by class, with the median unit.
+     - sign-off run 9
+   * - R14-8
+     - The memories' slack figures come from typical-only views and were not marked as estimates.
+     - minor
+     - Marked.
+     - text only
+   * - R14-9
+     - The period was held only by a goal in the project's own configuration, while the locked limits still give 1.25 ns as the longest period.
+     - minor
+     - The design description's target of 1.136 ns makes sign-off's constraint check hold the SDC to it, beside the goal. The locked limits give the longest period that the specification allows, which 1.136 ns meets.
+     - sign-off's sdc and goals checks in run 9
+   * - R14-10
+     - The hand-off Liberty check fails at SS on the trial layout (setup of falling ``s_cand_tvalid``, off by 3.4 ps), and neither the section nor the pending row said so.
+     - minor
+     - The pending row gives release 1.4's figures, and the run record traces the figure.
+     - ``make check-liberty``

@@ -1,7 +1,7 @@
 Charoite-JPS specification
 ==========================
 
-Charoite-JPS is the anti-kt jet clustering and pileup subtraction engine of the Level-1 trigger correlator. It takes one region-event of up to 32 particle candidates on a 64-bit AXI4-Stream, clusters the candidates into anti-kt jets with winner-take-all recombination, subtracts the event's pileup density times each jet's area, scales the result by a response factor chosen by the jet's eta, and streams the jets to the sorter. The chip carries 54 engines that take bunch crossings in turn, so each engine receives a region-event every 1,080 core cycles and must cluster it within 1,050.
+Charoite-JPS is the anti-kt jet clustering and pileup subtraction engine of the Level-1 trigger correlator. It takes one region-event of up to 32 particle candidates on a 64-bit AXI4-Stream, clusters the candidates into anti-kt jets with winner-take-all recombination, subtracts the event's pileup density times each jet's area, scales the result by a response factor chosen by the jet's eta, and streams the jets to the sorter. The chip carries 54 engines that take bunch crossings in turn, so each engine receives a region-event every 1,080 core cycles and must cluster it within 1,050. From release 1.4 the core clock is 880 MHz, and the chip carries 49 engines that receive a region-event every 1,078 cycles (Timing at 880 MHz).
 
 The design has two revisions in one outline. The base revision sends the subtracted pT alone. The final revision, the final drop, adds jet calibration: every jet carries its constituent count and its leading constituent's pT, and its subtracted pT is multiplied by one of sixteen response factors. Items that only the final revision has are marked (final) below.
 
@@ -295,7 +295,7 @@ A merge step takes 22 cycles: select (3), working-set read of the pair (1), reco
 Deadline
 ~~~~~~~~
 
-With four or more lanes, legal events never need more than the budget, so the loop is never cut short. The merge controller keeps a count for each event that is 0 in the first cycle of its fill and rises by one each cycle, including cycles lost to a full jet FIFO. An event whose count exceeds the deadline in the cycle that declares its last jet is counted in the OVERRUN register. The deadline is the budget less the 26 cycles to the event's ready and the cycles of the output, so 1,020 in the base revision and 1,018 in the final revision. With events at least 1,080 cycles apart a stalling sorter is the only cause. An event sent back to back with the one before it starts its fill while that one still merges, so it can be counted too. In every case the event's jets are still exact.
+With four or more lanes, legal events never need more than the budget, so the loop is never cut short. The merge controller keeps a count for each event that is 0 in the first cycle of its fill and rises by one each cycle, including cycles lost to a full jet FIFO. An event whose count exceeds the deadline in the cycle that declares its last jet is counted in the OVERRUN register. The deadline is the budget less the 26 cycles to the event's ready and the cycles of the output, so 1,020 in the base revision and 1,018 in the final revision. With events at least 1,080 cycles apart, or 1,078 at 880 MHz, a stalling sorter is the only cause. An event sent back to back with the one before it starts its fill while that one still merges, so it can be counted too. In every case the event's jets are still exact.
 
 Shared resources
 ----------------
@@ -565,12 +565,12 @@ The memory gates alone are expected to bring the power to about half the target,
 Timing at 880 MHz (release 1.4)
 -------------------------------
 
-Release 1.4 is a speed grade of release 1.3. Its ``clk`` period is 1.136 ns (880 MHz) at SS, 0.63 V and 100 C, with 38 ps of setup uncertainty, and hold is met at FF with 8 ps. At 880 MHz a bunch crossing is 22 cycles, so a chip of 49 engines gives each engine 1,078 cycles for a region-event, which is above the bound of 1,050 cycles, and the chip can carry 49 engines in place of 54. The function, the cycle bound, the outline, the pins and every other target are release 1.3's. The port budgets stay in nanoseconds, because the neighbours' delays do not scale with the block's clock, so the logic behind a port loses the whole 114 ps by which the period shrinks. The scan ports' budget stays at 40% of the period, 454 ps. ``hclk`` stays at 5.0 ns and shift mode at 10 ns. The sign-off configuration holds the period as a goal on ``period_ns``, beside the power goal.
+Release 1.4 is a speed grade of release 1.3. Its ``clk`` period is 1.136 ns (880 MHz) at SS, 0.63 V and 100 C, with 38 ps of setup uncertainty, and hold is met at FF with 8 ps. At 880 MHz a bunch crossing is 22 cycles. The least engine count that meets the bound of 1,050 cycles is 48 (1,056 cycles each), and the chip takes 49, which gives each engine 1,078 cycles for a region-event, 28 above the bound, in place of 54 engines at 800 MHz. The function, the cycle bound, the outline, the pins and every other target are release 1.3's. The port budgets stay in nanoseconds, because the neighbours' delays do not scale with the block's clock, so the logic behind a port loses the whole 114 ps by which the period shrinks. The scan ports' budget stays at 40% of the period, 454 ps. ``hclk`` stays at 5.0 ns and shift mode at 10 ns. The sign-off configuration holds the period as a goal on ``period_ns``, beside the power goal, and the design description gives ``clk`` a target of 1.136 ns, to which sign-off holds the constraints. The testbench keeps its own ``clk`` at 1.25 ns. Its runs are cycle-based apart from the bridge's crossings, and two of its twelve runs (``reset_short`` and ``calibration``) fail when it is run at 1.136 ns, on release 1.3's RTL exactly as on release 1.4's, which is the same RTL. Whether the cause lies in the testbench's timing of short resets and factor writes against ``hclk`` or in the design at the new ratio of the two clocks was not traced, and the miss is listed in the verification document (Misses). The workload run keeps its events 1,080 cycles apart, 2 cycles sparser than the chip's spacing at 880 MHz, which lowers its power by about 0.2%.
 
 Release 1.3 at the new period
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3's routed layout was timed at 1.136 ns with the parasitics that sign-off extracted from it, and nothing else changed (``scripts/speed_classes.tcl``). At SS, 354 endpoints fail setup, the worst by 80.4 ps. Hold at FF passes with 8.3 ps, as at 1.25 ns. The failing endpoints fall into the classes below. The cell delay of a path includes the clock-to-output delay of its launching flop, and the skew is the capture clock's arrival less the launch clock's, after the common path's pessimism is removed.
+Release 1.3's routed layout was timed at 1.136 ns with the parasitics that sign-off extracted from it, and nothing else changed (``make speed-classes``). At SS, 354 endpoints fail setup, the worst by 80.4 ps. Hold at FF passes with 8.3 ps, as at 1.25 ns. The failing endpoints fall into the classes below. The cell delay of a path includes the clock-to-output delay of its launching flop. The skew is the capture clock's arrival less the launch clock's, after the common path's pessimism is removed. For a port the launch is the registers' mean arrival, to which the budget counts, and no pessimism is removed.
 
 .. list-table:: Release 1.3 at 1.136 ns, setup at SS
    :header-rows: 1
@@ -620,10 +620,10 @@ Release 1.3's routed layout was timed at 1.136 ns with the parasitics that sign-
    * - ingress
      - 1
      - -30.8
-     - ``s_cand_tvalid`` to ``u_ingress.ready_q``
+     - ``s_cand_tvalid`` to ``u_ingress.ready_q``, after the 500 ps budget
      - 514.6 (13)
      - 31.1
-     - port budget 500
+     - -51.7
    * - jet egress
      - 18
      - -58.8
@@ -631,7 +631,7 @@ Release 1.3's routed layout was timed at 1.136 ns with the parasitics that sign-
      - 1,092.3 (25)
      - 5.3
      - -23.3
-   * - broadcast, bridge, scan and reset
+   * - broadcast, bridge, scan and reset, other units
      - 0
      - 
      - 
@@ -639,46 +639,78 @@ Release 1.3's routed layout was timed at 1.136 ns with the parasitics that sign-
      - 
      - 
 
-In every class the worst path is logic: 25 to 36 cells take 1,060 to 1,140 ps, while its wires take at most 17 ps and its clocks cost 11 to 39 ps. The lane's worst path, for example, is a ripple of 15 full adders in LVT and RVT cells after an RVT scan flop whose clock-to-output delay is 102 ps. Release 1.3 was synthesised and repaired for 1.25 ns, so every path with slack was mapped and sized for area, and SLVT cells are 7.7% of its cells against a limit of 28%.
+In every class but ingress the worst path is logic: 25 to 36 cells take 1,060 to 1,140 ps, while its wires take at most 17 ps and its clocks cost 11 to 39 ps. The ingress path is short, but it starts at a port after the 500 ps budget and loses 52 ps to the clocks, because the budget counts from the registers' mean arrival under the late derate, while its capture register is clocked early on a leaf below the mean. Release 1.3 was synthesised and repaired for 1.25 ns, so paths with slack were left as their first mapping gave them. The lane's worst path, for example, is a ripple of 15 full adders after an RVT scan flop whose clock-to-output delay is 102 ps, and SLVT cells are 7.7% of the layout's cells against a limit of 28%.
 
-Each memory's read data has 756 to 791 ps of slack at 1.136 ns, because every read port is followed by a register. The memories' inputs bind instead: the matrix banks' read addresses have -2.2 to +32.5 ps, the store's inputs 240 ps and more, and the table's 297 ps. The memory clocks arrive 19 to 25 ps after the registers' mean at SS, which gives that time to the inputs and takes it from read data that has over 750 ps to spare. Their latency is therefore kept.
+The memory figures below rest on the memories' typical-only timing views with the 10% derate of the constraints, so they are estimates. Each memory's read data has 756 to 791 ps of slack at 1.136 ns, because every read port is followed by a register. The memories' inputs bind instead. At their pins the matrix banks' read addresses have -2.2 to +32.5 ps, the store's inputs 240 ps and more, and the table's 297 ps. The matrix banks' read clock gates fail harder, at -23.9 to -6.9 ps in six of the eight banks, and so does ``u_matrix.read_mask_q`` at -34.8 ps. Every one of these paths starts at ``u_fill.loaded``. The memory clocks arrive 19 to 25 ps after the registers' mean at SS, because each is one gate below a leaf. That gives the time to the memory pins' inputs and takes it from read data that has over 750 ps to spare, so the latency is kept. It does nothing for the gates' enables, which are timed at the gates' clock pins at leaf depth, and for the read mask, so those are closed by the fix below with the rest.
 
 Fixes
 ~~~~~
 
-The period is the fix that every class calls for. The SDC's period sets the goal of synthesis and of every repair in the flow, so a layout built from release 1.3's RTL at 1.136 ns maps these paths for speed and chooses faster cells and thresholds where they are needed. A trial of the unchanged flow at the new period, judged at placement with estimated wires and ideal clocks, met setup with 27.9 ps in every class, against release 1.3's placement timed at the new period, which failed by 86.9 ps.
+The period is the fix that every class calls for. The SDC's period sets the goal of synthesis and of every repair in the flow, so a layout built from release 1.3's RTL at 1.136 ns maps these paths for speed and chooses faster cells and thresholds where they are needed. A trial of the unchanged flow at the new period was judged at placement, with estimated wires and ideal clocks, and then routed. At placement it met setup with 27.9 ps in every class, where release 1.3's placement timed at the new period failed by 86.9 ps. Routed and extracted by sign-off, it met setup at SS with 22.6 ps and hold at FF with 8.6 ps, and no memory input or enable, ingress, bridge, broadcast or scan path came within 50 ps of failing.
 
-.. list-table:: Fixes by class
+.. list-table:: Fixes by class, worst slack in ps
    :header-rows: 1
 
    * - class
      - fix
-     - gain expected at placement, ps
+     - release 1.3, placement
+     - trial, placement
+     - release 1.3, routed
+     - trial, routed
    * - select tree and select registers
      - synthesis and repair at 1.136 ns
-     - from -75.7 to +34.4
+     - -75.7
+     - +34.4
+     - -69.7
+     - +22.6
    * - neighbour update
      - synthesis and repair at 1.136 ns
-     - from -79.0 to +40.9
+     - -79.0
+     - +40.9
+     - -55.2
+     - +38.4
    * - pair and table reads
      - synthesis and repair at 1.136 ns
-     - from -86.9 to +34.6
+     - -86.9
+     - +34.6
+     - -68.2
+     - above +50
    * - distance lanes
      - synthesis and repair at 1.136 ns
-     - from -82.1 to +27.9
+     - -82.1
+     - +27.9
+     - -80.4
+     - +27.5
    * - memory enables and read data
      - synthesis and repair at 1.136 ns, memory clock latency kept
-     - from -29.7 to above +60
+     - -29.7
+     - above +60
+     - -34.8
+     - above +50
    * - ingress
      - synthesis and repair at 1.136 ns
-     - passing at placement in both, above +60 after
+     - above 0
+     - above +60
+     - -30.8
+     - above +50
    * - jet egress
      - synthesis and repair at 1.136 ns
-     - from -71.1 to +58.3
+     - -71.1
+     - +58.3
+     - -58.8
+     - +36.3
+   * - other units (median unit)
+     - synthesis and repair at 1.136 ns
+     - -1.6
+     - above +60
+     - above 0
+     - above +50
 
-RTL fixes that keep the cycle count were weighed against this and not taken, because no path report after synthesis at the new period calls for them, and the RTL is frozen. Moving the sum of squares into the lane's first stage would take a 21-bit carry-propagate adder, about 100 ps, off the lane's product stage. Keeping each entry's select key, the lesser of its neighbour and beam distances, in a register would take a 16-bit comparison off the select tree's first stage, and would put it on the neighbour update instead. A third multiplier stage in the subtraction unit would move every jet by one cycle and raise the bound to 1,050 cycles, with nothing to spare. A pipeline stage in the lanes or the loop adds a cycle to each merge step, and 23 cycles a step give 1,064 cycles, over the bound. No macro moves, because no class's worst path spends more than 17 ps in wires. The clock tree keeps its structure, since skew costs each worst path at most 39 ps and the worst lane path 11 ps.
+RTL fixes that keep the cycle count were weighed against this and not taken, because no path report after synthesis at the new period calls for them, and the RTL is frozen. Moving the sum of squares into the lane's first stage would take a 21-bit carry-propagate adder, about 100 ps, off the lane's product stage, but only from paths that pass through it, such as the placement's worst lane path from ``eta_square_q``. The routed worst lane path starts at ``scale_q`` and enters the multiplier at a partial product, so it would not gain. Keeping each entry's select key, the lesser of its neighbour and beam distances, in a register would take a 16-bit comparison off the select tree's first stage and put it on the neighbour update instead. A third multiplier stage in the subtraction unit would move every jet by one cycle and raise the worst case to 1,050 cycles, with nothing to spare. A pipeline stage in the lanes or the loop adds a cycle to each merge step, and 23 cycles a step give 1,064 cycles, over the bound. No macro moves, because no class's worst path spends more than 17 ps in wires at routing, apart from the ingress path's 31 ps, which lie between the port and the ingress registers, away from the macros. The clock tree keeps its structure, since skew costs each worst register path at most 39 ps and the worst lane path 11 ps, and the ingress path's 52 ps come from the port budget's reference rather than from the tree.
 
-Two other figures depend on the period. The bridge's bound from ``hclk`` to ``clk`` and back is one core period, 1.136 ns. When ``rst_n`` is short enough for the core to perform an interrupted access after its reset (Reset), the acknowledgement ends within six ``clk`` periods, 6.8 ns, while the bridge's acknowledge synchronizer first samples two ``hclk`` periods, 10 ns, after the request edge, so 2.8 ``clk`` periods are left to spare in place of 2.
+Two other figures depend on the period. The bridge's bound from ``hclk`` to ``clk`` and back is one core period, 1.136 ns. When ``rst_n`` is short enough for the core to perform an interrupted access after its reset (Reset), the acknowledgement ends within six ``clk`` periods, 6.8 ns, while the bridge's acknowledge synchronizer first samples two ``hclk`` periods, 10 ns, after the request edge, so 2.8 ``clk`` periods are left to spare in place of 2. This margin is computed and not simulated, since the testbench runs at 1.25 ns.
+
+The hand-off views are written at the new period. Their Liberty check compares each model's setup and clock-to-output figures at the stream ports with the block's own timing, and is one of the project's open items (doc/integration.rst, Known limits).
 
 Test
 ----

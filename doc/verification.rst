@@ -164,3 +164,17 @@ Misses
 ~~~~~~
 
 ``tb/pending`` lists each run that fails on the current RTL, under the key ``charoite:bench:test=NAME``, with the failing case. It is empty when every run passes.
+
+Release 1.4 closes the block at a ``clk`` period of 1.136 ns, while the testbench keeps its ``clk`` at 1.25 ns, the period for which its runs were written. Run at 1.136 ns (``+period_ns=1.136``), ten of the twelve runs pass and two fail, on release 1.3's RTL exactly as on release 1.4's, which is the same RTL.
+
+.. list-table:: Runs at 1.136 ns
+   :header-rows: 1
+
+   * - run
+     - first failure
+   * - ``reset_short``
+     - in the packet of lone jets after a short core reset, at 29,942 ns: the jet of event 50 carries two constituents and twice the candidate's pT (``0030f08183300061e`` against ``0030f04183300030f``), and so do events 52, 54, 62 and 66
+   * - ``calibration``
+     - at 35,427 ns, event 48: the event's jets leave one place later than expected, with an extra jet ahead of them
+
+Whether the cause lies in the runs' timing against ``hclk``, whose edges no longer keep one phase to ``clk``, or in the design at the new ratio of the two clocks was not traced. The port comparison with release 1.3 therefore runs at 1.25 ns, and the margin of a short core reset against the bridge's acknowledgement at 1.136 ns (Charoite-JPS specification, Timing at 880 MHz) is computed and not simulated.
