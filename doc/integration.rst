@@ -3,13 +3,16 @@ Charoite-JPS integration
 
 Charoite-JPS is delivered to the chip as a hardened block of one flat level, top cell ``charoite``, in ASAP7. The chip
 carries 54 engines side by side, which take bunch crossings in turn and pass the regionizer's 640-bit candidate
-broadcast from one to the next. The function behind the ports is in the interface description (Charoite-JPS interface) and the
+broadcast from one to the next. Release 1.4 is a speed grade at 880 MHz: a bunch crossing is then 22 cycles of
+``clk``, and a chip of 49 engines gives each one 1,078 cycles for a region-event, above the block's bound of 1,050,
+so the chip carries 49 engines in place of 54. The function behind the ports is in the interface description (Charoite-JPS interface) and the
 specification (Charoite-JPS specification).
 
 The block has two revisions in one outline, the base and the final revision with jet calibration, and the final
-revision has four releases: 1.0, 1.1, which adds the SATURATED register by a functional ECO, 1.2, which mends
-the bridge's behaviour in a fabric reset by a metal-only ECO, and 1.3, which gates the memory clocks to save power
-and is laid out anew from its RTL in the same floorplan (Revisions, below).
+revision has five releases: 1.0, 1.1, which adds the SATURATED register by a functional ECO, 1.2, which mends
+the bridge's behaviour in a fabric reset by a metal-only ECO, 1.3, which gates the memory clocks to save power
+and is laid out anew from its RTL in the same floorplan, and 1.4, release 1.3's RTL closed at 880 MHz in the same
+floorplan (Revisions, below).
 Figures of the final revision come from release 1.0's sign-off run 5 on commit 6ff373e (``SIGNOFF PASS``) and the own
 checks on that layout. Releases 1.1 and 1.2 keep release 1.0's ports, pins and clock tree, and their figures are
 given under Revisions where they differ. Figures of the base come from its hand-off set and the sign-off report of that set's layout
@@ -155,29 +158,29 @@ Clocks
      - pin
      - functional mode
      - shift mode
-     - mean arrival at the registers, SS, TT and FF, final (base)
+     - mean arrival at the registers, SS, TT and FF, release 1.4 (final revision, base)
    * - core
      - ``clk``
-     - 1.25 ns (800 MHz)
+     - 1.136 ns (880 MHz) from release 1.4, 1.25 ns (800 MHz) before
      - 10 ns
-     - 302, 224, 181 ps (287, 213, 172 ps)
+     - 297, 221, 179 ps (302, 224, 181 ps; 287, 213, 172 ps)
    * - fabric
      - ``hclk``
      - 5.0 ns (200 MHz)
      - 10 ns
-     - 139, 100, 79 ps (149, 107, 84 ps)
+     - 143, 104, 83 ps (139, 100, 79 ps; 149, 107, 84 ps)
 
 The two clocks are asynchronous in functional mode. They meet only in the AHB bridge, where request and
 acknowledge each cross through a two-flop synchronizer and address and data are held stable around them. The SDC
-bounds every path between the clocks by one period of the receiving clock with ``set_max_delay
--ignore_clock_latency`` and removes hold between them. In shift mode both clocks come from the tester in phase and
+bounds every path between the clocks, in both directions, by one core period (1.136 ns from release 1.4) with
+``set_max_delay -ignore_clock_latency`` and removes hold between them. In shift mode both clocks come from the tester in phase and
 are timed together.
 
 The block's clock trees start at the pins, and the figures above are their mean insertion to the registers. The
 port budgets below count from that mean arrival, and the timing models include the tree in every arc, so the
 chip balances its own tree to the block's ``clk`` pin. The skew of ``clk`` over the block's registers at SS is
-30.9 ps in the final revision (25.9 ps in the base), and the registers on port paths lie within 13.4 ps of the mean
-(13.2 ps).
+30.9 ps in the final revision (25.9 ps in the base, 27.3 ps in release 1.4), and the registers on port paths lie
+within 13.4 ps of the mean (13.2 ps, and 10.7 ps in release 1.4).
 
 Resets
 ------
@@ -256,8 +259,8 @@ met inside the block. Every input is assumed to be driven by ``BUFx2_ASAP7_75t_L
      - fabric
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - ``clk``
-     - 500 ps
-     - 500 ps
+     - 454 ps (500 ps before release 1.4)
+     - 454 ps (500 ps before release 1.4)
      - 5 fF
      - tester (40% of the core period, functional mode)
 
@@ -391,10 +394,22 @@ clocked 19 to 25 ps after the registers' mean at SS, in place of within 9 ps, wh
 and the views include. The spare cell groups are placed again, with one bridge spare flop on ``hclk``. The record is
 runs/power_release_1.3.rst.
 
+Release 1.4 is release 1.3's RTL closed at a ``clk`` period of 1.136 ns, 880 MHz at SS, in the same frozen
+floorplan, with every port budget kept in nanoseconds (Charoite-JPS specification, Timing at 880 MHz). At 880 MHz a
+bunch crossing is 22 cycles, so a chip of 49 engines gives each one 1,078 cycles for a region-event, above the bound
+of 1,050, and the chip carries 49 engines in place of 54 (48 is the least count that meets the bound). Its ports,
+pins, pin order, outline and macro places are those of every earlier release, and its LEF abstract is byte for byte
+release 1.3's, while its cells, clock tree, wiring and timing models are new, so a chip that takes release 1.4 must
+take all of its views and time its side of every port at 1.136 ns. The scan ports' budget is 454 ps, 40% of the
+new period. Its sign-off run 9 gave setup +22.6 ps at SS and hold +8.6 ps at FF, and 32.9 mW on the workload at
+880 MHz. The block's clock trees are shallower than release 1.3's (mean insertion 297 ps at SS in place of 323 ps),
+and the memories are clocked 17 to 28 ps after the registers' mean at SS. The record is
+runs/speed_release_1.4.rst.
+
 Each revision is rebuilt from a clone of main by its name in the list, in ``build/revisions/NAME/``, with ``make
 revision-build REVISION_NAME=v1.2`` for release 1.2 (which builds releases 1.1 and 1.0 under it) and ``make
 base-build`` for the base, and ``revision-signoff`` or ``base-signoff`` signs off that build. A clone of main itself
-builds release 1.3. ``make tags`` writes the list's annotated tags into a
+builds release 1.4, and ``make revision-build REVISION_NAME=v1.3`` builds release 1.3. ``make tags`` writes the list's annotated tags into a
 clone, and fails where a tag of the same name points at another commit.
 
 Known limits
@@ -417,5 +432,7 @@ Known limits
   corner), and the base's up to 11.4 ps at SS, 7.3 ps at TT and 5.4 ps at FF. The timer that writes the models takes
   the falling delay of an ``AO32x1`` input for its rising output, which the sign-off timer does not, so the models
   are pessimistic there. Release 1.3's models ask up to 13.3 ps more at SS, 8.6 ps at TT and 6.3 ps at FF (34, 34
-  and 33 of 352 figures), all on the same setup figures; the cause was not traced again on its new ingress paths. Every other clock-to-output and setup figure of the stream ports agrees within 2 ps or 1%
+  and 33 of 352 figures), all on the same setup figures; the cause was not traced again on its new ingress paths.
+  Release 1.4's models differ from its timing in one figure: setup of falling ``s_cand_tvalid`` at SS, 3.4 ps more,
+  which lies in the model writer's cell delays on that one path (runs/speed_release_1.4.rst). Every other clock-to-output and setup figure of the stream ports agrees within 2 ps or 1%
   (``make check-liberty``).

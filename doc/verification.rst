@@ -165,7 +165,7 @@ Misses
 
 ``tb/pending`` lists each run that fails on the current RTL, under the key ``charoite:bench:test=NAME``, with the failing case. It is empty when every run passes.
 
-Release 1.4 closes the block at a ``clk`` period of 1.136 ns, while the testbench keeps its ``clk`` at 1.25 ns, the period for which its runs were written. Run at 1.136 ns (``+period_ns=1.136``), ten of the twelve runs pass and two fail, on release 1.3's RTL exactly as on release 1.4's, which is the same RTL.
+Release 1.4 closes the block at a ``clk`` period of 1.136 ns, while the testbench keeps its ``clk`` at 1.25 ns, the period for which its runs were written. Sign-off's power check runs ``workload`` at 1.136 ns on the routed netlist, where it passes. Run at 1.136 ns (``+period_ns=1.136``) on the RTL, ten of the twelve runs pass and two fail, on release 1.3's RTL exactly as on release 1.4's, which is the same RTL.
 
 .. list-table:: Runs at 1.136 ns
    :header-rows: 1

@@ -223,3 +223,35 @@ slow corner with ideal clocks until the clock tree is built.
      - 0
      - 0
      - 13,310
+   * - speed_release_1.4
+     - release 1.3's routed layout timed at 1.136 ns with its own parasitics, 354 failing setup endpoints sorted by class
+     - -80.4
+     - -11,780
+     - 8.3
+     - 0
+     - 0
+     - 13,310
+   * - speed_release_1.4
+     - trial of the unchanged flow at 1.136 ns, to routing, timed by sign-off's slack, clocks, electrical and sdc checks
+     - 22.6
+     - 0
+     - 8.6
+     - 0
+     - 0
+     - 13,331
+   * - speed_release_1.4
+     - first attempt of sign-off run 9 from a clean clone of 060121a, FAIL on power, ir and goals: the power workload ran at 1.25 ns
+     - 22.6
+     - 0
+     - 8.6
+     - 0
+     - 0
+     - 13,331
+   * - speed_release_1.4
+     - sign-off run 9 PASS of release 1.4 from a clean clone of 2af7770 at 1.136 ns, own checks, hand-off set, power 32.9 mW
+     - 22.6
+     - 0
+     - 8.6
+     - 0
+     - 0
+     - 13,331

@@ -4,10 +4,15 @@ Charoite-JPS is the anti-kt jet clustering and pileup subtraction engine of a Le
 takes a region-event of up to 32 particle candidates on a 64-bit AXI4-Stream, clusters them into anti-kt jets with
 winner-take-all recombination, subtracts the event's pileup density times each jet's area, and streams the jets to
 the sorter. It also carries the regionizer's 640-bit candidate broadcast across the block in exactly two cycles, and
-is configured over a 32-bit AHB-Lite port. The block is built in ASAP7 for 800 MHz at the slow corner, with four
-distance lanes and eleven SRAM macros.
+is configured over a 32-bit AHB-Lite port. The block is built in ASAP7 for 880 MHz at the slow corner (800 MHz up to
+release 1.3), with four distance lanes and eleven SRAM macros.
 
-This branch holds release 1.3: release 1.2's function, with the same values on every output port in every cycle,
+This branch holds release 1.4: release 1.3's RTL closed at 880 MHz (1.136 ns) in the same floorplan, so that a
+bunch crossing is 22 cycles and the chip carries 49 engines in place of 54. Synthesis and every repair of the flow
+take their goal from the constraints' period, and at 1.136 ns they close the 354 endpoints that release 1.3's
+layout fails there, with no change to the RTL, floorplan, macros or clock tree
+([runs/speed_release_1.4.rst](runs/speed_release_1.4.rst)). Release 1.4 is commit 2af7770, the named revision
+`v1.4`. Release 1.3 had release 1.2's function, with the same values on every output port in every cycle,
 at 32.6 mW on the workload in place of 75.5 mW. Each of the 21 memory clock pins has a clock gate of its own,
 enabled by that port's own enable, because the pins drew 45.2 mW while the memories were used in under 6% of the
 cycles ([runs/power_release_1.2.rst](runs/power_release_1.2.rst)). Release 1.3 is laid out in full from its RTL in
@@ -23,9 +28,9 @@ revision is the named revision `charoite-base` (commit 2378213). The final revis
 constituent count and a leading-constituent pT in every jet, and sixteen eta-binned response factors that scale the
 subtracted pT. It keeps the base's outline, pins and macro places.
 
-![Routed layout of release 1.3](doc/layout.png)
+![Routed layout of release 1.4](doc/layout.png)
 
-The routed release 1.3: the broadcast band along the south edge, the candidate store and table on the west, the
+The routed release 1.4: the broadcast band along the south edge, the candidate store and table on the west, the
 matrix banks either side of the merge core, jets leaving on the north edge.
 
 ## Targets and results
@@ -34,28 +39,29 @@ The base's figures are from sign-off run 4 on a clean checkout of commit 65cfc8c
 (commit 2378213); the final revision's (release 1.0) are from sign-off run 5 on a clean checkout of commit 6ff373e;
 release 1.1's are from sign-off run 6, `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 439ec48,
 release 1.2's from sign-off run 7, the same command on a clean clone of commit 6be8a0f, and release 1.3's from
-sign-off run 8, the same command on a clean clone of commit c954b6b.
+sign-off run 8, the same command on a clean clone of commit c954b6b, and release 1.4's from sign-off run 9, the
+same command on a clean clone of commit 2af7770.
 Each ran `signoff run signoff/charoite.toml -j 8 --record`, followed by the own checks on the same layout. Memory
 timing and power rest on typical-only macro views and are estimates.
 
-| target | specification | base, run 4 | release 1.0, run 5 | release 1.1, run 6 | release 1.2, run 7 | release 1.3, run 8 |
-|---|---|---|---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 1.25 ns, slack at least 0 | +26.6 ps | +28.2 ps | +28.2 ps | +28.2 ps | +33.6 ps |
-| hold at FF | slack at least 0 | +6.4 ps | +7.7 ps | +4.8 ps | +4.8 ps | +8.3 ps |
-| scan shift mode, 100 MHz | met | setup +4.86 ns at SS | setup +4.88 ns at SS | setup +4.88 ns at SS | setup +4.88 ns at SS | setup +4.86 ns at SS |
-| uncertainty | 38 ps setup, 8 ps hold | in both modes' SDC (sdc check) | in both modes' SDC (sdc check) | in both modes' SDC (sdc check) | in both modes' SDC (sdc check) | in both modes' SDC (sdc check) |
-| clustering time | at most 1,050 cycles | 720 in the workload, 1,047 by the bound | 722 in the workload, 1,049 by the bound | 722 in the workload, 1,049 by the bound | 722 in the workload, 1,049 by the bound | 722 in the workload, 1,049 by the bound |
-| broadcast latency | exactly two cycles | held under random data (bench) | held under random data (bench) | held under random data (bench) | held under random data (bench) | held under random data (bench) |
-| SLVT share | at most 28% of cells | 6.8% (own check) | 5.9% (own check) | 5.9% (own check) | 5.9% (own check) | 7.7% (own check) |
-| static IR drop | at most 2% per rail | 0.91% VDD, 0.73% VSS | 1.01% VDD, 0.73% VSS | 1.01% VDD, 0.73% VSS | 1.01% VDD, 0.73% VSS | 0.61% VDD, 0.46% VSS |
-| outline | 1.5:1, fixed for 50% with the final drop | 199.746 by 133.920 um, 47.3% after routing | same outline, pins and macros (frozen table), 50.9% after routing | release 1.0's cells, pins and clock tree kept (frozen table), 51.2% after routing | release 1.1's cells, fill, pins and clock tree kept, base layers unchanged (frozen table), 51.2% after routing | base outline, pins and macros (frozen table), 51.1% after routing |
-| signal layers | M1 to M7, power on M8 and M9 | held (own check) | held (own check) | held (own check) | held (own check) | held (own check) |
-| scan | eight chains, balanced within 10% | 1,578 or 1,579 flops a chain | 1,745 or 1,746 flops a chain | 1,745 to 1,777 flops a chain | 1,745 to 1,777 flops a chain | 1,749 or 1,750 flops a chain |
-| DRC, LVS | no class beyond a stock block's | 0 DRC and router violations, LVS clean | 0 DRC and router violations, LVS clean | 0 DRC and router violations, LVS clean | 0 DRC and router violations, LVS clean | 0 DRC and router violations, LVS clean |
-| mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 |
-| coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
-| placed cells | about 50,000 | 58,409 after routing, 48,971 from synthesis | 64,305 after routing, 53,126 from synthesis | 65,044 after routing (405 of them spares), 53,067 from synthesis | 65,044 after routing (404 of them unused spares), 53,051 from synthesis | 64,175 after routing (405 of them spares), 53,342 from synthesis |
-| power on the workload at TT | reported; at most 64.0 mW from release 1.3 | 75.6 mW | 75.5 mW | 75.5 mW | 75.5 mW | 32.6 mW |
+| target | specification | base, run 4 | release 1.0, run 5 | release 1.1, run 6 | release 1.2, run 7 | release 1.3, run 8 | release 1.4, run 9 |
+|---|---|---|---|---|---|---|---|
+| core clock, setup at SS (0.63 V, 100 C) | 1.25 ns, 1.136 ns from release 1.4, slack at least 0 | +26.6 ps | +28.2 ps | +28.2 ps | +28.2 ps | +33.6 ps | +22.6 ps at 1.136 ns (880 MHz) |
+| hold at FF | slack at least 0 | +6.4 ps | +7.7 ps | +4.8 ps | +4.8 ps | +8.3 ps | +8.6 ps |
+| scan shift mode, 100 MHz | met | setup +4.86 ns at SS | setup +4.88 ns at SS | setup +4.88 ns at SS | setup +4.88 ns at SS | setup +4.86 ns at SS | setup +4.88 ns at SS |
+| uncertainty | 38 ps setup, 8 ps hold | in both modes' SDC (sdc check) | in both modes' SDC (sdc check) | in both modes' SDC (sdc check) | in both modes' SDC (sdc check) | in both modes' SDC (sdc check) | in both modes' SDC (sdc check) |
+| clustering time | at most 1,050 cycles | 720 in the workload, 1,047 by the bound | 722 in the workload, 1,049 by the bound | 722 in the workload, 1,049 by the bound | 722 in the workload, 1,049 by the bound | 722 in the workload, 1,049 by the bound | 722 in the workload, 1,049 by the bound |
+| broadcast latency | exactly two cycles | held under random data (bench) | held under random data (bench) | held under random data (bench) | held under random data (bench) | held under random data (bench) | held under random data (bench) |
+| SLVT share | at most 28% of cells | 6.8% (own check) | 5.9% (own check) | 5.9% (own check) | 5.9% (own check) | 7.7% (own check) | 8.0% (own check) |
+| static IR drop | at most 2% per rail | 0.91% VDD, 0.73% VSS | 1.01% VDD, 0.73% VSS | 1.01% VDD, 0.73% VSS | 1.01% VDD, 0.73% VSS | 0.61% VDD, 0.46% VSS | 0.54% VDD, 0.32% VSS |
+| outline | 1.5:1, fixed for 50% with the final drop | 199.746 by 133.920 um, 47.3% after routing | same outline, pins and macros (frozen table), 50.9% after routing | release 1.0's cells, pins and clock tree kept (frozen table), 51.2% after routing | release 1.1's cells, fill, pins and clock tree kept, base layers unchanged (frozen table), 51.2% after routing | base outline, pins and macros (frozen table), 51.1% after routing | base outline, pins and macros (frozen table), 51.2% after routing |
+| signal layers | M1 to M7, power on M8 and M9 | held (own check) | held (own check) | held (own check) | held (own check) | held (own check) | held (own check) |
+| scan | eight chains, balanced within 10% | 1,578 or 1,579 flops a chain | 1,745 or 1,746 flops a chain | 1,745 to 1,777 flops a chain | 1,745 to 1,777 flops a chain | 1,749 or 1,750 flops a chain | 1,749 or 1,750 flops a chain |
+| DRC, LVS | no class beyond a stock block's | 0 DRC and router violations, LVS clean | 0 DRC and router violations, LVS clean | 0 DRC and router violations, LVS clean | 0 DRC and router violations, LVS clean | 0 DRC and router violations, LVS clean | 0 DRC and router violations, LVS clean |
+| mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 |
+| coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100% of lines, 99.1% of branches | 100% of lines, 99.1% of branches |
+| placed cells | about 50,000 | 58,409 after routing, 48,971 from synthesis | 64,305 after routing, 53,126 from synthesis | 65,044 after routing (405 of them spares), 53,067 from synthesis | 65,044 after routing (404 of them unused spares), 53,051 from synthesis | 64,175 after routing (405 of them spares), 53,342 from synthesis | 65,841 after routing (405 of them spares), 55,181 from synthesis |
+| power on the workload at TT | reported; at most 64.0 mW from release 1.3 | 75.6 mW | 75.5 mW | 75.5 mW | 75.5 mW | 32.6 mW | 32.9 mW at 880 MHz |
 
 ## Status
 
@@ -72,23 +78,29 @@ the shift through all eight chains, and in run 7 the counter wrap and the per-la
 GDS). Run 8 on release 1.3 ended with `SIGNOFF PASS charoite: 30 passed`, its goals check holding the power to
 64.0 mW (32.6 mW measured), its frozen table holding the base's ports, pins, pin order, outline and macro places, and
 its own checks adding the comparison of every output port with release 1.2's at every clock edge of the twelve
-testbench runs. `signoff/pending` holds one row of the project's own, for the Liberty check of the hand-off views,
+testbench runs. Run 9 on release 1.4 ended with `SIGNOFF PASS charoite: 30 passed` at 1.136 ns, its goals check
+holding the period to 1.136 ns and the power to 64.0 mW (32.9 mW measured at 880 MHz), its frozen table holding the
+base's ports, pins, pin order, outline and macro places, and its own checks comparing every output port with
+release 1.3's. `signoff/pending` holds one row of the project's own, for the Liberty check of the hand-off views,
 which fails (below). The records are
 [runs/base_tag.rst](runs/base_tag.rst), [runs/final_drop_closure.rst](runs/final_drop_closure.rst),
 [runs/eco_release_1.1.rst](runs/eco_release_1.1.rst), [runs/eco_release_1.2.rst](runs/eco_release_1.2.rst),
-[runs/power_release_1.3.rst](runs/power_release_1.3.rst) and [runs/named_revisions.rst](runs/named_revisions.rst),
-and `runs/signoff.csv` holds release 1.3's figures.
+[runs/power_release_1.3.rst](runs/power_release_1.3.rst), [runs/speed_release_1.4.rst](runs/speed_release_1.4.rst) and
+[runs/named_revisions.rst](runs/named_revisions.rst), and `runs/signoff.csv` holds release 1.4's figures.
 
-Open: `make check-liberty` fails, because the Liberty models ask more setup of rising candidate data than the
-block's own timing, up to 13.3 ps at SS in release 1.3 and 5.9 ps in release 1.2 (the layout tool's model writer;
-doc/integration.rst, Known limits). Release 1.3's power, like every earlier figure of the memories, rests on their
+Open: `make check-liberty` fails, because the Liberty models ask more setup of candidate data than the block's own
+timing: in release 1.4 one figure, 3.4 ps at SS on falling `s_cand_tvalid`, in release 1.3 up to 13.3 ps and in
+release 1.2 5.9 ps (the layout tool's model writer; doc/integration.rst, Known limits). The testbench keeps its
+clock at 1.25 ns, because two of its twelve runs fail at 1.136 ns on release 1.3's RTL as on release 1.4's, with the
+cause not traced (doc/verification.rst, Misses); sign-off's power workload runs at 1.136 ns and passes. Release 1.4's
+and release 1.3's power, like every earlier figure of the memories, rests on their
 typical-only views and is an estimate. Release 1.2
 closes the finding that the review of release 1.1 left open (SR11-3 in doc/design_review.rst). Within 0.5 ns of a
 request edge a fabric reset still lets the write be performed or not, whole, and a master that changes `hwdata` as
 `hresetn` falls can have it performed with that data (SR12-1); the window's delays come from the layout tool's
 timing of the reset synchronizer's asynchronous set. The base revision and releases 1.0 and 1.1 keep the older
 behaviour. Listed as limits rather than failures: the memories' typical-only views, the compare points of the
-routed netlist that rest on random simulation (217 of 44,241 in releases 1.1 and 1.2, 215 of 44,262 in release 1.3), the DRC deck's draw of
+routed netlist that rest on random simulation (217 of 44,241 in releases 1.1 and 1.2, 215 of 44,262 in release 1.3, 218 of 44,262 in release 1.4), the DRC deck's draw of
 windows, three mutants that change no port (doc/verification.rst), and the counters' wrap at 2^32, which traffic never reaches, so that `make counter-wrap` runs it from a testbench top that
 loads the counters through the RTL's hierarchy, outside sign-off's bench.
 
@@ -96,7 +108,7 @@ loads the counters through the RTL's hierarchy, outside sign-off's bench.
 
 The flow needs the installed `signoff` command, which is the project's sign-off, and the synthesis, layout,
 simulation and equivalence tools listed in [tools/README.rst](tools/README.rst), with the ASAP7 platform under
-`$FLOW_HOME`. Build products go to `build/`. The checkout builds release 1.3 from its RTL through every stage, from
+`$FLOW_HOME`. Build products go to `build/`. The checkout builds release 1.4 from its RTL through every stage, from
 synthesis and the base floorplan to routing, a repair round on the routed wires where timing still fails, fill, GDS
 and the views; CI runs the same flow to placement. Releases 1.2 and 1.1 were ECOs on the release before them, and
 their patches and ECO scripts stand at their own commits, where their make applies them: `make revision-build
@@ -121,7 +133,8 @@ the list, and the checkout's own set is named by its short hash when the checkou
 | `make base-build base-signoff` | the same for the base revision, `charoite-base` |
 | `make handoff` | the hand-off sets of the checkout and of the base (`BASE_REVISION`, default `charoite-base`) in `build/handoff/`, each with its sign-off verdict and a manifest; run after `make signoff` and `make base-signoff` |
 | `make tags` | the annotated tags of the named revisions, made where missing, with a failure for one that points elsewhere |
-| `make check-ports` | every testbench run on release 1.2's RTL, from its listed commit, and on this RTL, with every output port compared at every edge of `clk` and `hclk` (an own check; `check-ports-bad` runs it on a copy whose matrix read gate is enabled one cycle late) |
+| `make check-ports` | every testbench run on release 1.3's RTL, from its listed commit, and on this RTL, with every output port compared at every edge of `clk` and `hclk` (an own check; `check-ports-bad` runs it on a copy whose matrix read gate is enabled one cycle late) |
+| `make speed-classes` | setup at SS and hold at FF of the routed layout at the constraints' period, with a sign-off run's parasitics, sorted by path class with each class's worst path split into cells, wires and clock skew (`SPEED_BELOW` widens it to near paths) |
 | `make power-breakdown POWER_SIGNOFF=DIR POWER_BEFORE=DIR` | power by unit, memory, clock tree and clock gate from a sign-off folder, beside an earlier one |
 | `make counter-wrap` | the counters' wrap at 2^32, from the testbench top that loads them through the RTL (an own check) |
 | `make handoff-checks` | the Liberty models and the abstract's pins held to the routed layout |
