@@ -234,7 +234,10 @@ Figures against release 1.3
      - 0, 0, clean
 
 Power rose by 0.3 mW although the clock is 10% faster, because the fixed memory allowance (14.6 mW) does not scale
-and the new clock tree is shallower and draws 0.8 mW less. The workload runs at the signed-off period with its
+and the new clock tree draws 0.8 mW less. Its ``clk`` tree has 385 ungated buffers in place of 615 and 398 buffers
+behind gates in place of 769, and its ungated buffers draw 3.94 mW in place of 4.69 mW. The breakdown beside release
+1.3's is in runs/speed_release_1.4_power.rst, written by ``scripts/power_breakdown.py`` from both runs' sign-off
+folders (``--before`` run 8's, with the names of the two runs). The workload runs at the signed-off period with its
 events 1,080 cycles apart, as the locked testbench sends them. The memory part of every power figure rests on
 typical-only views and is an estimate.
 
