@@ -294,8 +294,13 @@ Rebuilds and hand-off
 ---------------------
 
 ``make revision-build REVISION_NAME=v1.3`` rebuilt release 1.3 by its name in 6 min 7 s, and its final DEF's digest
-equals run 8's. The hand-off set, release 1.2 with its ECO chain and the base were rebuilt in run 9's clone
-(below).
+equals run 8's. In run 9's clone, ``make handoff`` wrote ``build/handoff/2af7770`` (``verdict: SIGNOFF PASS
+charoite``, 261 MB, 11 files) and, building the base by its name on the way, the base's set, and then exited 1 as
+designed, because that clone ran no base sign-off. ``make revision-build REVISION_NAME=v1.2`` then rebuilt release
+1.2 with its ECO chain (1.1 and 1.0 under it) in 9 min 55 s, to a final DEF with the same digest as the working
+copy's earlier rebuild (``64e6fe2b...``). Release 1.4's LEF abstract is byte for byte release 1.3's, and
+``make check-lef-pins`` passes (1,523 pins, 0 differences). ``make check-liberty`` in the clone gave the figures
+above.
 
 Open
 ----
