@@ -320,7 +320,7 @@ The section Timing at 880 MHz of the specification was reviewed from the require
    * - R14-2
      - The design description set ``clk`` to 1.25 ns, so the testbench, gate-level runs and port comparison ran at 800 MHz, and the short-reset margin at the new clock ratio was checked only by arithmetic.
      - medium
-     - ``clk``'s target in the design description is 1.136 ns. Run at 1.136 ns, two of the testbench's twelve runs fail on release 1.3's RTL and release 1.4's alike, so the testbench keeps 1.25 ns and the miss is listed (Verification, Misses). Open.
+     - ``clk``'s target in the design description is 1.136 ns. Run at 1.136 ns, two of the testbench's twelve runs fail on release 1.3's RTL and release 1.4's alike, because the testbench's candidate source then drives a first beat inside its own sampling window and sends it twice. The locked testbench keeps 1.25 ns, and the short-reset margin at 1.136 ns stays computed and not simulated (Verification, Misses).
      - ``signoff run --only design,bench,gatesim`` with the period at 1.136 ns (release 1.4's run record)
    * - R14-3
      - The ranges of wire and clock cost quoted for every class left out the ingress path (31.1 ps of wire, 51.7 ps of skew), on which the macro and clock-tree decisions rested.

@@ -177,4 +177,15 @@ Release 1.4 closes the block at a ``clk`` period of 1.136 ns, while the testbenc
    * - ``calibration``
      - at 35,427 ns, event 48: the event's jets leave one place later than expected, with an extra jet ahead of them
 
-Whether the cause lies in the runs' timing against ``hclk``, whose edges no longer keep one phase to ``clk``, or in the design at the new ratio of the two clocks was not traced. The port comparison with release 1.3 therefore runs at 1.25 ns, and the margin of a short core reset against the bridge's acknowledgement at 1.136 ns (Charoite-JPS specification, Timing at 880 MHz) is computed and not simulated.
+Both were traced on the ports, from a trace of the testbench top at 1.136 ns. In each, the event before the first
+error starts from a point that the runs time on ``hclk``, and the candidate source drives its first beat 43 ps
+(``reset_short``, event 50, at 29,701.245 ns) or 47 ps (``calibration``, event 48, at 35,056.345 ns) before a
+rising edge of ``clk``. That is after the source's own sample of ``s_cand_tready``, 50 ps before the edge, so the
+source does not see the design take the beat at that edge and presents it again at the next, and the design takes
+the first candidate twice, as the stream's rules require. The duplicate candidate then merges with itself (two
+constituents and twice the pT) or leaves as an extra jet. At 1.25 ns the ``hclk`` edges keep 0.8 ns after a ``clk``
+edge, so such a start lands 0.25 ns before the next edge and never inside the window. The failures are therefore
+the testbench's, at this clock ratio, and not the design's. The testbench is a locked copy and is not changed, so
+it keeps 1.25 ns, the port comparison with release 1.3 runs at 1.25 ns, and the margin of a short core reset
+against the bridge's acknowledgement at 1.136 ns (Charoite-JPS specification, Timing at 880 MHz) is computed and
+not simulated.

@@ -264,11 +264,22 @@ passed and two failed, on release 1.3's RTL exactly as on release 1.4's::
       jet 0: got 0ffff0819c2200000, expected 0ffff0c1e72200000 (bin 0, factor 0x000), differing in axis count
     FAIL ports: 2 of 12 runs differ between v1.3 and current   (both sides fail the same two runs)
 
-The ``reset_short`` failures are in its packet of lone jets after short core resets: a jet carries two
-constituents and twice the candidate's pT. The cause was not traced, so it is open whether the testbench's
-timing against ``hclk``, whose edges keep no fixed phase to ``clk`` at 1.136 ns, or the design at the new clock
-ratio is at fault (doc/verification.rst, Misses). The short-reset margin against the bridge's acknowledgement at
-the new ratio is therefore computed (2.8 ``clk`` periods to spare) and not simulated.
+Both were traced on the ports, with a copy of the testbench top built in a scratch folder with a trace of its top
+level. In ``reset_short`` the event that fails (event 50) starts at 29,701.245 ns, from a point timed on
+``hclk``, and the source drives its first beat 43 ps before the ``clk`` edge at 29,701.288 ns::
+
+    29701.245 sent_serial=50
+    29701.288 beat tdata=000000083300030f last=0
+    29702.424 beat tdata=000000083300030f last=0
+    29703.560 beat tdata=00000009ff3f01f9 last=0
+
+The source samples ``s_cand_tready`` 50 ps before each edge, before it drove the beat, so it holds the beat for a
+second edge, and the design takes candidate 0 twice, which then merges with itself. In ``calibration`` event 48
+starts at 35,056.345 ns and its first beat is taken at 35,056.392 ns and again at 35,057.528 ns, which gives the
+extra jet. At 1.25 ns the ``hclk`` edges keep 0.8 ns after a ``clk`` edge and such a start lands 0.25 ns before
+the next edge. The failures are a race of the locked testbench at the new clock ratio, not a fault of the design,
+so the testbench keeps 1.25 ns (doc/verification.rst, Misses). The short-reset margin against the bridge's
+acknowledgement at the new ratio is therefore computed (2.8 ``clk`` periods to spare) and not simulated.
 
 Liberty check
 -------------
@@ -305,7 +316,8 @@ above.
 Open
 ----
 
-- The two testbench runs that fail at 1.136 ns, with the cause not traced.
+- The locked testbench cannot run at 1.136 ns (a race in its candidate source at that clock ratio), so the
+  functional runs and the port comparison are at 1.25 ns and the short-reset margin at 880 MHz is not simulated.
 - ``make check-liberty`` fails on one figure at SS, by 3.37 ps, pessimistic.
 - Memory timing and power are estimates from typical-only views.
 - Margins are thinner than release 1.3's: +22.6 ps setup at SS, on the merge loop's recombination.

@@ -91,8 +91,9 @@ which fails (below). The records are
 Open: `make check-liberty` fails, because the Liberty models ask more setup of candidate data than the block's own
 timing: in release 1.4 one figure, 3.4 ps at SS on falling `s_cand_tvalid`, in release 1.3 up to 13.3 ps and in
 release 1.2 5.9 ps (the layout tool's model writer; doc/integration.rst, Known limits). The testbench keeps its
-clock at 1.25 ns, because two of its twelve runs fail at 1.136 ns on release 1.3's RTL as on release 1.4's, with the
-cause not traced (doc/verification.rst, Misses); sign-off's power workload runs at 1.136 ns and passes. Release 1.4's
+clock at 1.25 ns, because at 1.136 ns its candidate source can drive a first beat inside its own sampling window and
+send it twice, which fails two of its twelve runs on release 1.3's RTL as on release 1.4's (doc/verification.rst,
+Misses); sign-off's power workload runs at 1.136 ns and passes. Release 1.4's
 and release 1.3's power, like every earlier figure of the memories, rests on their
 typical-only views and is an estimate. Release 1.2
 closes the finding that the review of release 1.1 left open (SR11-3 in doc/design_review.rst). Within 0.5 ns of a
