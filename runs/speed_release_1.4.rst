@@ -311,7 +311,8 @@ designed, because that clone ran no base sign-off. ``make revision-build REVISIO
 1.2 with its ECO chain (1.1 and 1.0 under it) in 9 min 55 s, to a final DEF with the same digest as the working
 copy's earlier rebuild (``64e6fe2b...``). Release 1.4's LEF abstract is byte for byte release 1.3's, and
 ``make check-lef-pins`` passes (1,523 pins, 0 differences). ``make check-liberty`` in the clone gave the figures
-above.
+above. ``make tags`` made the tag ``v1.4`` in the working copy. ``.ci/run`` passed from a clean clone of 524261f with
+an empty ``HOME`` in 11 min 17 s; the later commits change only documents and records.
 
 Open
 ----
