@@ -710,7 +710,7 @@ RTL fixes that keep the cycle count were weighed against this and not taken, bec
 
 Two other figures depend on the period. The bridge's bound from ``hclk`` to ``clk`` and back is one core period, 1.136 ns. When ``rst_n`` is short enough for the core to perform an interrupted access after its reset (Reset), the acknowledgement ends within six ``clk`` periods, 6.8 ns, while the bridge's acknowledge synchronizer first samples two ``hclk`` periods, 10 ns, after the request edge, so 2.8 ``clk`` periods are left to spare in place of 2. This margin is computed and not simulated, since the testbench runs at 1.25 ns.
 
-The hand-off views are written at the new period. Their Liberty check compares each model's setup and clock-to-output figures at the stream ports with the block's own timing, and is one of the project's open items (doc/integration.rst, Known limits).
+The hand-off views are written at the new period. Their Liberty check compares each model's setup and clock-to-output figures at the stream ports with the block's own timing, and is one of the project's open items (Charoite-JPS integration, Known limits).
 
 Test
 ----

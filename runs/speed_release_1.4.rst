@@ -278,7 +278,7 @@ second edge, and the design takes candidate 0 twice, which then merges with itse
 starts at 35,056.345 ns and its first beat is taken at 35,056.392 ns and again at 35,057.528 ns, which gives the
 extra jet. At 1.25 ns the ``hclk`` edges keep 0.8 ns after a ``clk`` edge and such a start lands 0.25 ns before
 the next edge. The failures are a race of the locked testbench at the new clock ratio, not a fault of the design,
-so the testbench keeps 1.25 ns (doc/verification.rst, Misses). The short-reset margin against the bridge's
+so the testbench keeps 1.25 ns (Charoite-JPS verification, Misses). The short-reset margin against the bridge's
 acknowledgement at the new ratio is therefore computed (2.8 ``clk`` periods to spare) and not simulated.
 
 Liberty check
