@@ -251,7 +251,10 @@ either side of the merge core, jets leaving on the north edge.
 Function
 --------
 
-The RTL is release 1.3's, unchanged, so no RTL change needed a path report. The bound analysis of the
+The RTL is release 1.3's, unchanged, so no RTL change needed a path report, and the port comparison with release
+1.3 is cycle-exact at every port. On its bad input, the matrix read gate enabled one cycle late, it fails every run
+against release 1.3 (``FAIL ports: 12 of 12 runs differ between v1.3 and bad``, first at 9,445.625 ns on
+``m_jet_tdata``). The bound analysis of the
 specification's Cycle budget was run again with the unchanged pipeline: 26 + 160 + 857 + 6 = 1,049 cycles with four
 lanes, and the model's self-test, which asserts the loop's 857 cycles, passes (``make model-test``). The testbench
 runs at 1.25 ns, the period for which its runs were written. Run at 1.136 ns on the RTL
