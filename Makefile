@@ -17,13 +17,14 @@ bench:
 # every landing: the RTL checks, the flow through placement, equivalence, the early sign-off and the floorplan check
 ci: model-test bench place equivalence early check-floorplan ci-checks
 
-ci-checks: check-floorplan-bad xprop-sim xprop-sim-bad check-revisions check-revisions-bad
+ci-checks: check-floorplan-bad xprop-sim xprop-sim-bad reset-margin reset-margin-bad check-revisions check-revisions-bad
 
 # the project's own checks on the finished layout, and each on an input that must fail
-own-checks: check-floorplan check-clock-tree check-slvt check-layers xprop-sim scan-shift-sim counter-wrap check-ports
+own-checks: check-floorplan check-clock-tree check-slvt check-layers xprop-sim scan-shift-sim counter-wrap reset-margin \
+  check-ports
 
 own-checks-bad: check-floorplan-bad check-clock-tree-bad check-slvt-bad check-layers-bad xprop-sim-bad scan-shift-sim-bad \
-  check-liberty-bad check-lef-pins-bad check-ports-bad speed-classes-bad
+  check-liberty-bad check-lef-pins-bad check-ports-bad speed-classes-bad reset-margin-bad
 
 SIGNOFF_FLAGS ?=
 

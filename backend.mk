@@ -71,8 +71,8 @@ TECH_LEF = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 MEMORY_MODELS = rtl/models/fakeregfile_128x64.sv rtl/models/fakeregfile_64x64.sv rtl/models/fakeram7_256x32.sv
 CHECKS_DIR = $(FLOW_DIR)/checks
 
-.PHONY: check-clock-tree check-slvt check-layers xprop-sim scan-shift-sim counter-wrap
-.PHONY: check-clock-tree-bad check-slvt-bad check-layers-bad xprop-sim-bad scan-shift-sim-bad
+.PHONY: check-clock-tree check-slvt check-layers xprop-sim scan-shift-sim counter-wrap reset-margin
+.PHONY: check-clock-tree-bad check-slvt-bad check-layers-bad xprop-sim-bad scan-shift-sim-bad reset-margin-bad
 
 check-clock-tree: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/charoite.spef scripts/check_clock_tree.tcl
 	mkdir -p $(CHECKS_DIR)
@@ -122,6 +122,36 @@ counter-wrap: $(RTL_LIST) tb/counter_wrap_tb.sv
 	  --top counter_wrap_tb +test=calibration > $(CHECKS_DIR)/counter_wrap.log 2>&1 || (tail -20 $(CHECKS_DIR)/counter_wrap.log; exit 1)
 	grep '^counter wrap: EVENTS' $(CHECKS_DIR)/counter_wrap.log
 	grep -qx 'BENCH PASS' $(CHECKS_DIR)/counter_wrap.log
+
+# A short rst_n can let the core perform the access that it cut once more after its own reset. The bench sweeps the
+# pulse's width and place at the clocks' target periods and times that access's acknowledgement against the first
+# sample of the bridge's acknowledge synchronizer.
+CLOCK_TARGET = python3 -c "import json, sys; \
+  print(next(c['target_ns'] for c in json.load(open('design.json'))['clocks'] if c['port'] == sys.argv[1]))"
+RESET_MARGIN_CLK_NS = $(shell $(CLOCK_TARGET) clk)
+RESET_MARGIN_HCLK_NS = $(shell $(CLOCK_TARGET) hclk)
+RESET_MARGIN_SOURCES = $(MODEL_SOURCES) $(shell cat $(RTL_LIST)) tb/reset_margin_tb.sv
+
+reset-margin: $(RTL_LIST) tb/reset_margin_tb.sv
+	mkdir -p $(CHECKS_DIR)
+	$(SIMULATOR) $(RESET_MARGIN_SOURCES) --top reset_margin_tb +period_ns=$(RESET_MARGIN_CLK_NS) \
+	  +hclk_ns=$(RESET_MARGIN_HCLK_NS) > $(CHECKS_DIR)/reset_margin.log 2>&1 || (tail -20 $(CHECKS_DIR)/reset_margin.log; exit 1)
+	grep '^reset margin: [0-9]* cases, [0-9]* performed' $(CHECKS_DIR)/reset_margin.log
+	grep -qx 'PASS reset margin' $(CHECKS_DIR)/reset_margin.log
+
+# The core samples the request before the bridge drops it only when hclk is longer than two clk periods, and the
+# margin then stays positive, so no fabric period lets the acknowledgement through. At 2.0 ns no pulse gets the access
+# performed, the sweep proves nothing and must fail. A bridge whose acknowledge synchronizer ignores the core reset
+# must fail on the acknowledgement.
+reset-margin-bad: $(RTL_LIST) tb/reset_margin_tb.sv
+	mkdir -p $(CHECKS_DIR)
+	! $(SIMULATOR) $(RESET_MARGIN_SOURCES) --top reset_margin_tb +period_ns=$(RESET_MARGIN_CLK_NS) +hclk_ns=2.0 \
+	  > $(CHECKS_DIR)/reset_margin_short_hclk.log 2>&1
+	grep '^FAIL reset margin: no case performed the access after its reset' $(CHECKS_DIR)/reset_margin_short_hclk.log
+	! $(SIMULATOR) $(RESET_MARGIN_SOURCES) --top reset_margin_tb +period_ns=$(RESET_MARGIN_CLK_NS) \
+	  +hclk_ns=$(RESET_MARGIN_HCLK_NS) +fault=acknowledge_sync_free > $(CHECKS_DIR)/reset_margin_free_sync.log 2>&1
+	grep '^reset margin: [0-9]* cases, [0-9]* performed' $(CHECKS_DIR)/reset_margin_free_sync.log
+	grep '^FAIL reset margin: the bridge sees the acknowledgement' $(CHECKS_DIR)/reset_margin_free_sync.log
 
 scan-shift-sim: $(FLOW_DIR)/final.odb tb/scan_shift_tb.sv
 	python3 scripts/scan_shift_sim.py --simulator "$(SIMULATOR)" --netlist $(FLOW_DIR)/final.v \

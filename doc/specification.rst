@@ -358,7 +358,7 @@ Because ``rst_n`` is also the streams' ARESETn, the regionizer and the sorter re
 
 In release 1.2 the bridge's synchronized fabric reset enters only the condition that raises the request, and not the enable of the registers that hold the offset, direction and write data for it. Because ``hresetn`` asserts asynchronously, a fall at the request edge could otherwise be resolved differently by the request register and by some of those 42 registers, and a raised request could carry bits of the access before it. With the reset on the request alone, that one register decides, and the access is performed whole or not at all. The held registers can load ``hwdata`` at an edge in reset, which is harmless because no request is raised for that data, and the next access loads them again before its request.
 
-When ``rst_n`` is so short that the core's request synchronizer samples again before the first rising edge of ``hclk`` after the pin fell, the core can still see the bridge's request and perform the interrupted access once, after its reset. A write performed then holds in place of the reset value. Its acknowledgement ends within six ``clk`` periods of that ``hclk`` edge, while the bridge's acknowledge synchronizer first samples two ``hclk`` periods after it, so the acknowledgement is never seen and two ``clk`` periods are left to spare. The margin rests on the ratio of the two clocks and must be checked again if either period changes.
+When ``rst_n`` is so short that the core's request synchronizer samples again before the first rising edge of ``hclk`` after the pin fell, the core can still see the bridge's request and perform the interrupted access once, after its reset. A write performed then holds in place of the reset value. Its acknowledgement ends within six ``clk`` periods of that ``hclk`` edge, while the bridge's acknowledge synchronizer first samples two ``hclk`` periods after it, so the acknowledgement is never seen and two ``clk`` periods are left to spare. An access that the core has already performed when the pin falls, but whose acknowledgement has not yet crossed back, is performed once more after the core's reset in the same way. It also ends ERROR, and a write then holds in place of the reset value, as the interface allows (Charoite-JPS interface, AHB-Lite slave). The margin rests on the ratio of the two clocks and must be checked again if either period changes.
 
 Matrix organisation
 -------------------
@@ -708,7 +708,7 @@ The period is the fix that every class calls for. The SDC's period sets the goal
 
 RTL fixes that keep the cycle count were weighed against this and not taken, because no path report after synthesis at the new period calls for them, and the RTL is frozen. Moving the sum of squares into the lane's first stage would take a 21-bit carry-propagate adder, about 100 ps, off the lane's product stage, but only from paths that pass through it, such as the placement's worst lane path from ``eta_square_q``. The routed worst lane path starts at ``scale_q`` and enters the multiplier at a partial product, so it would not gain. Keeping each entry's select key, the lesser of its neighbour and beam distances, in a register would take a 16-bit comparison off the select tree's first stage and put it on the neighbour update instead. A third multiplier stage in the subtraction unit would move every jet by one cycle and raise the worst case to 1,050 cycles, with nothing to spare. A pipeline stage in the lanes or the loop adds a cycle to each merge step, and 23 cycles a step give 1,064 cycles, over the bound. No macro moves, because no class's worst path spends more than 17 ps in wires at routing, apart from the ingress path's 31 ps, which lie between the port and the ingress registers, away from the macros. The clock tree keeps its structure, since skew costs each worst register path at most 39 ps and the worst lane path 11 ps, and the ingress path's 52 ps come from the port budget's reference rather than from the tree.
 
-Two other figures depend on the period. The bridge's bound from ``hclk`` to ``clk`` and back is one core period, 1.136 ns. When ``rst_n`` is short enough for the core to perform an interrupted access after its reset (Reset), the acknowledgement ends within six ``clk`` periods, 6.8 ns, while the bridge's acknowledge synchronizer first samples two ``hclk`` periods, 10 ns, after the request edge, so 2.8 ``clk`` periods are left to spare in place of 2. This margin is computed and not simulated, since the testbench runs at 1.25 ns.
+Two other figures depend on the period. The bridge's bound from ``hclk`` to ``clk`` and back is one core period, 1.136 ns. When ``rst_n`` is short enough for the core to perform an interrupted access after its reset (Reset), the acknowledgement ends within six ``clk`` periods, 6.8 ns, while the bridge's acknowledge synchronizer first samples two ``hclk`` periods, 10 ns, after the request edge, so 2.8 ``clk`` periods are left to spare in place of 2. From release 1.4.1 the margin is also simulated at 1.136 ns and 5.0 ns (Charoite-JPS verification, Short core reset). Over ``rst_n`` pulses from 1 ps to one ``hclk`` period, falling anywhere from a quarter ``hclk`` period before the request edge to three periods after it, the acknowledgement ends at most four ``clk`` periods after that ``hclk`` edge, and at least 5,460 ps (4.81 periods) are left. The simulation has neither metastability nor cell delays, so the bound keeps its six periods, which allow each of the two synchronizers to resolve one edge late.
 
 The hand-off views are written at the new period. Their Liberty check compares each model's setup and clock-to-output figures at the stream ports with the block's own timing, and is one of the project's open items (Charoite-JPS integration, Known limits).
 
