@@ -116,10 +116,15 @@ xprop-sim-bad:
 # hierarchy, which sign-off's bench may not do, and the calibration run then drives them past zero.
 BENCH_SOURCES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['bench']['files']))")
 
+# the calibration run's own plusargs and the bench's clk period, as sign-off runs it
+CALIBRATION_ARGS = $(shell python3 -c "import json; d = json.load(open('design.json')); \
+  print(next(p for p in d['bench']['plusargs'] if p.split()[0] == '+test=calibration'), \
+  '+period_ns=%s' % next(c['period_ns'] for c in d['clocks'] if c['port'] == 'clk'))")
+
 counter-wrap: $(RTL_LIST) tb/counter_wrap_tb.sv
 	mkdir -p $(CHECKS_DIR)
 	$(SIMULATOR) -I tb $(MODEL_SOURCES) $(shell cat $(RTL_LIST)) $(BENCH_SOURCES) tb/counter_wrap_tb.sv \
-	  --top counter_wrap_tb +test=calibration > $(CHECKS_DIR)/counter_wrap.log 2>&1 || (tail -20 $(CHECKS_DIR)/counter_wrap.log; exit 1)
+	  --top counter_wrap_tb $(CALIBRATION_ARGS) > $(CHECKS_DIR)/counter_wrap.log 2>&1 || (tail -20 $(CHECKS_DIR)/counter_wrap.log; exit 1)
 	grep '^counter wrap: EVENTS' $(CHECKS_DIR)/counter_wrap.log
 	grep -qx 'BENCH PASS' $(CHECKS_DIR)/counter_wrap.log
 
@@ -177,6 +182,24 @@ power-breakdown-bad:
 	  > $(CHECKS_DIR)/power_breakdown_bad.log
 	cat $(CHECKS_DIR)/power_breakdown_bad.log
 	grep -q '^FAIL power breakdown: .*instances.tsv:200001: unparsed line' $(CHECKS_DIR)/power_breakdown_bad.log
+
+# the workload's power with its events at another spacing than the speed grade's, from sign-off's power check alone
+# on the finished layout, with a copy of the configuration that names the spacing
+POWER_SPACING ?= 1080
+POWER_SPACING_DIR = build/power_spacing_$(POWER_SPACING)
+WORKLOAD_RUN = python3 -c "import json; \
+  print(next(','.join(a.lstrip('+') for a in p.split()) for p in json.load(open('design.json'))['bench']['plusargs'] \
+  if p.split()[0] == '+test=workload'))"
+
+.PHONY: power-spacing
+power-spacing: $(FLOW_DIR)/final.gds
+	mkdir -p $(POWER_SPACING_DIR)
+	cp $(SIGNOFF_CONFIG) $(POWER_SPACING_DIR)/charoite.toml
+	printf '\n[power]\nworkload = "%s +spacing_cycles=%s"\n' "$$($(WORKLOAD_RUN))" $(POWER_SPACING) \
+	  >> $(POWER_SPACING_DIR)/charoite.toml
+	signoff run $(POWER_SPACING_DIR)/charoite.toml --only power --out $(POWER_SPACING_DIR)/signoff \
+	  > $(POWER_SPACING_DIR)/signoff.log 2>&1 || (tail -20 $(POWER_SPACING_DIR)/signoff.log; exit 1)
+	grep -E 'power|PARTIAL|FAIL' $(POWER_SPACING_DIR)/signoff.log | tail -5
 
 # Every output port must stay as release 1.3 has it at each rising edge of clk and hclk, in every run of the bench.
 # The bad input enables the matrix banks' read clock gate one cycle late, so the first read of every burst leaves a

@@ -29,7 +29,7 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.25,
+      "period_ns": 1.136,
       "target_ns": 1.136
     },
     {
@@ -68,17 +68,17 @@
     "seconds": 5,
     "plusargs": [
       "+test=workload",
-      "+test=review",
-      "+test=framing",
-      "+test=enable",
-      "+test=registers",
-      "+test=backpressure",
-      "+test=reset_core",
-      "+test=reset_short",
-      "+test=reset_fabric",
-      "+test=random",
-      "+test=calibration",
-      "+test=reset_factors"
+      "+test=review +hclk_ns=5.002 +hclk_start_ns=0.1",
+      "+test=framing +hclk_ns=4.998 +hclk_start_ns=0.2",
+      "+test=enable +hclk_ns=5.002 +hclk_start_ns=0.3",
+      "+test=registers +hclk_ns=4.998 +hclk_start_ns=0.4",
+      "+test=backpressure +hclk_ns=5.002 +hclk_start_ns=0.5",
+      "+test=reset_core +hclk_ns=4.998 +hclk_start_ns=0.6",
+      "+test=reset_short +hclk_ns=5.002 +hclk_start_ns=0.7",
+      "+test=reset_fabric +hclk_ns=4.998 +hclk_start_ns=0.8",
+      "+test=random +hclk_ns=5.002 +hclk_start_ns=0.9",
+      "+test=calibration +hclk_ns=4.998 +hclk_start_ns=1.0",
+      "+test=reset_factors +hclk_ns=5.002 +hclk_start_ns=1.1"
     ]
   },
   "spec": "doc/specification.rst",

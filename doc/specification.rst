@@ -565,7 +565,7 @@ The memory gates alone are expected to bring the power to about half the target,
 Timing at 880 MHz (release 1.4)
 -------------------------------
 
-Release 1.4 is a speed grade of release 1.3. Its ``clk`` period is 1.136 ns (880 MHz) at SS, 0.63 V and 100 C, with 38 ps of setup uncertainty, and hold is met at FF with 8 ps. At 880 MHz a bunch crossing is 22 cycles. The least engine count that meets the bound of 1,050 cycles is 48 (1,056 cycles each), and the chip takes 49, which gives each engine 1,078 cycles for a region-event, 28 above the bound, in place of 54 engines at 800 MHz. The function, the cycle bound, the outline, the pins and every other target are release 1.3's. The port budgets stay in nanoseconds, because the neighbours' delays do not scale with the block's clock, so the logic behind a port loses the whole 114 ps by which the period shrinks. The scan ports' budget stays at 40% of the period, 454 ps. ``hclk`` stays at 5.0 ns and shift mode at 10 ns. The sign-off configuration holds the period as a goal on ``period_ns``, beside the power goal, and the design description gives ``clk`` a target of 1.136 ns, to which sign-off holds the constraints. The testbench keeps its own ``clk`` at 1.25 ns. Its runs are cycle-based apart from the bridge's crossings, and two of its twelve runs (``reset_short`` and ``calibration``) fail when it is run at 1.136 ns, on release 1.3's RTL exactly as on release 1.4's, which is the same RTL. In both, the candidate source starts an event from a point timed on ``hclk`` and drives its first beat inside its own sampling window, less than 50 ps before a ``clk`` edge, so it presents a beat that the design has taken a second time. That is a race of the testbench at this clock ratio and not a fault of the design (Charoite-JPS verification, Misses). Sign-off runs the workload for power at 1.136 ns, where it passes. It keeps its events 1,080 cycles apart, 2 cycles sparser than the chip's spacing at 880 MHz, which lowers its power by about 0.2%.
+Release 1.4 is a speed grade of release 1.3. Its ``clk`` period is 1.136 ns (880 MHz) at SS, 0.63 V and 100 C, with 38 ps of setup uncertainty, and hold is met at FF with 8 ps. At 880 MHz a bunch crossing is 22 cycles. The least engine count that meets the bound of 1,050 cycles is 48 (1,056 cycles each), and the chip takes 49, which gives each engine 1,078 cycles for a region-event, 28 above the bound, in place of 54 engines at 800 MHz. The function, the cycle bound, the outline, the pins and every other target are release 1.3's. The port budgets stay in nanoseconds, because the neighbours' delays do not scale with the block's clock, so the logic behind a port loses the whole 114 ps by which the period shrinks. The scan ports' budget stays at 40% of the period, 454 ps. ``hclk`` stays at 5.0 ns and shift mode at 10 ns. The sign-off configuration holds the period as a goal on ``period_ns``, beside the power goal, and the design description gives ``clk`` a target of 1.136 ns, to which sign-off holds the constraints. Release 1.4's testbench kept its own ``clk`` at 1.25 ns, because two of its runs failed at 1.136 ns on a race of the testbench's candidate source, which could drive an event's first beat after its own sample of ``s_cand_tready`` when a step timed on ``hclk`` started the event. Release 1.4.1 is release 1.4's layout with a testbench whose drivers change their outputs only at a fixed offset after their own clock's edge. It runs every run at 1.136 ns, each at its own phase of ``hclk``, and spaces the workload's events 1,078 cycles apart, the chip's spacing at 880 MHz (Charoite-JPS verification, Testbench).
 
 Release 1.3 at the new period
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

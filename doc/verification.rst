@@ -27,7 +27,204 @@ The bench's top module is ``charoite_tb`` in ``tb/charoite_tb.sv``. It holds the
      - ``tb/bcast_check.sv``
      - random data on ``bcast_in`` every cycle and the two-cycle check of ``bcast_out``
 
-The runs themselves are tasks in ``tb/charoite_tests.svh``, which the top module includes. One run is selected with ``+test=NAME``. A second top, ``counter_wrap_tb`` in ``tb/counter_wrap_tb.sv``, holds ``charoite_tb`` as ``bench`` and loads the RTL's counters through the hierarchy when a run asks for it, which only the ``counter_wrap`` step of ``calibration`` does. Sign-off builds ``charoite_tb`` alone, because its testbench must not reach inside the design and the netlist names the counter flops differently, so on the RTL and on the netlist that step prints ``counter wrap: skipped`` and the run goes on. The second top is built from the same files with ``tb/counter_wrap_tb.sv`` added and run with ``+test=calibration`` by ``make counter-wrap``, one of the own checks that ``make signoff`` runs after the sign-off command. The clock period is taken from ``+period_ns`` (1.25 ns), and ``hclk`` runs at 5.0 ns with its rising edge 0.8 ns after a ``clk`` edge, so the two clocks never share an edge. Inputs change 0.1 ns (``clk``) or 0.2 ns (``hclk``) after an edge, and outputs are sampled 50 ps before the next one, so each check sees what the design's flops see. ``+trace`` prints every AHB access.
+The runs themselves are tasks in ``tb/charoite_tests.svh``, which the top module includes. One run is selected with ``+test=NAME``. A second top, ``counter_wrap_tb`` in ``tb/counter_wrap_tb.sv``, holds ``charoite_tb`` as ``bench`` and loads the RTL's counters through the hierarchy when a run asks for it, which only the ``counter_wrap`` step of ``calibration`` does. Sign-off builds ``charoite_tb`` alone, because its testbench must not reach inside the design and the netlist names the counter flops differently, so on the RTL and on the netlist that step prints ``counter wrap: skipped`` and the run goes on. The second top is built from the same files with ``tb/counter_wrap_tb.sv`` added and run with ``+test=calibration`` by ``make counter-wrap``, one of the own checks that ``make signoff`` runs after the sign-off command. The clock period is taken from ``+period_ns`` (1.136 ns, the design description's period, from release 1.4.1; 1.25 ns before). ``hclk`` runs at 5.0 ns unless ``+hclk_ns`` gives another period, and first rises 0.64 ``clk`` periods plus ``+hclk_start_ns`` after ``clk``, moved by 1 ps where needed so that an odd number of picoseconds lies between the two clocks' edges. Both periods must be whole even picoseconds, and every delay in the bench is a multiple of 10 ps, so no step timed on one clock meets an edge or a sampling point of the other, at any phase. Inputs change 0.1 ns (``clk``) or 0.2 ns (``hclk``) after an edge of their own clock, and outputs are sampled 50 ps before the next one, so each check sees what the design's flops see. ``+trace`` prints every AHB access.
+
+Apart from ``workload``, which gives sign-off's power figure at exactly 5.0 ns, each run has its own fabric period, 4.998 or 5.002 ns, and its own start offset, 0.1 to 1.1 ns (the design description's plusargs). At 1.136 ns the phase of ``hclk`` against ``clk`` then walks over the whole ``clk`` cycle in 2 ps steps during a run. Each run prints the phases that it covered where the bridge crosses, in 64 bins of the ``clk`` cycle: the address edge and the last edge of every access of ours that waited for the core, and the first ``hclk`` edge after each release of ``rst_n`` or ``hresetn``. The line is a record and not a check. The runs that send events at the chip's rate (``workload`` and the first part of ``backpressure``) space them 1,080 cycles apart at 1.25 ns and 1,078 at 1.136 ns, and fail at any other period unless ``+spacing_cycles`` gives the spacing.
+
+Drivers and monitors
+~~~~~~~~~~~~~~~~~~~~
+
+Every driver and monitor was read against the two clocks for release 1.4.1, to find where a call timed on one clock can land inside the other's sampling window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - driver or monitor
+     - outputs change
+     - samples
+     - a call from the other clock
+   * - ``cand_source``, ``send``
+     - 0.1 ns after a ``clk`` edge; before release 1.4.1 the first beat changed at the caller's time
+     - ``s_cand_tready`` 50 ps before each ``clk`` edge
+     - was a race: called after an AHB access, it drove a first beat inside the window, which the design took at that edge unseen and again at the next. It now waits for the next edge and 0.1 ns unless it is already there, and returns if the core reset falls meanwhile
+   * - ``cand_source``, ``gap``, ``idle``, withdrawal at ``rst_n``
+     - 0.1 ns after a ``clk`` edge; at once when ``rst_n`` falls, as the stream requires
+     - none
+     - cannot land in the window
+   * - ``cand_source``, ready checks and accept times
+     - none
+     - 50 ps before each ``clk`` edge; times are those of ``clk`` edges
+     - only at an exact tie with a fall of ``rst_n``, which the picosecond grid rules out
+   * - ``jet_sink``, ``m_jet_tready`` in every mode
+     - 0.1 ns after a ``clk`` edge, whatever the caller's time
+     - none
+     - cannot land in the window
+   * - ``jet_sink``, stream checks and the times of jets and inputs
+     - none
+     - 50 ps before each ``clk`` edge
+     - only at an exact tie, ruled out as above
+   * - ``bcast_check``
+     - ``bcast_in`` 0.1 ns after a ``clk`` edge
+     - 50 ps before each ``clk`` edge
+     - no caller
+   * - ``ahb_master``, transfers and probes
+     - 0.2 ns after an ``hclk`` edge; the read probe 0.75 ns after ``hresetn`` rises
+     - 50 ps before each ``hclk`` edge
+     - a call timed on ``clk`` only queues an access, which is taken up at the next ``hclk`` edge
+   * - ``core_reset``, ``core_reset_short`` and the core resets inside accesses
+     - ``rst_n`` 0.3 ns after a ``clk`` edge, or after an ``hclk`` edge inside an access
+     - none
+     - the checks that follow (ERROR, either outcome of a cut write) hold at every phase
+   * - the short-pulse sweeps of ``reset_short``
+     - ``rst_n`` on a grid timed on ``hclk`` or 0.1 ns after a ``clk`` edge
+     - none
+     - the checks hold at every phase, and a tie with a sampling point is ruled out by the grid
+   * - ``fabric_reset``, the fabric resets inside accesses, ``power_on``
+     - ``hresetn`` 0.75 ns or a stated delay after an ``hclk`` edge; ``rst_n`` 0.3 ns after a ``clk`` edge
+     - none
+     - not timed on ``clk``; the delays of 4.9, 5.1 and 9.9 ns keep their sides of the request edge for fabric periods within 50 ps of 5.0 ns
+   * - ``step``, ``step_hclk``, ``wait_until`` and the other waits
+     - end 0.1 ns after a ``clk`` edge or 0.3 ns after an ``hclk`` edge, or at the caller's time when already met
+     - none
+     - only through ``send``, fixed there
+   * - SATURATED bounds, factor judgement, live register bounds
+     - none
+     - edge times and cycles
+     - a tie would only widen a bound, and the crossings leave several cycles of margin
+   * - clock generators
+     - ``clk`` from time 0, ``hclk`` from its first edge
+     - none
+     - before release 1.4.1 the first ``hclk`` edge could be computed before ``+period_ns`` was read, since the two start at time 0 in undefined order; ``hclk`` now waits for the plusargs
+   * - ``counter_wrap_tb``, counter loads
+     - 50 ps before an ``hclk`` edge
+     - none
+     - the counters are idle then
+   * - ``scan_shift_tb``
+     - inputs at the falling edge of the shift clock; ``hclk`` 1 ns after ``clk``
+     - none
+     - cannot land in a window
+   * - ``xprop_tb``
+     - resets released at an ``hclk`` edge; ``clk`` at 1.136 ns from release 1.4.1 (1.25 ns before)
+     - none
+     - a first stage that releases one edge later changes no unknown-value check
+
+Phase sweep
+~~~~~~~~~~~
+
+At 1.136 ns each run covers every bin of the ``clk`` cycle at the accesses that cross into the core. The releases of a reset are fewer, and only ``reset_short`` covers every bin with them. The bins are 17.8 ps wide, and the gap is the widest stretch of the ``clk`` cycle that no crossing edge of the run fell in.
+
+.. list-table:: Phases of ``hclk`` against ``clk`` at 1.136 ns
+   :header-rows: 1
+
+   * - run
+     - ``hclk`` (ns)
+     - start (ns)
+     - access edges
+     - bins at accesses
+     - widest gap (ps)
+     - reset releases
+     - bins at releases
+   * - ``workload``
+     - 5.000
+     - 0.000
+     - 670
+     - 64
+     - 16
+     - 1
+     - 1
+   * - ``review``
+     - 5.002
+     - 0.100
+     - 542
+     - 64
+     - 8
+     - 1
+     - 1
+   * - ``framing``
+     - 4.998
+     - 0.200
+     - 540
+     - 64
+     - 8
+     - 1
+     - 1
+   * - ``enable``
+     - 5.002
+     - 0.300
+     - 550
+     - 64
+     - 8
+     - 1
+     - 1
+   * - ``registers``
+     - 4.998
+     - 0.400
+     - 2,660
+     - 64
+     - 4
+     - 1
+     - 1
+   * - ``backpressure``
+     - 5.002
+     - 0.500
+     - 568
+     - 64
+     - 8
+     - 2
+     - 2
+   * - ``reset_core``
+     - 4.998
+     - 0.600
+     - 712
+     - 64
+     - 8
+     - 4
+     - 4
+   * - ``reset_short``
+     - 5.002
+     - 0.700
+     - 4,312
+     - 64
+     - 4
+     - 503
+     - 64
+   * - ``reset_fabric``
+     - 4.998
+     - 0.800
+     - 1,796
+     - 64
+     - 4
+     - 33
+     - 27
+   * - ``random``
+     - 5.002
+     - 0.900
+     - 1,856
+     - 64
+     - 4
+     - 1
+     - 1
+   * - ``calibration``
+     - 4.998
+     - 1.000
+     - 2,744
+     - 64
+     - 2
+     - 51
+     - 33
+   * - ``reset_factors``
+     - 5.002
+     - 1.100
+     - 786
+     - 64
+     - 4
+     - 7
+     - 7
+
+Short core reset
+~~~~~~~~~~~~~~~~
+
+``make reset-margin`` simulates the margin of a short core reset against the bridge's acknowledgement (Charoite-JPS specification, Reset) at the design description's target periods, 1.136 ns and 5.0 ns. Its bench, ``tb/reset_margin_tb.sv``, reads the bridge's signals, so it is an own check and not part of sign-off's testbench. The specification sets no shortest width for ``rst_n``, so the pulses run from 1 ps, the simulation's resolution, through 0.1 and 0.25 ns and tenths of an ``hclk`` period to 1 ps short of one period (13 widths). Each falls at one of 208 places, from a quarter of an ``hclk`` period before the request edge of a write of a response factor to three periods after it, and at one of 16 places in the ``clk`` cycle. For each of the 43,264 cases the bench times the core's acknowledgement against the first sample of the bridge's acknowledge synchronizer out of reset, checks that the bridge never sees it, that the write ends ERROR (OKAY once its last data-phase cycle has begun), that the request drops at the first ``hclk`` edge after the fall, that the next access starts from an idle handshake, and that the factor then reads the written value if the core performed the write after its reset, else 0x400. It fails if no case performed the write after its reset. ``make reset-margin-bad`` fails at a fabric period of 2.0 ns, where no case does, and with the acknowledge synchronizer forced out of reset, where the bridge sees the acknowledgement.
 
 Most vectors come from the reference model's generator (Reference model). The ``stress`` and ``wide`` cases, and the table ``wide.table.hex`` with R = 8, are written by ``tb/make_stress.py``, which builds the events and takes their jets and clip flags from the same model (``python3 tb/make_stress.py`` rewrites them). So are the ``scrambled`` case and its table, the R = 0.4 table with entries 1 to 151 shuffled. With a table whose pair scale and beam code never rise with pT, a merged candidate never moves away from anyone, and a nearest neighbour left stale by a faulty update almost never changes the jets (one event in several hundred, and never for the last slot in a search of 100,000 small events). The shuffled table lets a merged candidate move away, so the update of each slot's nearest neighbour shows in the jets.
 
@@ -160,32 +357,30 @@ Release 1.3 against release 1.2
 
 From release 1.3 the testbench and the workload's case files are locked, equal to release 1.2's. Release 1.3 must give the same value on every output port in every cycle, valid or not, so ``make check-ports`` (``scripts/check_ports.py``) builds the bench on release 1.2's RTL, taken from its listed commit, and on the current RTL, with a recorder (``scripts/port_recorder.sv``) bound to the top module that writes every output port at every rising edge of ``clk`` and ``hclk``, and compares the two records of each of the twelve runs. On release 1.3 all twelve runs are equal, 655,897 edges in all. ``make check-ports-bad`` applies ``tests/cases/ports_bad/enable_cut_short.patch``, which enables the matrix banks' read clock gate one cycle late, and the check fails there in every run, the first at 9,445.625 ns in the workload run on ``m_jet_tdata``. The check runs Verilator, as sign-off's bench does, with the kit's cells and memories from ``rtl/models/``.
 
+From release 1.4 the reference is release 1.3, and from release 1.4.1 both sides run the current testbench at 1.136 ns, each run at its own phase of ``hclk`` (Phase sweep). On release 1.4.1's RTL, which is release 1.3's, all twelve runs are equal, 670,323 edges in all, and the bad input fails every run, the first at 9,399.832 ns in ``workload`` on ``m_jet_tdata``.
+
 Misses
 ~~~~~~
 
-``tb/pending`` lists each run that fails on the current RTL, under the key ``charoite:bench:test=NAME``, with the failing case. It is empty when every run passes.
+A run that fails on the current RTL is listed in ``signoff/pending`` under the key ``charoite:bench:test=NAME``, with its failing case. None is listed.
 
-Release 1.4 closes the block at a ``clk`` period of 1.136 ns, while the testbench keeps its ``clk`` at 1.25 ns, the period for which its runs were written. Sign-off's power check runs ``workload`` at 1.136 ns on the routed netlist, where it passes. Run at 1.136 ns (``+period_ns=1.136``) on the RTL, ten of the twelve runs pass and two fail, on release 1.3's RTL exactly as on release 1.4's, which is the same RTL.
+Release 1.4 closed the block at a ``clk`` period of 1.136 ns while its testbench kept 1.25 ns, because at 1.136 ns two runs failed on release 1.3's RTL exactly as on release 1.4's, which is the same RTL.
 
-.. list-table:: Runs at 1.136 ns
+.. list-table:: Release 1.4's testbench at 1.136 ns
    :header-rows: 1
 
    * - run
      - first failure
    * - ``reset_short``
-     - in the packet of lone jets after a short core reset, at 29,942 ns: the jet of event 50 carries two constituents and twice the candidate's pT (``0030f08183300061e`` against ``0030f04183300030f``), and so do events 52, 54, 62 and 66
+     - ``ERROR 29942.070 ns jets: event 50 jet 0: got 0030f08183300061e, expected 0030f04183300030f (bin 4, factor 0x400), differing in pT count``
    * - ``calibration``
-     - at 35,427 ns, event 48: the event's jets leave one place later than expected, with an extra jet ahead of them
+     - ``ERROR 35426.678 ns jets: event 48 jet 0: got 0ffff0819c2200000, expected 0ffff0c1e72200000 (bin 0, factor 0x000), differing in axis count``
 
-Both were traced on the ports, from a trace of the testbench top at 1.136 ns. In each, the event before the first
-error starts from a point that the runs time on ``hclk``, and the candidate source drives its first beat 43 ps
-(``reset_short``, event 50, at 29,701.245 ns) or 47 ps (``calibration``, event 48, at 35,056.345 ns) before a
-rising edge of ``clk``. That is after the source's own sample of ``s_cand_tready``, 50 ps before the edge, so the
-source does not see the design take the beat at that edge and presents it again at the next, and the design takes
-the first candidate twice, as the stream's rules require. The duplicate candidate then merges with itself (two
-constituents and twice the pT) or leaves as an extra jet. At 1.25 ns the ``hclk`` edges keep 0.8 ns after a ``clk``
-edge, so such a start lands 0.25 ns before the next edge and never inside the window. The failures are therefore
-the testbench's, at this clock ratio, and not the design's. The testbench is a locked copy and is not changed, so
-it keeps 1.25 ns, the port comparison with release 1.3 runs at 1.25 ns, and the margin of a short core reset
-against the bridge's acknowledgement at 1.136 ns (Charoite-JPS specification, Timing at 880 MHz) is computed and
-not simulated.
+In each, the event before the first error starts from a point that the runs time on ``hclk``, and the candidate source drove its first beat 43 ps (``reset_short``, event 50, at 29,701.245 ns) or 47 ps (``calibration``, event 48, at 35,056.345 ns) before a rising edge of ``clk``, after its own sample of ``s_cand_tready``. The design took the beat at that edge and, as the stream's rules require, again at the next, where the source still offered it. The failures were the testbench's and not the design's. From release 1.4.1 the source waits for its own offset after a ``clk`` edge (Drivers and monitors), and both runs pass at 1.136 ns, with ``hclk`` at 5.0 ns and no offset as well as at their own phases.
+
+These weaknesses of the testbench are known and not mended:
+
+- The source's check of ``s_cand_tready`` for a first beat while all eight store slots are held never arms, because no run sets its ``store_full`` flag. ``framing`` checks the same case at the ports with its own expectation (a first beat not taken before the first event's last jet).
+- Most runs release a reset only a few times, so the phases of ``hclk`` at those releases cover 1 to 7 of the 64 bins. ``reset_short``, ``reset_fabric`` and ``calibration`` cover 64, 27 and 33. Every run covers all 64 bins at its accesses.
+- The phase grid rests on every delay of the testbench being a multiple of 10 ps. A later delay that is not would not be caught.
+- The twelve runs take close to sign-off's 40 s budget in all (Phase sweep).

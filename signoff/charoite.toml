@@ -87,10 +87,6 @@ name = "request_reset_dropped"
 patch = "tests/faults/request_reset_dropped.patch"
 fails = "bench"
 
-# The testbench runs clk at 1.25 ns, so the workload that gives power takes the signed-off period.
-[power]
-workload = "test=workload +period_ns=1.136"
-
 # release 1.3's power target on the workload, 15% below release 1.2's 75.5 mW
 [[goal]]
 figure = "power_mw"
