@@ -406,10 +406,16 @@ new period. Its sign-off run 9 gave setup +22.6 ps at SS and hold +8.6 ps at FF,
 and the memories are clocked 17 to 28 ps after the registers' mean at SS. The record is
 runs/speed_release_1.4.rst.
 
+Release 1.4.1 is release 1.4's RTL and layout, whose final DEF equals release 1.4's, signed off in run 10 with a
+testbench that runs at 1.136 ns, crosses between the clocks at every phase, and spaces the workload's
+events 1,078 cycles apart (32.9 mW). Its views are written from that same layout. The record is
+runs/bench_release_1.4.1.rst.
+
 Each revision is rebuilt from a clone of main by its name in the list, in ``build/revisions/NAME/``, with ``make
 revision-build REVISION_NAME=v1.2`` for release 1.2 (which builds releases 1.1 and 1.0 under it) and ``make
 base-build`` for the base, and ``revision-signoff`` or ``base-signoff`` signs off that build. A clone of main itself
-builds release 1.4, and ``make revision-build REVISION_NAME=v1.3`` builds release 1.3. ``make tags`` writes the list's annotated tags into a
+builds release 1.4.1, and ``make revision-build REVISION_NAME=v1.4`` and ``REVISION_NAME=v1.3`` build releases 1.4
+and 1.3. ``make tags`` writes the list's annotated tags into a
 clone, and fails where a tag of the same name points at another commit.
 
 Known limits

@@ -111,7 +111,7 @@ Every driver and monitor was read against the two clocks for release 1.4.1, to f
 Phase sweep
 ~~~~~~~~~~~
 
-At 1.136 ns each run covers every bin of the ``clk`` cycle at the accesses that cross into the core. The releases of a reset are fewer, and only ``reset_short`` covers every bin with them. The bins are 17.8 ps wide, and the gap is the widest stretch of the ``clk`` cycle that no crossing edge of the run fell in.
+At 1.136 ns each run covers every bin of the ``clk`` cycle at the accesses that cross into the core. The releases of a reset are fewer, and only ``reset_short`` covers every bin with them. The bins are 17.8 ps wide, and the gap is the widest stretch of the ``clk`` cycle that no crossing edge of the run fell in. The phases cost no simulated time. Sign-off counts the runs' wall times: 39.0 s in all with the bench check alone, and 40.8 s in sign-off run 10 beside its other checks, over its 40 s budget. The runs take about 545,000 ``clk`` cycles in all, 3.6% more than release 1.4's at 1.25 ns.
 
 .. list-table:: Phases of ``hclk`` against ``clk`` at 1.136 ns
    :header-rows: 1
@@ -225,6 +225,8 @@ Short core reset
 ~~~~~~~~~~~~~~~~
 
 ``make reset-margin`` simulates the margin of a short core reset against the bridge's acknowledgement (Charoite-JPS specification, Reset) at the design description's target periods, 1.136 ns and 5.0 ns. Its bench, ``tb/reset_margin_tb.sv``, reads the bridge's signals, so it is an own check and not part of sign-off's testbench. The specification sets no shortest width for ``rst_n``, so the pulses run from 1 ps, the simulation's resolution, through 0.1 and 0.25 ns and tenths of an ``hclk`` period to 1 ps short of one period (13 widths). Each falls at one of 208 places, from a quarter of an ``hclk`` period before the request edge of a write of a response factor to three periods after it, and at one of 16 places in the ``clk`` cycle. For each of the 43,264 cases the bench times the core's acknowledgement against the first sample of the bridge's acknowledge synchronizer out of reset, checks that the bridge never sees it, that the write ends ERROR (OKAY once its last data-phase cycle has begun), that the request drops at the first ``hclk`` edge after the fall, that the next access starts from an idle handshake, and that the factor then reads the written value if the core performed the write after its reset, else 0x400. It fails if no case performed the write after its reset. ``make reset-margin-bad`` fails at a fabric period of 2.0 ns, where no case does, and with the acknowledge synchronizer forced out of reset, where the bridge sees the acknowledgement.
+
+In sign-off run 10 the acknowledgement ended at most 4,540 ps (4.00 ``clk`` periods) after the first ``hclk`` edge after the fall, and the synchronizer first sampled 10,000 ps after it, so the least margin was 5,460 ps (4.81 periods), at a 1 ps pulse. The core performed the write after its reset in 6,078 cases, none with a pulse of 3 ns or more. In 4,052 of them it had already performed the write before the pulse, whose acknowledgement had not crossed back, and performed it again after its reset (Charoite-JPS specification, Reset). The bridge saw no acknowledgement.
 
 Most vectors come from the reference model's generator (Reference model). The ``stress`` and ``wide`` cases, and the table ``wide.table.hex`` with R = 8, are written by ``tb/make_stress.py``, which builds the events and takes their jets and clip flags from the same model (``python3 tb/make_stress.py`` rewrites them). So are the ``scrambled`` case and its table, the R = 0.4 table with entries 1 to 151 shuffled. With a table whose pair scale and beam code never rise with pT, a merged candidate never moves away from anyone, and a nearest neighbour left stale by a faulty update almost never changes the jets (one event in several hundred, and never for the last slot in a search of 100,000 small events). The shuffled table lets a merged candidate move away, so the update of each slot's nearest neighbour shows in the jets.
 
@@ -349,8 +351,13 @@ With the sign-off configuration's draw, the runs catch 27 of the 30 mutants draw
    * - ``jet_subtract``: the core reset of ``operand_valid`` lost
      - the multiplier's operand stage would keep a valid bit through the first edge of a core reset
      - the synchronized core reset lasts at least two ``clk`` edges, and the stage is loaded again before it releases. With the mutant on, no jet came out after a reset in the sweep of ``reset_short`` (a 0.4 ns ``rst_n`` at each cycle over a packet of lone jets), in a sweep of 1 ns and 0.2 ns pulses at 180 points over the same packet, or in 60 resets with the sorter stopped and the jet FIFO full.
+   * - ``pair_fill``: ``fill_start`` stuck at 0 as the condition of the branch that holds ``current_number`` (control draw, release 1.4.1)
+     - ``current_number`` would take the else branch in a cycle with ``fill_start``
+     - that branch changes ``current_number`` only on ``load_now``, which needs ``pending_valid``, and ``pending_valid`` is low whenever ``fill_start`` is high (below)
 
 In sign-off run 8 on release 1.3 the draw was the same apart from one control mutant that sign-off set aside by its rule and redrew, without proof: the bridge's condition ``request_seen & !performing & !acknowledge`` stuck at 1 for ``access_address``, which changes only a memory's pins in cycles where it is not used.
+
+In sign-off run 10 on release 1.4.1, with the testbench at 1.136 ns, sign-off set aside the same bridge mutant by its rule and redrew it. The runs caught 27 of 30 mutants and 19 of 20 in control logic. The control survivor is the ``fill_start`` condition of ``current_number`` in ``pair_fill`` stuck at 0, which earlier draws also left (run 4 and the base's rebuild) and which was absent from run 9's survivors. Sign-off's bounded proof of it ended at its time limit with no verdict in run 10, and release 1.4's own testbench at 1.25 ns leaves the same survivor in a mutant check of release 1.4's own tree (``signoff run --only mutants``). No run can catch it: ``current_number`` changes only on ``load_now``, which needs ``pending_valid``. The merge controller raises ``fill_start`` only while ``fill_busy`` is low, ``fill_busy`` falls only with ``fill_done``, which needs ``pending_valid`` low, and ``pending_valid`` rises only at ``fill_start``. So ``pending_valid`` is low in every cycle with ``fill_start``, and the mutated branch leaves ``current_number`` as the original does. The level of 20 of 20 is therefore not kept in run 10, and the mutant is listed with the other three that change no port.
 
 Release 1.3 against release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -383,4 +390,4 @@ These weaknesses of the testbench are known and not mended:
 - The source's check of ``s_cand_tready`` for a first beat while all eight store slots are held never arms, because no run sets its ``store_full`` flag. ``framing`` checks the same case at the ports with its own expectation (a first beat not taken before the first event's last jet).
 - Most runs release a reset only a few times, so the phases of ``hclk`` at those releases cover 1 to 7 of the 64 bins. ``reset_short``, ``reset_fabric`` and ``calibration`` cover 64, 27 and 33. Every run covers all 64 bins at its accesses.
 - The phase grid rests on every delay of the testbench being a multiple of 10 ps. A later delay that is not would not be caught.
-- The twelve runs take close to sign-off's 40 s budget in all (Phase sweep).
+- The twelve runs took 40.8 s in all in sign-off run 10, over sign-off's 40 s budget, and 39.0 s with the bench check alone (Phase sweep).

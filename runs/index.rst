@@ -255,3 +255,19 @@ slow corner with ideal clocks until the clock tree is built.
      - 0
      - 0
      - 13,331
+   * - bench_release_1.4.1
+     - release 1.4's testbench at 1.136 ns: reset_short and calibration fail on the candidate source's race
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not measured
+   * - bench_release_1.4.1
+     - sign-off run 10 PASS of release 1.4.1 from a clean clone of 79a9a14, testbench at 1.136 ns over every hclk phase, own checks with the short-reset margin, power 32.9 mW at 1,078 cycles
+     - 22.6
+     - 0
+     - 8.6
+     - 0
+     - 0
+     - 13,331

@@ -8,7 +8,7 @@ charoite,exceptions,14
 charoite,hold_slack_ns,0.008592
 charoite,max_delays_ns,16.136
 charoite,period_ns,1.136
-charoite,power_mw,32.9047
+charoite,power_mw,32.9087
 charoite,setup_slack_ns,0.022593
 charoite,synth_cells,55181
 charoite,timed_endpoints,60754
