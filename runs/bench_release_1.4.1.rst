@@ -318,7 +318,9 @@ revision's own period (1.25 ns):
      - ``89fc1976...``
      - 12 runs pass, 720
 
-The builds ran one after another beside other work. ``make tags`` made the tag ``v1.4.1``.
+The builds ran one after another beside other work. ``make tags`` made the tag ``v1.4.1``. ``.ci/run`` passed from a
+clean clone of 79a9a14 with an empty ``HOME`` in 18 min 34 s, the short-reset margin and its bad input among its
+checks; the later commits change only documents and records.
 
 Open
 ----
