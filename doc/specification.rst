@@ -5,7 +5,7 @@ Charoite-JPS is the anti-kt jet clustering and pileup subtraction engine of the 
 
 The design has two revisions in one outline. The base revision sends the subtracted pT alone. The final revision, the final drop, adds jet calibration: every jet carries its constituent count and its leading constituent's pT, and its subtracted pT is multiplied by one of sixteen response factors. Items that only the final revision has are marked (final) below.
 
-Release 1.0 is the final revision. Release 1.1 is the final revision plus the SATURATED register, which counts the jets whose calibrated pT was clipped, and is made as a functional ECO on release 1.0's routed layout. Items new in release 1.1 are marked (release 1.1). Release 1.2 is release 1.1 with one change to the AHB bridge, which raises no request to the core while it is in fabric reset. It is made as a metal-only change, from spare cells of release 1.1's layout, on release 1.1's routed layout, and items new in it are marked (release 1.2). Release 1.3 has release 1.2's function and ports in every cycle and gates each memory clock by the memory's own enables to save power. It is laid out in full from its RTL in the base revision's floorplan, and items new in it are marked (release 1.3). The base revision does not change.
+Release 1.0 is the final revision. Release 1.1 is the final revision plus the SATURATED register, which counts the jets whose calibrated pT was clipped, and is made as a functional ECO on release 1.0's routed layout. Items new in release 1.1 are marked (release 1.1). Release 1.2 is release 1.1 with one change to the AHB bridge, which raises no request to the core while it is in fabric reset. It is made as a metal-only change, from spare cells of release 1.1's layout, on release 1.1's routed layout, and items new in it are marked (release 1.2). Release 1.3 has release 1.2's function and ports in every cycle and gates each memory clock by the memory's own enables to save power. It is laid out in full from its RTL in the base revision's floorplan, and items new in it are marked (release 1.3). The base revision does not change. Release 2.0 has release 1.4.1's RTL, function, ports and speed grade in a compact outline of at most 21,400 um2 (Floorplan, Compact outline), for the chip's next floorplan, while release 1.4.1 keeps the frozen outline for the current one.
 
 The block also carries the regionizer's 640-bit candidate broadcast from its west edge to its east edge in exactly two core cycles, and is configured over a 32-bit AHB-Lite port on the fabric clock. The ports, transfers and register map are in the interface description (Charoite-JPS interface). This document gives the function, the number formats, the algorithm and its timing, the floorplan and the clocking.
 
@@ -413,6 +413,206 @@ Macros stand at absolute positions from the die origin, which the frozen outline
      - south centre, under the AHB pins
 
 Macros stand at R0 or MY on the placement grid, with halos that leave their rows tapped. West and east pins use M4 and M6, north and south pins M5 and M7, two tracks apart. Signals route on M1 to M7. Power rails on M1 and M2 follow the rows, and straps on M8 and M9 carry power across the block, joined to the macros' M4 pins by a macro grid. The static IR drop is held to 2% on each rail, with 1.2 mW for each 64x64 memory, 2.0 mW for each 128x64 memory and 1.0 mW for the table.
+
+Compact outline (release 2.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 is release 1.4.1's RTL, function, ports, clocks and speed grade in a smaller outline. The chip carries 49 engines, and release 1.4.1's routed layout fills 51.2% of its core, so the chip's next floorplan takes a die of at most 21,400 um2, 80% of release 1.0's, at 1.5:1 with the long side east-west. Release 1.4.1 stays in the frozen outline above, for the chip's current slot. This section is the plan of release 2.0's floorplan, written from sign-off run 10's figures of release 1.4.1 before any layout; the layout's own figures are in its run record.
+
+Outline. ``scripts/compact_outline.py`` takes the bound's 1.5:1 rectangle, 179.165 um by 119.443 um, takes the 1.08 um core margin off each side and rounds each side down to whole sites (0.054 um) and rows (0.27 um). So the die never exceeds the bound.
+
+.. list-table:: Compact outline
+   :header-rows: 1
+
+   * - item
+     - size
+   * - core
+     - 3,277 sites by 434 rows, 176.958 um by 117.180 um, 20,735.9 um2
+   * - margin, core to die
+     - 1.08 um on each side, as before
+   * - die
+     - 179.118 um by 119.340 um, 21,375.9 um2 (99.9% of the bound), ratio 1.5009
+   * - broadcast band
+     - the south 36 um, full width, as before: 34.92 um of core rows
+   * - north of the band
+     - 82.26 um of core rows, against 96.84 um in the frozen outline
+
+Area budget. Cell areas are sign-off run 10's: 9,938 um2 of cells without taps after placement (release 1.4.1's placed database) and 10,399 um2 after routing. Taps are scaled from release 1.4.1's 147 um2 by rows and tap columns. A halo is the 1 um keep-out round a macro.
+
+.. list-table:: Area budget of release 2.0, from sign-off run 10
+   :header-rows: 1
+
+   * - item
+     - um2
+     - share of the core
+   * - core
+     - 20,735.9
+     - 100%
+   * - macros: two 128x64 (280.9 each), eight 64x64 (234.1 each), the table (351.1)
+     - 2,785.6
+     - 13.4%
+   * - macro halos, 1 um round each macro
+     - 894.3
+     - 4.3%
+   * - taps (estimate)
+     - 131
+     - 0.6%
+   * - cells after placement
+     - 9,938
+     - 47.9%
+   * - cells after routing (clock tree, hold and repair buffers added)
+     - 10,399
+     - 50.1%
+   * - utilization (cells, taps and macros over the core) after placement
+     -
+     - 62.0%
+   * - utilization after routing
+     -
+     - 64.2%
+   * - free area for cells: the core less macros and halos
+     - 17,056.0
+     -
+   * - cells after routing over that free area
+     -
+     - 61.7%
+
+The floorplan check holds the placed utilization to 58% to 68%.
+
+Pins. Every port keeps its edge, its layer and its order along the edge, and each keeps the layer that it has in release 1.4.1's floorplan. West and east pins use M4 and M6, north and south pins M5 and M7, two tracks apart. Two tracks are 0.096 um on M4 and M5 and 0.128 um on M6 and M7, so an edge takes 18.2 pins per um, and the layers' pattern repeats every 0.384 um. The band's pins start at 0.2 um from the die's south edge as before, so every ``bcast_in[n]`` and ``bcast_out[n]`` keeps its height and layer, the same on both edges. Other runs of pins are centred on their unit and then moved by less than one pattern to the nearest run whose layers are the reference's.
+
+.. list-table:: Pins against the edges' capacity at two-track pitch
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - slots
+     - place
+   * - west, band (0.2 um to 36.0 um)
+     - 640 ``bcast_in``
+     - 653 (373 on M4, 280 on M6)
+     - from 0.2 um, 13 slots to spare, as in the frozen outline
+   * - west, above the band (37 um to 118.3 um)
+     - 67 candidate pins (``s_cand_*``)
+     - 1,484
+     - centred on 76.8 um, the middle of the store, about 3.7 um long
+   * - east, band
+     - 640 ``bcast_out``
+     - 653
+     - each at its ``bcast_in``'s height and layer
+   * - north (1 um to 178.1 um)
+     - 67 jet pins (``m_jet_*``)
+     - 3,229
+     - centred on 164.4 um, over the subtraction unit
+   * - south
+     - 107: AHB, clocks, resets and scan
+     - 3,229
+     - centred on the die's middle, 89.56 um, about 5.9 um long
+
+Macros. They are placed from the data flow. Candidates arrive on the west edge, the ingress writes them into the store and looks up their pair scale in the table, the fill reads the store and the lanes write every pair distance into the eight matrix banks, and the merge core reads a row of all eight banks each cycle into its row-minimum tree. The subtraction unit takes the jets to the north edge, and the bridge sits under the AHB pins. All eleven macros stand north of the band, at R0 or MY, with their pins facing the logic that they serve, on the site grid and with their origin on the 0.048 um M4 track pitch.
+
+.. list-table:: Macro places of release 2.0 (lower-left corner from the die origin, um)
+   :header-rows: 1
+
+   * - macro
+     - place
+     - orientation
+     - reason
+   * - store, even and odd banks (128x64)
+     - (3.00, 40.00) and (3.00, 80.00), 6.4 um apart
+     - MY, pins east
+     - beside the candidate pins, facing the ingress between them and the table
+   * - table (256x32)
+     - (23.40, 56.00)
+     - MY, pins east
+     - 12.04 um east of the store, which leaves the ingress, patch accumulator and median unit between them, and faces the lanes and merge core
+   * - matrix banks 0 to 3 (64x64)
+     - columns at x 39.46 and 55.82, rows at y 45.00 and 81.00
+     - MY, pins east
+     - west group, facing the merge core
+   * - matrix banks 4 to 7 (64x64)
+     - columns at x 126.00 and 142.36, rows at y 45.00 and 81.00
+     - R0, pins west
+     - east group, facing the merge core
+   * - merge core and lanes
+     - x 64.18 to 126.00 north of the band, and the band's middle below it
+     - 
+     - between the matrix groups, 61.8 um wide
+   * - subtraction unit and jet FIFO
+     - x 150.72 to 178.04, north of the band
+     - 
+     - under the jet pins, 27.3 um wide
+
+Channels. A channel is the gap between two macros. Each width follows from the wires that must cross it. Over the macros, M1 to M4 are blocked. Each macro's pins are on M4 along one edge. So every wire to a macro pin enters the gap in front of that edge and climbs to M5, M6 or M7. Vertical tracks in a channel are M3 (0.036 um) and M5 (0.048 um), 48.6 a um, or 36.5 a um after the router's reserve of a quarter. M6 over a macro has 15.6 tracks a um, or 14.1 after its reserve of a tenth.
+
+.. list-table:: Channel widths
+   :header-rows: 1
+
+   * - channel
+     - wires that cross it (run 10's netlist)
+     - width needed
+     - width given
+   * - outer to inner matrix bank, in each group (pins of the outer bank)
+     - 148 to 152 distinct nets on 208 pins: 64 of row-read data, 64 write data, the shared write mask, addresses and enables. They enter the channel and cross the inner bank on M6 to reach the merge core. The row reads are the widest crossing, since every row read takes all eight banks' 64 bits in one cycle.
+     - 152 / 36.5 = 4.2 um of vertical tracks, plus two 1 um halos: 6.2 um. Over the inner bank 28 um of M6 give 393 tracks after the reserve for the 152 nets.
+     - 8.0 um (1.3 times the need, and the channel's own logic held to 30%)
+   * - between the two rows of a matrix group
+     - none need it. It gives the lower bank's top pins and the upper bank's lowest pins room to turn, and lets wires from the outer channel reach the merge core on M2 and M4 under M6.
+     - 2 um of halos and room for a row of tracks
+     - 8.0 um
+   * - table to the west group's outer banks
+     - 75 nets of the table (address, write and read data, enables), which fan out west to the ingress over the table and east to the merge core over the matrix
+     - 75 / 36.5 = 2.1 um plus halos: 4.1 um
+     - 7.70 um
+   * - store to table
+     - 137 live nets of the two store banks (73 of their 210 pins are tied), and the ingress, patch and median logic
+     - 137 / 36.5 = 3.8 um plus halos; the rest is logic
+     - 12.04 um, an open region rather than a channel
+   * - between the store banks
+     - none. The west edge's candidate pins lie beside the store and reach the ingress round or over it.
+     - halos
+     - 6.4 um
+
+A gap of at most 12 um between two macros is held to a logic density of 30% during global placement, so that the pins' wires find tracks.
+
+Band. The band is the south 36 um, and carries the 640-bit broadcast from stage one, in a 24 um column at the west edge, to stage two, in a 24 um column at the east edge. Each column holds its stage's 640 registers and the buffers and inverters between them and their pins, and is held to a density of 45%. The band's middle, 128.96 um by 34.92 um (4,503 um2), lies under the bus. In release 1.4.1 it was held to 40% during global placement and received 1,245 um2 of cells, 28% of its area. The bus takes 640 of the middle's 1,036 M4 and M6 tracks after the reserves (62%), and leaves 396 of them and all of M2 (679 tracks after the reserve), with every vertical layer, to cells placed under it. Release 2.0 places any logic there except macros, to a density of at most 55% during global placement. The bridge, the registers, and the clock and reset entry stay at south centre under the AHB pins, and the merge core's and subtraction unit's southern parts extend into it. About 2,300 um2 of cells are expected there.
+
+Density. The expected density is the cells after routing over each region's area less macros and halos.
+
+.. list-table:: Expected density by region (cells after routing)
+   :header-rows: 1
+
+   * - region
+     - area for cells (um2)
+     - cells (um2)
+     - density
+     - congestion expected
+   * - band, west column (x 1.08 to 25.08)
+     - 838
+     - 342 (stage one and its input buffers)
+     - 41%, at most 45%
+     - low. The bus leaves the column to the east on M4 and M6.
+   * - band, east column
+     - 838
+     - 262 (stage two and its output inverters)
+     - 31%, at most 45%
+     - low
+   * - band, middle
+     - 4,503
+     - about 2,300
+     - 51%, at most 55%
+     - horizontal, on M2 and the M4 and M6 tracks that the bus leaves
+   * - north of the band: store, table, matrix groups, merge core, subtraction unit
+     - 10,877
+     - about 7,630
+     - 70%
+     - at the merge core's east and west edges, where 256 row-read nets from each matrix group arrive over the banks' height, and at the store's pins
+   * - whole core, free area
+     - 17,056
+     - 10,530 with taps
+     - 61.7%
+     -
+
+Global placement aims at a density of 0.72, above the north region's expected 70%, so that units can cluster, with the band and channel limits above. The merge loop's paths lie within the merge core, now 61.8 um by 117 um with the band's middle below it, against 77.5 um by 131 um in release 1.4.1. Their wires took at most 11 ps of any worst path in run 10, so the shorter span is expected to cost nothing at 1.136 ns.
 
 Functional ECO and spare cells (release 1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
