@@ -362,3 +362,49 @@ The section Timing at 880 MHz of the specification was reviewed from the require
      - minor
      - The pending row gives release 1.4's figures, and the run record traces the figure.
      - ``make check-liberty``
+
+Release 2.0
+-----------
+
+The compact outline of the specification's Floorplan section was reviewed from the requirements and the specification before any layout of release 2.0. Every figure was recomputed from the macro and technology LEFs, the track grid, the power grid script and the settings, with the macros snapped as the floorplan snaps them. The outline, area budget, pin slot counts and channel track arithmetic were found right, and the findings below were folded into the section before the first trial.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R20-1
+     - Global placement had 3.3% of headroom. The north's 10,877 um2 includes 1,583 um2 of channels held to 30%, so at a density of 0.72 the core holds 10,401 um2 against 10,069 um2 of placed cells and taps, and the north must average 73% outside the channels, above the target.
+     - major
+     - The section gives the capacity of each region under its limit. The rows of each matrix group stand 2 um apart (halos only) in place of 8 um, and the placement density is 0.82, which leaves 11.4% of the core's capacity to spare with the north at 73%.
+     - the trial's global placement overflow and congestion map, and the floorplan check's utilization
+   * - R20-2
+     - The band's spare tracks were overcounted and 55% of logic under the bus was not supported. The supply's via stacks block about 243 M4 and 255 M6 tracks, so 625 clear tracks remain after the reserves for the bus's 640 nets, and M2 gives 582, not 679. Release 1.4.1's band middle, held to 40%, took 24% of its area, not 28%.
+     - major
+     - The band's middle is held to 45%, like the columns, and takes no more than its limit in the budget. The section says that the bus spills onto M2 and north of the band, and why units are not fenced.
+     - the trial's global route overflow and congestion map below y 36 um
+   * - R20-3
+     - Snapped, the store-to-table gap was 11.998 um, under the 12 um channel limit, so the ingress, patch and median region would have been held to 30%.
+     - medium
+     - The table stands at x 23.44 (23.436 snapped), a 12.05 um gap. Channel widths are given from snapped places.
+     - the channel blockage count in the global placement log, and the floorplan check
+   * - R20-4
+     - The claim that the merge loop's wires cost nothing left out the load that longer wires put on the cells. Stretched from the band to the top of the north region, the two wide nets of the worst path (select index into the pair multiplexer, multiplexer into the adder) would cost about 27 ps against 22.6 ps of margin.
+     - medium
+     - The section gives the estimate and a gate: the select class at placement within 10 ps of release 1.4's trial (+34.4 ps), or the loop is held north of the band.
+     - ``make speed-classes`` with ``SPEF=placement`` on each trial's placement, and at global route
+   * - R20-5
+     - M6 over an inner bank has about 340 tracks after the straps' via stacks and the reserve, not 393, and carries the west's nets to the centre as well as the outer bank's, about 250 a row.
+     - minor
+     - The crossing budget is restated with both. The channel's width rests on via access from M4 to M6.
+     - the trial's congestion map over the inner banks
+   * - R20-6
+     - The store's 137 live nets were those of one bank, and the candidate pins, at 76.8 um, lie in the gap between the store banks, which 67 nets therefore cross.
+     - minor
+     - Both corrected, with the gap's track count.
+     - the floorplan check's pins
+

@@ -494,7 +494,7 @@ Pins. Every port keeps its edge, its layer and its order along the edge, and eac
    * - west, above the band (37 um to 118.3 um)
      - 67 candidate pins (``s_cand_*``)
      - 1,484
-     - centred on 76.8 um, the middle of the store, about 3.7 um long
+     - centred on 76.8 um, in the gap between the store banks, about 3.7 um long
    * - east, band
      - 640 ``bcast_out``
      - 653
@@ -508,7 +508,7 @@ Pins. Every port keeps its edge, its layer and its order along the edge, and eac
      - 3,229
      - centred on the die's middle, 89.56 um, about 5.9 um long
 
-Macros. They are placed from the data flow. Candidates arrive on the west edge, the ingress writes them into the store and looks up their pair scale in the table, the fill reads the store and the lanes write every pair distance into the eight matrix banks, and the merge core reads a row of all eight banks each cycle into its row-minimum tree. The subtraction unit takes the jets to the north edge, and the bridge sits under the AHB pins. All eleven macros stand north of the band, at R0 or MY, with their pins facing the logic that they serve, on the site grid and with their origin on the 0.048 um M4 track pitch.
+Macros. They are placed from the data flow. Candidates arrive on the west edge, the ingress writes them into the store and looks up their pair scale in the table, the fill reads the store and the lanes write every pair distance into the eight matrix banks, and the merge core reads a row of all eight banks each cycle into its row-minimum tree. The subtraction unit takes the jets to the north edge, and the bridge sits under the AHB pins. All eleven macros stand north of the band, at R0 or MY, with their pins facing the logic that they serve, on the site grid and with their origin on the 0.048 um M4 track pitch. The places below are the snapped ones.
 
 .. list-table:: Macro places of release 2.0 (lower-left corner from the die origin, um)
    :header-rows: 1
@@ -518,33 +518,33 @@ Macros. They are placed from the data flow. Candidates arrive on the west edge, 
      - orientation
      - reason
    * - store, even and odd banks (128x64)
-     - (3.00, 40.00) and (3.00, 80.00), 6.4 um apart
+     - (3.024, 39.984) and (3.024, 80.016), 6.43 um apart
      - MY, pins east
      - beside the candidate pins, facing the ingress between them and the table
    * - table (256x32)
-     - (23.40, 56.00)
+     - (23.436, 56.016)
      - MY, pins east
-     - 12.04 um east of the store, which leaves the ingress, patch accumulator and median unit between them, and faces the lanes and merge core
+     - 12.05 um east of the store, which leaves the ingress, patch accumulator and median unit between them, and faces the lanes and merge core
    * - matrix banks 0 to 3 (64x64)
-     - columns at x 39.46 and 55.82, rows at y 45.00 and 81.00
+     - columns at x 39.474 and 55.836, rows at y 48.000 and 78.000
      - MY, pins east
      - west group, facing the merge core
    * - matrix banks 4 to 7 (64x64)
-     - columns at x 126.00 and 142.36, rows at y 45.00 and 81.00
+     - columns at x 125.982 and 142.344, rows at y 48.000 and 78.000
      - R0, pins west
      - east group, facing the merge core
    * - merge core and lanes
-     - x 64.18 to 126.00 north of the band, and the band's middle below it
-     - 
+     - x 64.20 to 125.98 north of the band
+     -
      - between the matrix groups, 61.8 um wide
    * - subtraction unit and jet FIFO
-     - x 150.72 to 178.04, north of the band
-     - 
+     - x 150.70 to 178.04, north of the band
+     -
      - under the jet pins, 27.3 um wide
 
-Channels. A channel is the gap between two macros. Each width follows from the wires that must cross it. Over the macros, M1 to M4 are blocked. Each macro's pins are on M4 along one edge. So every wire to a macro pin enters the gap in front of that edge and climbs to M5, M6 or M7. Vertical tracks in a channel are M3 (0.036 um) and M5 (0.048 um), 48.6 a um, or 36.5 a um after the router's reserve of a quarter. M6 over a macro has 15.6 tracks a um, or 14.1 after its reserve of a tenth.
+Channels. A channel is the gap between two macros. Each width follows from the wires that must cross it. Over the macros, M1 to M4 are blocked, and each macro's pins are on M4 along one edge, so every wire to a macro pin enters the gap in front of that edge and climbs to M5, M6 or M7. Vertical tracks in a channel are M3 (0.036 um) and M5 (0.048 um), 48.6 a um, or 36.5 a um after the router's reserve of a quarter. M6 over a 64x64 bank has 437 tracks, of which the via stacks of the ten M8 straps above the bank take about 60, which leaves about 340 after the reserve of a tenth.
 
-.. list-table:: Channel widths
+.. list-table:: Channel widths (snapped)
    :header-rows: 1
 
    * - channel
@@ -552,67 +552,75 @@ Channels. A channel is the gap between two macros. Each width follows from the w
      - width needed
      - width given
    * - outer to inner matrix bank, in each group (pins of the outer bank)
-     - 148 to 152 distinct nets on 208 pins: 64 of row-read data, 64 write data, the shared write mask, addresses and enables. They enter the channel and cross the inner bank on M6 to reach the merge core. The row reads are the widest crossing, since every row read takes all eight banks' 64 bits in one cycle.
-     - 152 / 36.5 = 4.2 um of vertical tracks, plus two 1 um halos: 6.2 um. Over the inner bank 28 um of M6 give 393 tracks after the reserve for the 152 nets.
-     - 8.0 um (1.3 times the need, and the channel's own logic held to 30%)
+     - 148 to 152 distinct nets on 208 pins: 64 of row-read data, 64 write data, the shared write mask, addresses and enables. They climb in the channel and cross the inner bank on M6 to reach the merge core. M6 there also carries the store's read data and the table's and median unit's nets to the centre, about 100 nets a row, so about 250 of the 340 tracks a row are taken.
+     - 152 / 36.5 = 4.2 um of vertical tracks, plus two 1 um halos: 6.2 um. The wires need via access from M4 to M6 more than vertical tracks, and 8 um gives that.
+     - 8.002 um, with the channel's own logic held to 30%
    * - between the two rows of a matrix group
-     - none need it. It gives the lower bank's top pins and the upper bank's lowest pins room to turn, and lets wires from the outer channel reach the merge core on M2 and M4 under M6.
-     - 2 um of halos and room for a row of tracks
-     - 8.0 um
+     - none. The banks' pins lie in their lower 25.75 um and face the channel or the merge core, so no pin faces the gap.
+     - the two halos
+     - 2.0 um, halos only. The 6 um that this saves against an 8 um gap go to the logic above and below the groups.
    * - table to the west group's outer banks
      - 75 nets of the table (address, write and read data, enables), which fan out west to the ingress over the table and east to the merge core over the matrix
      - 75 / 36.5 = 2.1 um plus halos: 4.1 um
-     - 7.70 um
+     - 7.68 um
    * - store to table
-     - 137 live nets of the two store banks (73 of their 210 pins are tied), and the ingress, patch and median logic
-     - 137 / 36.5 = 3.8 um plus halos; the rest is logic
-     - 12.04 um, an open region rather than a channel
+     - 137 live nets of each store bank (73 of its 210 pins are tied and nine outputs unused), and the ingress, patch and median logic
+     - 2 x 137 / 36.5 = 7.5 um of tracks over its height, with the rest for logic
+     - 12.05 um, an open region rather than a channel (over 12 um, so it is not held to 30%)
    * - between the store banks
-     - none. The west edge's candidate pins lie beside the store and reach the ingress round or over it.
-     - halos
-     - 6.4 um
+     - the 67 candidate pins' nets, which enter at y 75.0 to 78.6 um, in the gap, and run east to the ingress. The gap has 133 M4 and 100 M6 tracks.
+     - 67 tracks plus halos
+     - 6.43 um
 
 A gap of at most 12 um between two macros is held to a logic density of 30% during global placement, so that the pins' wires find tracks.
 
-Band. The band is the south 36 um, and carries the 640-bit broadcast from stage one, in a 24 um column at the west edge, to stage two, in a 24 um column at the east edge. Each column holds its stage's 640 registers and the buffers and inverters between them and their pins, and is held to a density of 45%. The band's middle, 128.96 um by 34.92 um (4,503 um2), lies under the bus. In release 1.4.1 it was held to 40% during global placement and received 1,245 um2 of cells, 28% of its area. The bus takes 640 of the middle's 1,036 M4 and M6 tracks after the reserves (62%), and leaves 396 of them and all of M2 (679 tracks after the reserve), with every vertical layer, to cells placed under it. Release 2.0 places any logic there except macros, to a density of at most 55% during global placement. The bridge, the registers, and the clock and reset entry stay at south centre under the AHB pins, and the merge core's and subtraction unit's southern parts extend into it. About 2,300 um2 of cells are expected there.
+Band. The band is the south 36 um, and carries the 640-bit broadcast from stage one, in a 24 um column at the west edge, to stage two, in a 24 um column at the east edge. Each column holds its stage's 640 registers and the buffers and inverters between them and their pins, and is held to a density of 45%. The band's middle, 128.96 um by 34.92 um (4,503 um2), lies under the bus. Its 727 M4 and 546 M6 tracks give 1,036 after the reserves, but the supply's via stacks from M2 to M9, one every 4.32 um on each rail, block about 243 M4 and 255 M6 tracks, so about 625 run clear across the band after the reserves, fewer than the bus's 640 nets. M2 gives 6 of its 7 tracks a row, 582 after the reserve. So the bus alone fills the band's clear M4 and M6 tracks and spills onto M2 and north of the band, and the band's middle can take logic only at the density that release 1.4.1 held it to. Release 1.4.1 held it to 40% during global placement, and it took 1,245 um2 of cells, 24% of its 5,224 um2. Release 2.0 holds it to 45%, the same as the columns, and places any logic there except macros. Units are not fenced, because half of the cells carry no unit name after flat synthesis. The bridge, the registers, and the clock and reset entry stay at south centre under the AHB pins.
 
-Density. The expected density is the cells after routing over each region's area less macros and halos.
+Density. Global placement sees the limits below. The placed cells, 9,938 um2 with 131 um2 of taps, must fit under them with at least 10% to spare.
 
-.. list-table:: Expected density by region (cells after routing)
+.. list-table:: Placement capacity by region, placed cells of sign-off run 10
    :header-rows: 1
 
    * - region
      - area for cells (um2)
-     - cells (um2)
-     - density
+     - density limit
+     - capacity (um2)
+     - expected cells (um2)
      - congestion expected
-   * - band, west column (x 1.08 to 25.08)
-     - 838
-     - 342 (stage one and its input buffers)
-     - 41%, at most 45%
-     - low. The bus leaves the column to the east on M4 and M6.
-   * - band, east column
-     - 838
-     - 262 (stage two and its output inverters)
-     - 31%, at most 45%
-     - low
+   * - band, west and east columns
+     - 1,676
+     - 45%
+     - 754
+     - 496 (stage one and two, their buffers and inverters)
+     - low; the bus leaves the columns on M4 and M6
    * - band, middle
      - 4,503
-     - about 2,300
-     - 51%, at most 55%
-     - horizontal, on M2 and the M4 and M6 tracks that the bus leaves
-   * - north of the band: store, table, matrix groups, merge core, subtraction unit
-     - 10,877
-     - about 7,630
-     - 70%
-     - at the merge core's east and west edges, where 256 row-read nets from each matrix group arrive over the banks' height, and at the store's pins
-   * - whole core, free area
+     - 45%
+     - 2,026
+     - 2,026
+     - horizontal, where the bus spills onto M2 and into the rows north of the band
+   * - channels of at most 12 um, outside the halos
+     - 936
+     - 30%
+     - 281
+     - 281
+     - at the banks' pins
+   * - north of the band, the rest
+     - 9,941
+     - 82% (the placement density)
+     - 8,152
+     - 7,266, 73%
+     - at the merge core's edges, where 256 row-read nets from each matrix group arrive over the groups' height, and at the store's pins
+   * - whole core
      - 17,056
-     - 10,530 with taps
-     - 61.7%
      -
+     - 11,213
+     - 10,069
+     - 11.4% to spare
 
-Global placement aims at a density of 0.72, above the north region's expected 70%, so that units can cluster, with the band and channel limits above. The merge loop's paths lie within the merge core, now 61.8 um by 117 um with the band's middle below it, against 77.5 um by 131 um in release 1.4.1. Their wires took at most 11 ps of any worst path in run 10, so the shorter span is expected to cost nothing at 1.136 ns.
+Global placement aims at a density of 0.82, so that the north, at 73% on average, can hold its units with 11.4% of the core's capacity to spare. Release 1.4.1 placed its north at 53%, and run 10's global route found its hottest gcells at the merge core's east edge and at the store's pins. The same places are expected to limit release 2.0.
+
+Merge loop. The merge loop's paths lie within the merge core, 61.8 um wide between the matrix groups against 77.5 um in release 1.4.1. The core's cells spill into the band's middle and the rows above and below the groups. A select or neighbour-update net stretched from the band to the top of the north region would run about 85 um up and up to 60 um across. Each 40 um of wire adds about 7 fF, which costs a BUFx4 about 9 ps at SS, with 4 to 5 ps of wire delay. The worst path of run 10 (``select_index`` to ``sum_q``, +22.6 ps) has two such wide nets, so stretching both would cost about 27 ps. The select class at placement must therefore stay within 10 ps of release 1.4's trial (+34.4 ps), or the loop is to be held north of the band. Row reads shorten, since the outer banks' faces are 94.5 um apart against 110 um, and the broadcast's run from stage one to stage two falls from 150 to 129 um.
 
 Functional ECO and spare cells (release 1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
