@@ -102,37 +102,81 @@ proc bus_bits {name width} {
   return $bits
 }
 
-proc centred_slots {slots count centre} {
+# each port's layer in the reference floorplan, which every port keeps
+proc reference_layers {path} {
+  set layers {}
+  set name ""
+  set handle [open $path]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^- (\S+) \+ NET } $line -> name]} continue
+    if {$name ne "" && [regexp {^\s*\+ LAYER (\S+) } $line -> layer]} {
+      dict set layers [string map {\\ {}} $name] $layer
+      set name ""
+    }
+  }
+  close $handle
+  return $layers
+}
+set wanted_layers [reference_layers $pin_reference]
+
+# The run of slots nearest to a centre whose layers are the ports' reference layers. Slots alternate between two
+# layers in a pattern that repeats every few slots, so a match lies within one pattern of the centred run.
+proc centred_slots {slots ports centre} {
+  global wanted_layers
+  set count [llength $ports]
   set positions [lmap slot $slots { lindex $slot 0 }]
   set nearest 0
   foreach position $positions {
     if {$position >= $centre} break
     incr nearest
   }
-  set first [expr {max(0, $nearest - $count / 2)}]
-  return [lrange $slots $first [expr {$first + $count - 1}]]
+  set centred [expr {max(0, $nearest - $count / 2)}]
+  foreach shift {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+    set first [expr {$centred + $shift}]
+    if {$first < 0 || $first + $count > [llength $slots]} continue
+    set run [lrange $slots $first [expr {$first + $count - 1}]]
+    if {[matches_layers $ports $run]} {
+      return $run
+    }
+  }
+  error "no run of [llength $ports] slots near $centre keeps the ports' layers"
+}
+
+proc matches_layers {ports slots} {
+  global wanted_layers
+  foreach port $ports slot [lrange $slots 0 [expr {[llength $ports] - 1}]] {
+    if {![dict exists $wanted_layers $port] || [dict get $wanted_layers $port] ne [lindex $slot 1]} {
+      return 0
+    }
+  }
+  return 1
 }
 
 # broadcast band, west and east at equal heights and layers
 set band_slots [edge_slots $side_layers y $band_pin_start $band_height]
+foreach bus {bcast_in bcast_out} {
+  if {![matches_layers [bus_bits $bus 640] $band_slots]} {
+    error "the band's slots do not keep the layers of $bus"
+  }
+}
 place_run [bus_bits bcast_in 640] $band_slots 0 y
 place_run [bus_bits bcast_out 640] $band_slots $die_width y
 
 # candidate stream, west, beside the store
 set candidate_ports [concat [bus_bits s_cand_tdata 64] s_cand_tvalid s_cand_tlast s_cand_tready]
 set west_slots [edge_slots $side_layers y [expr {$band_height + 1}] [expr {$die_height - 1}]]
-place_run $candidate_ports [centred_slots $west_slots [llength $candidate_ports] $candidate_pin_centre] 0 y
+place_run $candidate_ports [centred_slots $west_slots $candidate_ports $candidate_pin_centre] 0 y
 
 # jet stream, north, over the subtraction unit
 set jet_ports [concat [bus_bits m_jet_tdata 64] m_jet_tvalid m_jet_tlast m_jet_tready]
 set north_slots [edge_slots $end_layers x 1 [expr {$die_width - 1}]]
-place_run $jet_ports [centred_slots $north_slots [llength $jet_ports] $jet_pin_centre] $die_height x
+place_run $jet_ports [centred_slots $north_slots $jet_ports $jet_pin_centre] $die_height x
 
 # configuration, clocks, resets and scan, south centre
 set south_ports [concat [bus_bits scan_in 8] hsel [bus_bits haddr 12] [bus_bits htrans 2] hwrite [bus_bits hsize 3] \
   hready [bus_bits hwdata 32] rst_n clk hclk hresetn [bus_bits hrdata 32] hreadyout hresp scan_en [bus_bits scan_out 8]]
 set south_slots [edge_slots $end_layers x 1 [expr {$die_width - 1}]]
-place_run $south_ports [centred_slots $south_slots [llength $south_ports] [expr {$die_width / 2}]] 0 x
+place_run $south_ports [centred_slots $south_slots $south_ports [expr {$die_width / 2}]] 0 x
 
 foreach bterm [$block getBTerms] {
   if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {

@@ -53,6 +53,12 @@ puts "global route report edges over capacity: [overflow_edges]"
 estimate_parasitics -global_routing
 write_stage_report global_route
 write_db $out_dir/global_route.odb
+write_guides $out_dir/global_route.guide
+
+# a trial floorplan is judged at global route and goes no further
+if {[info exists ::env(GLOBAL_ROUTE_ONLY)] && $::env(GLOBAL_ROUTE_ONLY)} {
+  exit
+}
 
 # Detailed routing starts only near timing closure, because a route far from it is repaired again at great cost.
 set route_gate [expr {-0.05 * [get_property [get_clocks clk] period]}]

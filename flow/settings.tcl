@@ -22,32 +22,34 @@ set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
 set core_margin 1.08
-# frozen outline, from scripts/frozen_outline.py on the routed base's sign-off figures
-set core_sites 3659
-set core_rows 488
+# compact outline of release 2.0, from scripts/compact_outline.py on the 21,400 um2 die bound (specification,
+# Floorplan of release 2.0)
+set core_sites 3277
+set core_rows 434
 set band_height 36.0
 set macro_halo 1.0
 set macro_pin_pitch 0.048
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
-set utilisation_window {40 50}
+set utilisation_window {58 68}
 set matrix_channel 8.0
 set slvt_share_limit 28
 
 # Macros by master and by their order among instances of that master, with the lower-left corner in um from the die
-# origin. Pins are on the macros' west edge, so MY turns them east.
+# origin. Pins are on the macros' west edge, so MY turns them east. Places from the specification's Floorplan of
+# release 2.0: store and table west, matrix groups either side of the merge core, all above the broadcast band.
 set macro_table {
-  fakeregfile_128x64 0   3.00  48.00 MY
-  fakeregfile_128x64 1   3.00  87.60 MY
-  fakeram7_256x32    0  24.00  65.00 MY
-  fakeregfile_64x64  0  40.00  55.00 MY
-  fakeregfile_64x64  1  40.00  91.50 MY
-  fakeregfile_64x64  2  56.36  55.00 MY
-  fakeregfile_64x64  3  56.36  91.50 MY
-  fakeregfile_64x64  4 142.26  55.00 R0
-  fakeregfile_64x64  5 142.26  91.50 R0
-  fakeregfile_64x64  6 158.62  55.00 R0
-  fakeregfile_64x64  7 158.62  91.50 R0
+  fakeregfile_128x64 0   3.00  40.00 MY
+  fakeregfile_128x64 1   3.00  80.00 MY
+  fakeram7_256x32    0  23.44  56.00 MY
+  fakeregfile_64x64  0  39.46  48.00 MY
+  fakeregfile_64x64  1  39.46  78.00 MY
+  fakeregfile_64x64  2  55.82  48.00 MY
+  fakeregfile_64x64  3  55.82  78.00 MY
+  fakeregfile_64x64  4 126.00  48.00 R0
+  fakeregfile_64x64  5 126.00  78.00 R0
+  fakeregfile_64x64  6 142.36  48.00 R0
+  fakeregfile_64x64  7 142.36  78.00 R0
 }
 
 # pins, two tracks apart
@@ -55,12 +57,14 @@ set side_layers {M4 M6}
 set end_layers {M5 M7}
 set track_step 2
 set band_pin_start 0.2
-set candidate_pin_centre 85.0
-set jet_pin_centre 185.0
+set candidate_pin_centre 76.8
+set jet_pin_centre 164.4
+# every port keeps the layer that it has in release 1.4.1's floorplan
+set pin_reference signoff/release_1.4.1_floorplan.def
 
 # broadcast stage columns at the west and east edges of the band
 set band_column_width 24.0
-set band_density 40
+set band_density 45
 set column_density 45
 
 # channels between memories, and the density of logic in them
@@ -92,7 +96,7 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # placement
 set signal_layers M2-M7
-set place_density 0.58
+set place_density 0.82
 set place_seed 1
 set port_buffer BUFx2_ASAP7_75t_R
 
