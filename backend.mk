@@ -201,11 +201,11 @@ power-spacing: $(FLOW_DIR)/final.gds
 	  > $(POWER_SPACING_DIR)/signoff.log 2>&1 || (tail -20 $(POWER_SPACING_DIR)/signoff.log; exit 1)
 	grep -E 'power|PARTIAL|FAIL' $(POWER_SPACING_DIR)/signoff.log | tail -5
 
-# Every output port must stay as release 1.3 has it at each rising edge of clk and hclk, in every run of the bench.
+# Every output port must stay as release 1.4.1 has it at each rising edge of clk and hclk, in every run of the bench.
 # The bad input enables the matrix banks' read clock gate one cycle late, so the first read of every burst leaves a
 # bank's read data stale and the jets differ in every run.
 PORTS_DIR = build/ports
-PORTS_REFERENCE = v1.3
+PORTS_REFERENCE = v1.4.1
 
 .PHONY: check-ports check-ports-bad
 check-ports:

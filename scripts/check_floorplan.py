@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Hold a placed DEF and the flow's settings to the floorplan and scan targets.
 
-Usage: check_floorplan.py PLACED.def
+Usage: check_floorplan.py [--all] PLACED.def
+
+--all prints every fault of a check rather than its first.
 """
 import re
 import subprocess
@@ -12,6 +14,7 @@ from pathlib import Path
 
 SETTINGS = "flow/settings.tcl"
 LIMITS = "signoff/charoite.limits.toml"
+CONFIG = "signoff/charoite.toml"
 
 WEST_PORTS = ("bcast_in", "s_cand_")
 EAST_PORTS = ("bcast_out",)
@@ -139,12 +142,17 @@ class Layout:
 
 
 class Checks:
-    def __init__(self):
+    def __init__(self, every=False):
         self.passed = 0
         self.failed = 0
+        self.every = every
 
     def record(self, name, faults, figure=""):
-        if faults:
+        if faults and self.every:
+            self.failed += 1
+            for fault in faults:
+                print(f"FAIL {name}: {fault}")
+        elif faults:
             self.failed += 1
             print(f"FAIL {name}: {faults[0]}" + (f" (and {len(faults) - 1} more)" if len(faults) > 1 else ""))
         else:
@@ -153,14 +161,17 @@ class Checks:
 
 
 def main():
-    if len(sys.argv) != 2:
+    arguments = sys.argv[1:]
+    every = "--all" in arguments
+    arguments = [argument for argument in arguments if argument != "--all"]
+    if len(arguments) != 1:
         sys.exit(__doc__)
     settings = read_settings()
     limits = tomllib.loads(Path(LIMITS).read_text())
     lefs = [settings["tech_lef"]] + settings["cell_lefs"].split() + settings["macro_lefs"].split()
     library = Library(lefs)
-    layout = Layout(sys.argv[1])
-    checks = Checks()
+    layout = Layout(arguments[0])
+    checks = Checks(every)
     macros = {name: value for name, value in layout.components.items() if library.cls.get(value[0]) == "BLOCK"}
     halo = float(settings["macro_halo"])
 
@@ -171,11 +182,23 @@ def main():
             width, height = height, width
         return x, y, x + width, y + height
 
-    # outline
+    # outline: 1.5:1, the settings' sites and rows, within the die-area goal
     die_x1, die_y1, die_x2, die_y2 = layout.die
     width, height = die_x2 - die_x1, die_y2 - die_y1
     faults = [] if abs(width / height - 1.5) <= 0.015 else [f"die {width:.3f} by {height:.3f} um is not 1.5:1"]
-    checks.record("outline", faults, f"{width:.3f} by {height:.3f} um")
+    margin = float(settings["core_margin"])
+    planned = (int(settings["core_sites"]) * float(settings["site_width"]) + 2 * margin,
+               int(settings["core_rows"]) * float(settings["row_height"]) + 2 * margin)
+    if abs(width - planned[0]) > 1e-3 or abs(height - planned[1]) > 1e-3:
+        faults.append(f"die {width:.3f} by {height:.3f} um is not the planned {planned[0]:.3f} by {planned[1]:.3f} um")
+    goals = [goal for goal in tomllib.loads(Path(CONFIG).read_text()).get("goal", [])
+             if goal.get("figure") == "die_area_um2" and "max" in goal]
+    if not goals:
+        faults.append(f"{CONFIG} has no die_area_um2 goal")
+    for goal in goals:
+        if width * height > goal["max"]:
+            faults.append(f"die {width * height:.1f} um2 is over the goal of {goal['max']:g} um2")
+    checks.record("outline", faults, f"{width:.3f} by {height:.3f} um, {width * height:.1f} um2")
 
     # utilisation of the core by cells, taps and macros
     core_x1 = min(row[0] for row in layout.rows)
@@ -212,7 +235,26 @@ def main():
         facing = "FN" if (x1 + x2) / 2 < centre else "N"
         if orientation != facing:
             faults.append(f"{name} at {orientation} turns its pins away from the centre")
-    checks.record("macros", faults, f"{len(macros)} at R0 or MY")
+    # each macro at its place in the settings' table, snapped as the floorplan snaps it
+    table = settings["macro_table"].split()
+    by_master = defaultdict(list)
+    for name, (master, _) in macros.items():
+        by_master[master].append(name)
+    natural = lambda name: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+    for row in range(0, len(table) - 4, 5):
+        master, index, x, y, orientation = table[row:row + 5]
+        names = sorted(by_master.get(master, []), key=natural)
+        if int(index) >= len(names):
+            faults.append(f"no instance {index} of {master}")
+            continue
+        _, (px, py, porientation) = macros[names[int(index)]]
+        x = core_x1 + round((float(x) - core_x1) / site_width) * site_width
+        y = round(float(y) / pin_pitch) * pin_pitch
+        wanted = {"R0": "N", "MY": "FN"}.get(orientation, orientation)
+        if abs(px - x) > 1e-3 or abs(py - y) > 1e-3 or porientation != wanted:
+            faults.append(f"{names[int(index)]} stands at ({px}, {py}) {porientation}, not at its place "
+                          f"({x:.3f}, {y:.3f}) {wanted}")
+    checks.record("macros", faults, f"{len(macros)} at R0 or MY, each at its place")
 
     # channels between matrix banks and keep-outs round every macro
     faults = []
@@ -224,8 +266,9 @@ def main():
             gap_x = max(b[0] - a[2], a[0] - b[2])
             gap_y = max(b[1] - a[3], a[1] - b[3])
             gap = max(gap_x, gap_y)
+            # banks side by side face a channel; banks one above the other need only their halos
             both_matrix = macros[first][0] == macros[second][0] == "fakeregfile_64x64"
-            least = channel if both_matrix else 2 * halo
+            least = channel if both_matrix and gap_x >= gap_y else 2 * halo
             if gap < least - 1e-3:
                 faults.append(f"{first} and {second} are {gap:.2f} um apart, under {least:g}")
     for name, (master, location) in layout.components.items():
@@ -265,6 +308,34 @@ def main():
             if high_position - low_position < least - 1e-4:
                 faults.append(f"{side} pins on {layer} at {low_position:.3f} and {high_position:.3f} are closer "
                               f"than {step} tracks")
+    # each port on its reference layer and edge, in the reference's order along the edge
+    reference = Layout(settings["pin_reference"])
+    ref_x1, ref_y1, ref_x2, ref_y2 = reference.die
+
+    def edge_of(pin, box):
+        _, x, y = pin
+        return "west" if x < box[0] + 1 else "east" if x > box[2] - 1 else "south" if y < box[1] + 1 else "north"
+
+    orders = {"current": defaultdict(list), "reference": defaultdict(list)}
+    for name, pin in sorted(layout.pins.items()):
+        if name in ("VDD", "VSS") or pin is None:
+            continue
+        wanted = reference.pins.get(name)
+        if wanted is None:
+            faults.append(f"{name} has no pin in {settings['pin_reference']}")
+            continue
+        if pin[0] != wanted[0]:
+            faults.append(f"{name} is on {pin[0]}, and on {wanted[0]} in {settings['pin_reference']}")
+        side = edge_of(pin, layout.die)
+        orders["current"][side].append((pin[2] if side in ("west", "east") else pin[1], name))
+        reference_side = edge_of(wanted, reference.die)
+        orders["reference"][reference_side].append((wanted[2] if reference_side in ("west", "east") else wanted[1], name))
+    for side in sorted(set(orders["current"]) | set(orders["reference"])):
+        current = [name for _, name in sorted(orders["current"][side])]
+        before = [name for _, name in sorted(orders["reference"][side])]
+        if current != before:
+            first = next((index for index, (a, b) in enumerate(zip(current, before)) if a != b), min(len(current), len(before)))
+            faults.append(f"the {side} edge's order differs from the reference at place {first}")
     band = float(settings["band_height"])
     for bit in range(BAND_PINS):
         west = layout.pins.get(f"bcast_in[{bit}]")

@@ -10,13 +10,13 @@ synth = "build/flow/synth/charoite.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
-# Release 1.3 is laid out in full from its RTL in the base revision's frozen floorplan. signoff/base_floorplan.def is
-# written from the routed base by signoff/base_floorplan.tcl, and holds the die, the core's first and last rows, every
-# pin and the eleven macros, so placement compares the macros alone.
+# Release 2.0 is release 1.4.1's RTL in a compact outline. signoff/release_1.4.1_floorplan.def is written from release
+# 1.4.1's routed layout by signoff/base_floorplan.tcl, and holds its die, rows, pins and macros; only the ports and
+# their order along each edge are kept.
 [frozen]
-start = "signoff/base_floorplan.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "release 1.3 is laid out from its RTL in the base revision's frozen floorplan"
+start = "signoff/release_1.4.1_floorplan.def"
+keep = ["ports", "pin_order"]
+reason = "release 2.0 keeps release 1.4.1's ports and pin order, while its outline, pin places and macro places are new"
 
 [[mode]]
 name = "func"
@@ -96,3 +96,8 @@ max = 64.0
 [[goal]]
 figure = "period_ns"
 max = 1.136
+
+# release 2.0's compact outline, 80% of release 1.0's die
+[[goal]]
+figure = "die_area_um2"
+max = 21400.0
