@@ -34,6 +34,14 @@ revision-signoff: revision-build
 base-build:
 	$(MAKE) revision-build REVISION_NAME=$(BASE_REVISION)
 
+# release 1.4.1's die, rows, pins and macros, which release 2.0's sign-off keeps its ports and pin order to
+.PHONY: release-floorplan
+release-floorplan:
+	$(MAKE) revision-build REVISION_NAME=v1.4.1
+	FLOORPLAN_DB=build/revisions/v1.4.1/build/flow/final.odb FLOORPLAN_OUT=signoff/release_1.4.1_floorplan.def \
+	  FLOORPLAN_SOURCE="release 1.4.1's routed layout (v1.4.1, the layout of sign-off run 10)" \
+	  $(LAYOUT) signoff/base_floorplan.tcl
+
 base-signoff:
 	$(MAKE) revision-signoff REVISION_NAME=$(BASE_REVISION)
 

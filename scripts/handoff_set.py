@@ -69,6 +69,35 @@ def views(tree):
     return [(os.path.join(built, name), name, kind, note) for name, kind, note in files]
 
 
+def pin_table(tree, path):
+    """Every signal pin of the routed DEF with its edge, layer and centre, in um from the die origin."""
+    source = os.path.join(tree, "build", "flow", "final.def")
+    if not os.path.exists(source):
+        return source
+    with open(source) as file:
+        text = file.read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    x1, y1, x2, y2 = (int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups())
+    body = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
+    rows = []
+    for statement in re.split(r";\s*\n", body):
+        name = re.search(r"^\s*- (\S+) \+ NET", statement)
+        use = re.search(r"\+ USE (\S+)", statement)
+        if not name or (use and use.group(1) in ("POWER", "GROUND")):
+            continue
+        direction = re.search(r"\+ DIRECTION (\S+)", statement).group(1)
+        layer = re.search(r"\+ LAYER (\S+)", statement).group(1)
+        x, y = (int(value) for value in re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", statement).groups())
+        edge = "west" if x - x1 < units else "east" if x2 - x < units else "south" if y - y1 < units else "north"
+        rows.append((name.group(1).replace("\\", ""), direction.lower(), edge, layer, x / units, y / units))
+    with open(path, "w") as file:
+        file.write(f"# pins of {TOP}, die {(x2 - x1) / units:.3f} by {(y2 - y1) / units:.3f} um, centres in um\n")
+        file.write("pin,direction,edge,layer,x,y\n")
+        for row in sorted(rows, key=lambda row: (row[2], row[4] if row[2] in ("north", "south") else row[5])):
+            file.write(f"{row[0]},{row[1]},{row[2]},{row[3]},{row[4]:.3f},{row[5]:.3f}\n")
+    return None
+
+
 def signoff_summary(tree, set_files):
     """Lines of the sign-off summary, and whether the report belongs to this layout."""
     path = os.path.join(tree, REPORT)
@@ -159,6 +188,11 @@ def main():
             missing.append(os.path.join(arguments.out, name))
             continue
         listing.append((name, "constraints", f"{mode} mode, with the port budgets resolved on the routed layout"))
+    absent = pin_table(arguments.tree, os.path.join(arguments.out, f"{TOP}.pins.csv"))
+    if absent:
+        missing.append(absent)
+    else:
+        listing.append((f"{TOP}.pins.csv", "pin table", "every signal pin's edge, layer and centre"))
     if missing:
         for path in missing:
             print(f"FAIL handoff {arguments.revision}: {path} is missing")
