@@ -80,7 +80,7 @@ check-floorplan: $(FLOW_DIR)/place.odb
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/place.def
 
 # the bad floorplans must fail: a turned macro and a misplaced pin, and release 1.4.1's outline with its old macro
-# places, a pin on another layer and two pins swapped
+# places, a pin on another layer, two pins swapped and a bank whose supply grid cuts an M9 strap
 check-floorplan-bad:
 	mkdir -p $(FLOW_DIR)
 	! python3 scripts/check_floorplan.py tests/cases/floorplan_bad/place.def > $(FLOW_DIR)/floorplan_bad.txt
@@ -88,12 +88,14 @@ check-floorplan-bad:
 	grep -q '^FAIL macros' $(FLOW_DIR)/floorplan_bad.txt
 	grep -q '^FAIL pins: bcast_in\[0\] is on the east edge' $(FLOW_DIR)/floorplan_bad.txt
 	! python3 scripts/check_floorplan.py --all tests/cases/floorplan_bad/outline.def > $(FLOW_DIR)/floorplan_bad_outline.txt
-	grep -E '^FAIL (outline|macros: u_store.u_even|pins: (s_cand_tdata\[0\] is on|the west edge.s order))' \
+	grep -E '^FAIL (outline|macros: u_store.u_even|keep-outs|pins: (s_cand_tdata\[0\] is on|the west edge.s order))' \
 	  $(FLOW_DIR)/floorplan_bad_outline.txt
 	grep -q '^FAIL outline: die 26750.0 um2 is over the goal of 21400 um2' $(FLOW_DIR)/floorplan_bad_outline.txt
 	grep -q '^FAIL macros: u_store.u_even_bank.u_ram stands at' $(FLOW_DIR)/floorplan_bad_outline.txt
 	grep -q '^FAIL pins: s_cand_tdata\[0\] is on M6, and on M4' $(FLOW_DIR)/floorplan_bad_outline.txt
 	grep -q "^FAIL pins: the west edge's order differs" $(FLOW_DIR)/floorplan_bad_outline.txt
+	grep -q '^FAIL keep-outs: the supply grid of u_matrix.g_bank\[0\].u_bank.u_ram ends at x 38.474' \
+	  $(FLOW_DIR)/floorplan_bad_outline.txt
 
 equivalence: $(FLOW_DIR)/place.odb $(RTL_LIST)
 	$(EQUIVALENCE) $(FLOW_DIR)/place.v $(RTL_LIST) $(FLOW_DIR)/equivalence

@@ -526,17 +526,17 @@ Macros. They are placed from the data flow. Candidates arrive on the west edge, 
      - MY, pins east
      - 12.05 um east of the store, which leaves the ingress, patch accumulator and median unit between them, and faces the lanes and merge core
    * - matrix banks 0 to 3 (64x64)
-     - columns at x 39.474 and 55.836, rows at y 48.000 and 78.000
+     - columns at x 40.014 and 56.376, rows at y 48.000 and 78.000
      - MY, pins east
-     - west group, facing the merge core
+     - west group, facing the merge core. Its columns are release 1.4.1's, so that the edge of its supply grid clears the M9 straps' via stacks (below)
    * - matrix banks 4 to 7 (64x64)
      - columns at x 125.982 and 142.344, rows at y 48.000 and 78.000
      - R0, pins west
      - east group, facing the merge core
    * - merge core and lanes
-     - x 64.20 to 125.98 north of the band
+     - x 64.74 to 125.98 north of the band
      -
-     - between the matrix groups, 61.8 um wide
+     - between the matrix groups, 61.2 um wide
    * - subtraction unit and jet FIFO
      - x 150.70 to 178.04, north of the band
      -
@@ -562,7 +562,7 @@ Channels. A channel is the gap between two macros. Each width follows from the w
    * - table to the west group's outer banks
      - 75 nets of the table (address, write and read data, enables), which fan out west to the ingress over the table and east to the merge core over the matrix
      - 75 / 36.5 = 2.1 um plus halos: 4.1 um
-     - 7.68 um
+     - 8.22 um
    * - store to table
      - 137 live nets of each store bank (73 of its 210 pins are tied and nine outputs unused), and the ingress, patch and median logic
      - 2 x 137 / 36.5 = 7.5 um of tracks over its height, with the rest for logic
@@ -572,7 +572,7 @@ Channels. A channel is the gap between two macros. Each width follows from the w
      - 67 tracks plus halos
      - 6.43 um
 
-A gap of at most 12 um between two macros is held to a logic density of 30% during global placement, so that the pins' wires find tracks.
+A gap of at most 12 um between two macros is held to a logic density of 30% during global placement, so that the pins' wires find tracks. Each macro's supply grid ends 1 um outside the macro, and where that edge crosses an M9 strap (0.96 um wide, one every 2.16 um from x 4.08 um), the core's via stacks on the strap are cut to the piece outside it. A piece of 0.27 um, as the west group's first places (x 39.474) left, gives its M8 landing a step that breaks the minimum step and width on M8, so every macro's edge must clear the straps or leave at least 0.38 um of a strap outside it, as the places above do.
 
 Band. The band is the south 36 um, and carries the 640-bit broadcast from stage one, in a 24 um column at the west edge, to stage two, in a 24 um column at the east edge. Each column holds its stage's 640 registers and the buffers and inverters between them and their pins, and is held to a density of 45%. The band's middle, 128.96 um by 34.92 um (4,503 um2), lies under the bus. Its 727 M4 and 546 M6 tracks give 1,036 after the reserves, but the supply's via stacks from M2 to M9, one every 4.32 um on each rail, block about 243 M4 and 255 M6 tracks, so about 625 run clear across the band after the reserves, fewer than the bus's 640 nets. M2 gives 6 of its 7 tracks a row, 582 after the reserve. So the bus alone fills the band's clear M4 and M6 tracks and spills onto M2 and north of the band, and the band's middle can take logic only at the density that release 1.4.1 held it to. Release 1.4.1 held it to 40% during global placement, and it took 1,245 um2 of cells, 24% of its 5,224 um2. Release 2.0 holds it to 45%, the same as the columns, and places any logic there except macros. Units are not fenced, because half of the cells carry no unit name after flat synthesis. The bridge, the registers, and the clock and reset entry stay at south centre under the AHB pins.
 
@@ -620,7 +620,7 @@ Density. Global placement sees the limits below. The placed cells, 9,938 um2 wit
 
 Global placement aims at a density of 0.82, so that the north, at 73% on average, can hold its units with 11.4% of the core's capacity to spare. Release 1.4.1 placed its north at 53%, and run 10's global route found its hottest gcells at the merge core's east edge and at the store's pins. The same places are expected to limit release 2.0.
 
-Merge loop. The merge loop's paths lie within the merge core, 61.8 um wide between the matrix groups against 77.5 um in release 1.4.1. The core's cells spill into the band's middle and the rows above and below the groups. A select or neighbour-update net stretched from the band to the top of the north region would run about 85 um up and up to 60 um across. Each 40 um of wire adds about 7 fF, which costs a BUFx4 about 9 ps at SS, with 4 to 5 ps of wire delay. The worst path of run 10 (``select_index`` to ``sum_q``, +22.6 ps) has two such wide nets, so stretching both would cost about 27 ps. The select class at placement must therefore stay within 10 ps of release 1.4's trial (+34.4 ps), or the loop is to be held north of the band. Row reads shorten, since the outer banks' faces are 94.5 um apart against 110 um, and the broadcast's run from stage one to stage two falls from 150 to 129 um.
+Merge loop. The merge loop's paths lie within the merge core, 61.2 um wide between the matrix groups against 77.5 um in release 1.4.1. The core's cells spill into the band's middle and the rows above and below the groups. A select or neighbour-update net stretched from the band to the top of the north region would run about 85 um up and up to 60 um across. Each 40 um of wire adds about 7 fF, which costs a BUFx4 about 9 ps at SS, with 4 to 5 ps of wire delay. The worst path of run 10 (``select_index`` to ``sum_q``, +22.6 ps) has two such wide nets, so stretching both would cost about 27 ps. The select class at placement must therefore stay within 10 ps of release 1.4's trial (+34.4 ps), or the loop is to be held north of the band. Row reads shorten, since the outer banks' faces are 94.5 um apart against 110 um, and the broadcast's run from stage one to stage two falls from 150 to 129 um.
 
 Functional ECO and spare cells (release 1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -42,10 +42,10 @@ set macro_table {
   fakeregfile_128x64 0   3.00  40.00 MY
   fakeregfile_128x64 1   3.00  80.00 MY
   fakeram7_256x32    0  23.44  56.00 MY
-  fakeregfile_64x64  0  39.46  48.00 MY
-  fakeregfile_64x64  1  39.46  78.00 MY
-  fakeregfile_64x64  2  55.82  48.00 MY
-  fakeregfile_64x64  3  55.82  78.00 MY
+  fakeregfile_64x64  0  40.01  48.00 MY
+  fakeregfile_64x64  1  40.01  78.00 MY
+  fakeregfile_64x64  2  56.37  48.00 MY
+  fakeregfile_64x64  3  56.37  78.00 MY
   fakeregfile_64x64  4 126.00  48.00 R0
   fakeregfile_64x64  5 126.00  78.00 R0
   fakeregfile_64x64  6 142.36  48.00 R0

@@ -280,7 +280,23 @@ def main():
             m = box(macro)
             if x < m[2] + halo and x + cell_width > m[0] - halo and y < m[3] + halo and y + cell_height > m[1] - halo:
                 faults.append(f"{name} lies within the halo of {macro}")
-    checks.record("keep-outs", faults, f"halo {halo:g} um, matrix channels {channel:g} um")
+    # A macro's supply grid ends at its halo. Where that edge cuts an M9 strap, the core's via stacks on the strap
+    # shrink to the piece outside it, and a piece under 0.38 um leaves M8 steps that fail the minimum step and width.
+    strap_width = float(settings["m9_width"])
+    strap_step = (float(settings["m9_width"]) + float(settings["m9_spacing"]))
+    first_strap = core_x1 + float(settings["m9_offset"])
+    for name in sorted(macros):
+        x1, _, x2, _ = box(name)
+        for edge, outward in ((x1 - halo, -1), (x2 + halo, 1)):
+            index = round((edge - first_strap) / strap_step)
+            for centre in (first_strap + (index + shift) * strap_step for shift in (-1, 0, 1)):
+                low, high = centre - strap_width / 2, centre + strap_width / 2
+                if low < edge < high:
+                    piece = edge - low if outward < 0 else high - edge
+                    if piece < 0.38:
+                        faults.append(f"the supply grid of {name} ends at x {edge:.3f}, leaving {piece:.3f} um of the "
+                                      f"M9 strap at {centre:.2f}")
+    checks.record("keep-outs", faults, f"halo {halo:g} um, matrix channels {channel:g} um, M9 straps cleared")
 
     # pins: side, layer, spacing, broadcast pairs at equal heights inside the band
     faults = []
