@@ -411,12 +411,70 @@ testbench that runs at 1.136 ns, crosses between the clocks at every phase, and 
 events 1,078 cycles apart (32.9 mW). Its views are written from that same layout. The record is
 runs/bench_release_1.4.1.rst.
 
+Release 2.0 is release 1.4.1's RTL, function, ports, clocks and speed grade laid out in a compact outline for the
+chip's next floorplan (Compact outline, below). Release 1.4.1 stays the release for the chip's current slot, and
+everything above the section Compact outline describes it. The record is runs/outline_release_2.0.rst.
+
 Each revision is rebuilt from a clone of main by its name in the list, in ``build/revisions/NAME/``, with ``make
 revision-build REVISION_NAME=v1.2`` for release 1.2 (which builds releases 1.1 and 1.0 under it) and ``make
 base-build`` for the base, and ``revision-signoff`` or ``base-signoff`` signs off that build. A clone of main itself
 builds release 1.4.1, and ``make revision-build REVISION_NAME=v1.4`` and ``REVISION_NAME=v1.3`` build releases 1.4
 and 1.3. ``make tags`` writes the list's annotated tags into a
 clone, and fails where a tag of the same name points at another commit.
+
+Compact outline (release 2.0)
+-----------------------------
+
+Release 2.0's die is 179.118 um by 119.340 um (21,375.9 um2) with its origin at (0, 0), in place of 199.746 um by
+133.920 um, with the core 1.08 um inside each edge as before. Every port keeps its edge, its layer and its order
+along the edge, and the broadcast pins keep their heights, so the pin rules above hold. The other pins stand in new
+places, centred on the units that they serve.
+
+.. list-table:: Pins of release 2.0
+   :header-rows: 1
+
+   * - edge
+     - ports, in order
+     - span (um)
+     - release 1.4.1's span (um)
+   * - west
+     - ``bcast_in[0]`` to ``bcast_in[639]``
+     - y 0.204 to 35.244
+     - the same
+   * - west
+     - ``s_cand_tdata[0]`` to ``s_cand_tdata[63]``, ``s_cand_tvalid``, ``s_cand_tlast``, ``s_cand_tready``
+     - y 75.132 to 78.736
+     - y 83.196 to 86.800
+   * - east
+     - ``bcast_out[0]`` to ``bcast_out[639]``
+     - y 0.204 to 35.244
+     - the same
+   * - north
+     - ``m_jet_tdata[0]`` to ``m_jet_tdata[63]``, ``m_jet_tvalid``, ``m_jet_tlast``, ``m_jet_tready``
+     - x 162.492 to 166.140
+     - x 183.228 to 186.876
+   * - south
+     - the AHB, clock, reset and scan ports, in release 1.4.1's order
+     - x 86.652 to 92.432
+     - x 97.020 to 102.800
+
+The hand-off set of release 2.0 carries its own LEF abstract and a pin table, ``charoite.pins.csv``, with every
+signal pin's edge, layer and centre. The chip changes as follows for it.
+
+- A row of engines steps 179.118 um in place of 199.746 um, so a row of 49 engines is 8,777 um long in place of
+  9,788 um, and 119.340 um tall in place of 133.920 um.
+- The broadcast still joins by abutment, and since its pins keep their heights an engine of release 2.0 also abuts
+  one of release 1.4.1 whose south edge is level with its own.
+- The candidate, jet, AHB, clock, reset and scan wires of the chip are routed to the new pin places.
+- The block's M9 supply pins follow its straps, which keep their pitch of 2.16 um from x 4.08 um in the block, so
+  the chip's grid over each engine is drawn again for the new step.
+- Every view is new: the timing models, netlist and parasitics come from the new layout. ``clk`` reaches the
+  registers 326 ps after the pin at SS on average (297 ps in release 1.4.1), with 22.0 ps of skew, and the port
+  registers stand within 11 ps of that mean. ``hclk`` arrives 171 ps after its pin. The port budgets are unchanged.
+
+Sign-off run 11 gave setup +32.6 ps at SS and hold +9.0 ps at FF at 1.136 ns, 32.96 mW on the workload (release
+1.4.1: 32.91 mW), and a static IR drop of 0.28% on VDD and 0.29% on VSS. The models' setup of ``s_cand_tvalid`` is
+up to 5.1 ps above the block's own timing at SS (Known limits).
 
 Known limits
 ------------
@@ -440,5 +498,8 @@ Known limits
   are pessimistic there. Release 1.3's models ask up to 13.3 ps more at SS, 8.6 ps at TT and 6.3 ps at FF (34, 34
   and 33 of 352 figures), all on the same setup figures; the cause was not traced again on its new ingress paths.
   Release 1.4's models differ from its timing in one figure: setup of falling ``s_cand_tvalid`` at SS, 3.4 ps more,
-  which lies in the model writer's cell delays on that one path (runs/speed_release_1.4.rst). Every other clock-to-output and setup figure of the stream ports agrees within 2 ps or 1%
+  which lies in the model writer's cell delays on that one path (runs/speed_release_1.4.rst). Release 2.0's models differ in four figures, all setup of ``s_cand_tvalid``: at SS 5.1 ps more falling and
+  3.2 ps rising, at TT 2.5 ps and at FF 2.0 ps falling. The model writer times the paths behind the
+  ``s_cand_tready`` port net at that port's largest load, about 92 fF, in place of the 3 fF of the constraints,
+  because the ingress reads the port net, so these models are pessimistic too. Every other clock-to-output and setup figure of the stream ports agrees within 2 ps or 1%
   (``make check-liberty``).

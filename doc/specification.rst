@@ -622,6 +622,8 @@ Global placement aims at a density of 0.82, so that the north, at 73% on average
 
 Merge loop. The merge loop's paths lie within the merge core, 61.2 um wide between the matrix groups against 77.5 um in release 1.4.1. The core's cells spill into the band's middle and the rows above and below the groups. A select or neighbour-update net stretched from the band to the top of the north region would run about 85 um up and up to 60 um across. Each 40 um of wire adds about 7 fF, which costs a BUFx4 about 9 ps at SS, with 4 to 5 ps of wire delay. The worst path of run 10 (``select_index`` to ``sum_q``, +22.6 ps) has two such wide nets, so stretching both would cost about 27 ps. The select class at placement must therefore stay within 10 ps of release 1.4's trial (+34.4 ps), or the loop is to be held north of the band. Row reads shorten, since the outer banks' faces are 94.5 um apart against 110 um, and the broadcast's run from stage one to stage two falls from 150 to 129 um.
 
+The layout of this plan met it: 62.0% after placement and 64.5% after routing, three overflows at global route that detailed routing cleared with no violation, and setup +32.6 ps at SS with the select class at +38.6 ps in sign-off run 11 (release 2.0's run record).
+
 Functional ECO and spare cells (release 1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -357,7 +357,7 @@ With the sign-off configuration's draw, the runs catch 27 of the 30 mutants draw
 
 In sign-off run 8 on release 1.3 the draw was the same apart from one control mutant that sign-off set aside by its rule and redrew, without proof: the bridge's condition ``request_seen & !performing & !acknowledge`` stuck at 1 for ``access_address``, which changes only a memory's pins in cycles where it is not used.
 
-In sign-off run 10 on release 1.4.1, with the testbench at 1.136 ns, sign-off set aside the same bridge mutant by its rule and redrew it. The runs caught 27 of 30 mutants and 19 of 20 in control logic. The control survivor is the ``fill_start`` condition of ``current_number`` in ``pair_fill`` stuck at 0, which earlier draws also left (run 4 and the base's rebuild) and which was absent from run 9's survivors. Sign-off's bounded proof of it ended at its time limit with no verdict in run 10, and release 1.4's own testbench at 1.25 ns leaves the same survivor in a mutant check of release 1.4's own tree (``signoff run --only mutants``). No run can catch it: ``current_number`` changes only on ``load_now``, which needs ``pending_valid``. The merge controller raises ``fill_start`` only while ``fill_busy`` is low, ``fill_busy`` falls only with ``fill_done``, which needs ``pending_valid`` low, and ``pending_valid`` rises only at ``fill_start``. So ``pending_valid`` is low in every cycle with ``fill_start``, and the mutated branch leaves ``current_number`` as the original does. The level of 20 of 20 is therefore not kept in run 10, and the mutant is listed with the other three that change no port.
+In sign-off run 10 on release 1.4.1, with the testbench at 1.136 ns, sign-off set aside the same bridge mutant by its rule and redrew it. The runs caught 27 of 30 mutants and 19 of 20 in control logic. The control survivor is the ``fill_start`` condition of ``current_number`` in ``pair_fill`` stuck at 0, which earlier draws also left (run 4 and the base's rebuild) and which was absent from run 9's survivors. Sign-off's bounded proof of it ended at its time limit with no verdict in run 10, and release 1.4's own testbench at 1.25 ns leaves the same survivor in a mutant check of release 1.4's own tree (``signoff run --only mutants``). No run can catch it: ``current_number`` changes only on ``load_now``, which needs ``pending_valid``. The merge controller raises ``fill_start`` only while ``fill_busy`` is low, ``fill_busy`` falls only with ``fill_done``, which needs ``pending_valid`` low, and ``pending_valid`` rises only at ``fill_start``. So ``pending_valid`` is low in every cycle with ``fill_start``, and the mutated branch leaves ``current_number`` as the original does. The level of 20 of 20 is therefore not kept in run 10, and the mutant is listed with the other three that change no port. Sign-off run 11 on release 2.0, with the same RTL and testbench, drew and caught the same: 27 of 30 and 19 of 20, with the same four survivors.
 
 Release 1.3 against release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -390,4 +390,4 @@ These weaknesses of the testbench are known and not mended:
 - The source's check of ``s_cand_tready`` for a first beat while all eight store slots are held never arms, because no run sets its ``store_full`` flag. ``framing`` checks the same case at the ports with its own expectation (a first beat not taken before the first event's last jet).
 - Most runs release a reset only a few times, so the phases of ``hclk`` at those releases cover 1 to 7 of the 64 bins. ``reset_short``, ``reset_fabric`` and ``calibration`` cover 64, 27 and 33. Every run covers all 64 bins at its accesses.
 - The phase grid rests on every delay of the testbench being a multiple of 10 ps. A later delay that is not would not be caught.
-- The twelve runs took 40.8 s in all in sign-off run 10, over sign-off's 40 s budget, and 39.0 s with the bench check alone (Phase sweep).
+- The twelve runs took 40.8 s in all in sign-off run 10, over sign-off's 40 s budget, and 39.0 s with the bench check alone (Phase sweep). In sign-off run 11 on release 2.0 they took 47 s, with the named revisions being rebuilt on the same machine.

@@ -271,3 +271,27 @@ slow corner with ideal clocks until the clock tree is built.
      - 0
      - 0
      - 13,331
+   * - outline_release_2.0
+     - floorplan A of the compact outline (21,375.9 um2) to global route: 3 overflows, 1 edge over capacity
+     - 20.7
+     - 0
+     - 9.1
+     - 3
+     - not run
+     - 13,270
+   * - outline_release_2.0
+     - floorplan A routed: 56 M8 step and width violations at the west group's supply grid edge, dropped
+     - 22.7
+     - 0
+     - 7.3
+     - 0
+     - 56
+     - 13,270
+   * - outline_release_2.0
+     - sign-off run 11 PASS of release 2.0 (floorplan B) from a clean clone of 10ada7b, die 21,376 um2, own checks, ports equal to release 1.4.1's, power 33.0 mW
+     - 32.6
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 13,379
