@@ -297,6 +297,15 @@ traced to the model writer, which times the paths behind the ``s_cand_tready`` p
 about 92 fF in place of the constraints' 3 fF, since the ingress's AND of valid and ready reads the port net
 (tools/README.rst). The models are pessimistic by these amounts, and the row of ``signoff/pending`` lists them.
 
+Hand-off
+--------
+
+``make handoff`` in the run 11 clone wrote ``build/handoff/10ada7b`` (12 files, 245 MB, ``verdict: SIGNOFF PASS
+charoite``, ``layout: the report judged this build's DEF and GDS``), with the new LEF abstract and the pin table
+``charoite.pins.csv`` (1,521 signal pins, die 179.118 by 119.340 um). The clone's list did not yet name v2.0, so the
+set is named by its commit. It also built the base by its name and wrote its set, then exited 1 as designed, since
+the base was not signed off in that build.
+
 Rebuilds by name
 ----------------
 
