@@ -28,7 +28,9 @@ Every own check passed on that layout: the floorplan check (9 of 9, with the out
 the compact plan), the clock trees at SS, TT and FF, the SLVT share (9.8%), the layers, the four-state reset
 simulation, the shift through the eight chains (1,749 and 1,750 flops), the counters' wrap, the short reset's
 margin, and the port comparison with release 1.4.1 (``PASS ports: 12 runs, 670323 edges, 9 output ports equal in
-v1.4.1 and current``). The working copy's rebuild gave the same final DEF (digest ``3108bd27...``) and views.
+v1.4.1 and current``), which fails on its bad input against release 1.4.1 in 12 of 12 runs, the first at
+9,399.832 ns on ``m_jet_tdata`` (``make check-ports-bad``). ``make own-checks-bad`` on the same layout passed, each check failing on its bad input, the floorplan check on
+release 1.4.1's outline among them. The working copy's rebuild gave the same final DEF (digest ``3108bd27...``) and views.
 
 Area budget
 -----------
