@@ -339,5 +339,8 @@ beside the sign-off run, after stale worktrees of an earlier checkout were remov
 ``make release-floorplan`` wrote ``signoff/release_1.4.1_floorplan.def`` again from release 1.4.1's rebuild, byte
 for byte the committed file.
 
+.ci/run passed from a clean clone of f65c972 with an empty HOME in 16 min 8 s, with the flow to placement in the
+compact outline and the floorplan check on it.
+
 Not done: a sign-off of the rebuilt revisions (their builds were compared by digest only), and a layout of a third
 floorplan, since the second met every target in the 21,400 um2 goal.
