@@ -5,8 +5,8 @@ put through it over the tracks that the router may use there, drawn as a picture
 Usage: congestion_map.py GUIDES FLOORPLAN.def OUT.png [--reserve 0.25] [--m6-reserve 0.10]
 
 Only boxes longer than a gcell along their layer's direction count, as wires. Tracks are the kit's pitches; M2 to
-M4 carry none over a macro. Rails and via stacks are not taken off, so the map
-reads a little lower than the router's own usage. It prints the share of gcells over 80% and 100% in each direction.
+M4 carry none over a macro. Rails and via stacks are not taken off, and the router's
+own capacities differ, so the map shows where demand lies and is no overflow count. It prints the share of gcells over 80% and 100% in each direction.
 """
 
 import argparse
