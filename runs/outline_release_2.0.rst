@@ -150,7 +150,8 @@ tracks left after the reserves (blue under 40%, green under 60%, yellow under 80
 the worse of the two directions, with the macros shaded. Its tracks are the kit's pitches less the reserves, with
 the rails and via stacks left in, and its usage counts every guide box longer than a gcell, so it does not match the
 router's own count: it finds 880 of 66,150 gcells over 100% vertically, where the router finds 3 overflows. It shows
-where the demand lies, not whether it fits. The hottest gcells are vertical, in the merge core between the matrix
+where the demand lies, not whether it fits. It stops with a failure on a guide line that it cannot parse (tried on a guide with a
+letter in place of a coordinate) or on a floorplan without macros. The hottest gcells are vertical, in the merge core between the matrix
 groups and in the store's pin column at x 11 to 14 um, and horizontal on M6 over the east group's inner banks, the
 same places as in release 1.4.1 (outline_release_1.4.1_congestion.png, the same script on run 10's global route).
 The band's middle runs at 40 to 80%, with the bus in it.
