@@ -32,18 +32,66 @@ proc port_needs_buffer {bterm} {
   }
   return 0
 }
-set port_buffer_count 0
-foreach bterm [$block getBTerms] {
-  if {![port_needs_buffer $bterm]} continue
+
+# An output port's net carries the port alone (the specification's Interface section), so that no path inside the
+# block depends on the load that the parent puts on the port. A port whose net also reaches a cell input or another
+# port gets a buffer that drives the port alone, and every other load stays on the driver's net.
+proc port_internal_loads {bterm} {
   set net [$bterm getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  foreach other [$net getBTerms] {
+    if {[$other getName] ne [$bterm getName]} {
+      lappend loads "port [$other getName]"
+    }
+  }
+  return $loads
+}
+
+set port_buffer_count 0
+set port_loads_moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
   if {[$bterm getIoType] eq "INPUT"} {
+    if {![port_needs_buffer $bterm]} continue
     insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_in -net_name port_in
   } else {
-    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_out -net_name port_out
+    set loads [port_internal_loads $bterm]
+    if {![port_needs_buffer $bterm] && [llength $loads] == 0} continue
+    set port [get_ports [$bterm getName]]
+    if {[llength $port] != 1} {
+      error "port [$bterm getName] is not found once"
+    }
+    insert_buffer -buffer_cell $port_buffer -load_pins $port -buffer_name port_out -net_name port_out
+    if {[llength $loads] > 0} {
+      set buffer ""
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set buffer [$iterm getInst]
+        }
+      }
+      set driver_net [[$buffer findITerm A] getNet]
+      puts "port buffer [$buffer getName] drives [$bterm getName] alone; left on [$driver_net getName]: [join $loads {, }]"
+      incr port_loads_moved
+    }
   }
   incr port_buffer_count
 }
-puts "port buffers: $port_buffer_count"
+puts "port buffers: $port_buffer_count, of which $port_loads_moved keep internal loads off an output port's net"
+
+# Every output port's net must now hold its driver and the port alone.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+  set loads [port_internal_loads $bterm]
+  if {[llength $loads] > 0} {
+    error "output port [$bterm getName] still drives [join $loads {, }]"
+  }
+}
 
 # Repair would size the port buffers away where a port's load is small, so they are kept as they are.
 set_dont_touch [get_cells {port_in* port_out*}]
