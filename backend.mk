@@ -106,6 +106,22 @@ check-layers: $(FLOW_DIR)/final.odb
 check-layers-bad:
 	! python3 scripts/check_layers.py tests/cases/layers_bad/final.def $(TECH_LEF)
 
+# Every output port's net holds its driver and the port alone (the specification's Interface section). The bad input
+# is release 2.0's final netlist, rebuilt by its name, where 98 output port bits still fed logic inside the block.
+PORT_LOADS_BAD = build/revisions/v2.0/build/flow/final.v
+
+.PHONY: check-port-loads check-port-loads-bad
+check-port-loads: $(FLOW_DIR)/final.odb
+	python3 scripts/check_port_loads.py $(FLOW_DIR)/final.v $(CELL_LEFS)
+
+check-port-loads-bad:
+	$(MAKE) revision-build REVISION_NAME=v2.0
+	mkdir -p $(CHECKS_DIR)
+	! python3 scripts/check_port_loads.py $(PORT_LOADS_BAD) $(CELL_LEFS) > $(CHECKS_DIR)/port_loads_bad.txt
+	tail -1 $(CHECKS_DIR)/port_loads_bad.txt
+	grep -q '^miss s_cand_tready: driven by port_out[0-9]*/Y ([A-Za-z0-9_]*); other loads: .*/A (AND2' \
+	  $(CHECKS_DIR)/port_loads_bad.txt
+
 xprop-sim: $(RTL_LIST) tb/xprop_tb.sv
 	python3 scripts/xprop_sim.py --simulator "$(SIMULATOR)" --work $(CHECKS_DIR)/xprop $(MODEL_SOURCES) $(shell cat $(RTL_LIST))
 
@@ -201,11 +217,11 @@ power-spacing: $(FLOW_DIR)/final.gds
 	  > $(POWER_SPACING_DIR)/signoff.log 2>&1 || (tail -20 $(POWER_SPACING_DIR)/signoff.log; exit 1)
 	grep -E 'power|PARTIAL|FAIL' $(POWER_SPACING_DIR)/signoff.log | tail -5
 
-# Every output port must stay as release 1.4.1 has it at each rising edge of clk and hclk, in every run of the bench.
+# Every output port must stay as release 2.0 has it at each rising edge of clk and hclk, in every run of the bench.
 # The bad input enables the matrix banks' read clock gate one cycle late, so the first read of every burst leaves a
 # bank's read data stale and the jets differ in every run.
 PORTS_DIR = build/ports
-PORTS_REFERENCE = v1.4.1
+PORTS_REFERENCE = v2.0
 
 .PHONY: check-ports check-ports-bad
 check-ports:
