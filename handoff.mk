@@ -34,9 +34,17 @@ revision-signoff: revision-build
 base-build:
 	$(MAKE) revision-build REVISION_NAME=$(BASE_REVISION)
 
-# release 1.4.1's die, rows, pins and macros, which release 2.0's sign-off keeps its ports and pin order to
-.PHONY: release-floorplan
+# release 2.0's die, rows, pins and macros, which release 2.1's sign-off keeps its ports, pins, pin order, outline
+# and macros to
+.PHONY: release-floorplan release-1.4.1-floorplan
 release-floorplan:
+	$(MAKE) revision-build REVISION_NAME=v2.0
+	FLOORPLAN_DB=build/revisions/v2.0/build/flow/final.odb FLOORPLAN_OUT=signoff/release_2.0_floorplan.def \
+	  FLOORPLAN_SOURCE="release 2.0's routed layout (v2.0, the layout of sign-off run 11)" \
+	  $(LAYOUT) signoff/base_floorplan.tcl
+
+# release 1.4.1's die, rows, pins and macros, whose pin layers and edge order the floorplan stage keeps
+release-1.4.1-floorplan:
 	$(MAKE) revision-build REVISION_NAME=v1.4.1
 	FLOORPLAN_DB=build/revisions/v1.4.1/build/flow/final.odb FLOORPLAN_OUT=signoff/release_1.4.1_floorplan.def \
 	  FLOORPLAN_SOURCE="release 1.4.1's routed layout (v1.4.1, the layout of sign-off run 10)" \

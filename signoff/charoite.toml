@@ -10,13 +10,13 @@ synth = "build/flow/synth/charoite.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
-# Release 2.0 is release 1.4.1's RTL in a compact outline. signoff/release_1.4.1_floorplan.def is written from release
-# 1.4.1's routed layout by signoff/base_floorplan.tcl, and holds its die, rows, pins and macros; only the ports and
-# their order along each edge are kept.
+# Release 2.1 is release 2.0's RTL and floorplan, with every output port driven by a cell that drives that port
+# alone. signoff/release_2.0_floorplan.def is written from release 2.0's routed layout by signoff/base_floorplan.tcl,
+# and holds its die, rows, pins and macros.
 [frozen]
-start = "signoff/release_1.4.1_floorplan.def"
-keep = ["ports", "pin_order"]
-reason = "release 2.0 keeps release 1.4.1's ports and pin order, while its outline, pin places and macro places are new"
+start = "signoff/release_2.0_floorplan.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "release 2.1 keeps release 2.0's ports, pin shapes and order, outline and macro places; only the wiring of the output ports' buffers changes"
 
 [[mode]]
 name = "func"
