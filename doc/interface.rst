@@ -130,6 +130,15 @@ Ports
      - south
      - chain outputs
 
+An input port that meets logic is received by a buffer of its own, and an output port that is driven by logic or by a
+register is driven by a buffer of its own, so that each port presents one known load or drive to the parent. The
+broadcast ports meet only buffers and the pipeline's registers, and are left without. From release 2.1 on, every
+output port's net connects its driving cell and the port alone. A register or gate whose value is also used inside
+the block drives the port through its buffer, and the logic inside reads the net ahead of that buffer. No path inside
+the block therefore depends on the load that the parent puts on an output port, and the timing models give every
+internal constraint independently of that load. In release 2.0 and earlier, ``s_cand_tready``, ``m_jet_tlast``,
+``hrdata[31:0]`` and ``m_jet_tdata[63:0]`` were also read inside the block from their port nets.
+
 Candidate stream
 ----------------
 
