@@ -1,6 +1,8 @@
 BASE_REVISION ?= charoite-base
 REVISION_NAME ?= $(BASE_REVISION)
-REVISION := $(shell python3 scripts/revisions.py name)
+# A clone that was signed off before its own row landed reads the landed list, which stays outside the checkout
+REVISIONS_LIST ?= revisions.txt
+REVISION := $(shell python3 scripts/revisions.py --list $(REVISIONS_LIST) name)
 HANDOFF_DIR = build/handoff
 REVISION_TREE = build/revisions/$(REVISION_NAME)
 BASE_TREE = build/revisions/$(BASE_REVISION)
@@ -78,7 +80,7 @@ handoff: views $(FLOW_DIR)/final.gds base-build
 	$(call mode_constraints,$(BASE_TREE),$(BASE_REVISION))
 	status=0; \
 	python3 scripts/handoff_set.py --tree . --revision $(REVISION) --out $(HANDOFF_DIR)/$(REVISION) \
-	  --rules $(RCX_RULES) || status=1; \
+	  --rules $(RCX_RULES) --list $(REVISIONS_LIST) || status=1; \
 	python3 scripts/handoff_set.py --tree $(BASE_TREE) --revision $(BASE_REVISION) --out $(HANDOFF_DIR)/$(BASE_REVISION) \
 	  --rules $(RCX_RULES) || status=1; \
 	exit $$status
@@ -107,6 +109,15 @@ check-liberty-bad: $(CHECKS_DIR)/port_timing_FF.txt $(VIEWS_DIR)/charoite_SS.lib
 	  > $(CHECKS_DIR)/liberty_bad.txt
 	tail -3 $(CHECKS_DIR)/liberty_bad.txt
 	grep -q '^miss output m_jet_tdata\[[0-9]*\] late rise: model' $(CHECKS_DIR)/liberty_bad.txt
+
+# setup slack and slew of each output port group at SS as the parent's load on it grows
+.PHONY: output-loads
+output-loads: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/charoite.spef scripts/output_loads.tcl
+	mkdir -p $(CHECKS_DIR)
+	DEF=$(FLOW_DIR)/final.def SPEF=$(VIEWS_DIR)/charoite.spef SDC=$(FUNC_SDC) OUT=$(CHECKS_DIR)/output_loads.txt \
+	  openroad -exit -no_init -threads 1 scripts/output_loads.tcl > $(CHECKS_DIR)/output_loads.log 2>&1 \
+	  || (tail -20 $(CHECKS_DIR)/output_loads.log; exit 1)
+	grep '^limit' $(CHECKS_DIR)/output_loads.txt
 
 check-lef-pins: $(VIEWS_DIR)/charoite.spef $(FLOW_DIR)/final.odb
 	python3 scripts/check_lef_pins.py $(VIEWS_DIR)/charoite.lef $(FLOW_DIR)/final.def
