@@ -295,3 +295,19 @@ slow corner with ideal clocks until the clock tree is built.
      - 0
      - 0
      - 13,379
+   * - ports_release_2.1
+     - release 2.1's first route, port buffers driving their pins alone: 2 hold buffers over the 320 ps slew limit, sign-off's electrical check failed; the routed ECO round then resized them
+     - 44.3
+     - 0
+     - 8.5
+     - 0
+     - 0
+     - 13,301
+   * - ports_release_2.1
+     - sign-off run 12 PASS of release 2.1 from a clean clone of 526f497, frozen to release 2.0's ports, pins, outline and macros, own checks with the port load and Liberty checks, ports equal to release 2.0's, power 32.7 mW
+     - 44.3
+     - 0
+     - 6.6
+     - 0
+     - 0
+     - 13,301
