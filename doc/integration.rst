@@ -415,11 +415,17 @@ Release 2.0 is release 1.4.1's RTL, function, ports, clocks and speed grade laid
 chip's next floorplan (Compact outline, below). Release 1.4.1 stays the release for the chip's current slot, and
 everything above the section Compact outline describes it. The record is runs/outline_release_2.0.rst.
 
+Release 2.1 is release 2.0's RTL, function, ports, clocks, speed grade and floorplan, with every output port driven
+by a cell that drives that port alone (Output ports, below). It is laid out anew from its RTL in release 2.0's
+floorplan, and sign-off's frozen table holds release 2.0's ports, pin shapes, pin order, outline and macro places.
+Its LEF abstract is byte for byte release 2.0's, while its cells, clock tree, wiring and timing models are
+new, so a chip that takes release 2.1 in release 2.0's slot takes all of its views. The record is
+runs/ports_release_2.1.rst.
+
 Each revision is rebuilt from a clone of main by its name in the list, in ``build/revisions/NAME/``, with ``make
 revision-build REVISION_NAME=v1.2`` for release 1.2 (which builds releases 1.1 and 1.0 under it) and ``make
 base-build`` for the base, and ``revision-signoff`` or ``base-signoff`` signs off that build. A clone of main itself
-builds release 1.4.1, and ``make revision-build REVISION_NAME=v1.4`` and ``REVISION_NAME=v1.3`` build releases 1.4
-and 1.3. ``make tags`` writes the list's annotated tags into a
+builds release 2.1, and ``REVISION_NAME`` set to ``v2.0``, ``v1.4.1``, ``v1.4`` or ``v1.3`` builds that release. ``make tags`` writes the list's annotated tags into a
 clone, and fails where a tag of the same name points at another commit.
 
 Compact outline (release 2.0)
@@ -476,6 +482,65 @@ Sign-off run 11 gave setup +32.6 ps at SS and hold +9.0 ps at FF at 1.136 ns, 32
 1.4.1: 32.91 mW), and a static IR drop of 0.28% on VDD and 0.29% on VSS. The models' setup of ``s_cand_tvalid`` is
 up to 5.1 ps above the block's own timing at SS (Known limits).
 
+Output ports (release 2.1)
+--------------------------
+
+From release 2.1 on, every output port's net connects its driving cell and the port alone (Charoite-JPS interface,
+Ports). Where a register's or gate's value is also used inside the block, the logic inside reads the net ahead of
+the port's buffer, and the buffer stands at the pin. No path inside the block therefore depends on the load on an
+output port, and the timing models give every internal constraint independently of it. In release 2.0 and earlier,
+98 output port bits (``s_cand_tready``, ``m_jet_tlast``, ``hrdata[31:0]`` and ``m_jet_tdata[63:0]``) were also read
+inside the block from their port nets.
+
+The timing models of release 2.1 match its own timing. ``make check-liberty`` finds none of the 352 clock-to-output
+and setup figures of the stream ports off at SS, TT or FF, the worst at +1.35 ps (runs/ports_release_2.1.rst).
+
+The port budgets' loads are unchanged. A parent may put more on an output port, and then only that port's
+clock-to-output changes, as the model gives it. The table gives, at SS under the functional constraints, the load at
+which each group's worst port reaches zero setup slack against its budget, and the load at which its transition
+reaches the kit's limit of 320 ps (``make output-loads`` on the layout of sign-off run 12). A port may carry up to
+the lower of the two. The models' tables reach 92.16 fF, which is not a limit that the block meets.
+
+.. list-table:: Load on the output ports, release 2.1
+   :header-rows: 1
+
+   * - ports
+     - budget load
+     - setup slack at the budget load
+     - zero setup slack at
+     - 320 ps transition at
+     - largest load
+   * - ``s_cand_tready``
+     - 3 fF
+     - +288.9 ps
+     - 88.9 fF
+     - 63.6 fF
+     - 63 fF
+   * - ``bcast_out[639:0]``
+     - 3 fF
+     - +323.5 ps
+     - 51.7 fF
+     - 32.2 fF
+     - 32 fF
+   * - ``m_jet_tdata[63:0]``, ``m_jet_tvalid``, ``m_jet_tlast``
+     - 10 fF
+     - +132.1 ps
+     - 49.8 fF
+     - 63.6 fF
+     - 49 fF
+   * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     - 5 fF
+     - +2,422 ps
+     - above 92.16 fF
+     - 63.5 fF
+     - 63 fF
+
+The scan outputs were not swept. In shift mode they have 4 ns each way.
+
+Sign-off run 12 gave setup +44.3 ps at SS and hold +6.6 ps at FF at 1.136 ns, 32.69 mW on the workload, and a
+static IR drop of 0.41% on VDD and 0.48% on VSS. ``clk`` reaches the registers 319 ps after the pin at SS on
+average, with 26.3 ps of skew, and the port registers stand within 13.2 ps of that mean.
+
 Known limits
 ------------
 
@@ -497,9 +562,17 @@ Known limits
   the falling delay of an ``AO32x1`` input for its rising output, which the sign-off timer does not, so the models
   are pessimistic there. Release 1.3's models ask up to 13.3 ps more at SS, 8.6 ps at TT and 6.3 ps at FF (34, 34
   and 33 of 352 figures), all on the same setup figures; the cause was not traced again on its new ingress paths.
-  Release 1.4's models differ from its timing in one figure: setup of falling ``s_cand_tvalid`` at SS, 3.4 ps more,
-  which lies in the model writer's cell delays on that one path (runs/speed_release_1.4.rst). Release 2.0's models differ in four figures, all setup of ``s_cand_tvalid``: at SS 5.1 ps more falling and
-  3.2 ps rising, at TT 2.5 ps and at FF 2.0 ps falling. The model writer times the paths behind the
-  ``s_cand_tready`` port net at that port's largest load, about 92 fF, in place of the 3 fF of the constraints,
-  because the ingress reads the port net, so these models are pessimistic too. Every other clock-to-output and setup figure of the stream ports agrees within 2 ps or 1%
-  (``make check-liberty``).
+  Release 1.4's models differ from its timing in one figure: setup of falling ``s_cand_tvalid`` at SS, 3.4 ps more
+  (runs/speed_release_1.4.rst). Release 2.0's models differ in four figures, all setup of ``s_cand_tvalid``: at SS
+  5.1 ps more falling and 3.2 ps rising, at TT 2.5 ps and at FF 2.0 ps falling. The model writer times the paths
+  behind the ``s_cand_tready`` port net at that port's largest load, about 92 fF, in place of the 3 fF of the
+  constraints, because the ingress reads the port net, so these models are pessimistic too. Every other
+  clock-to-output and setup figure of the stream ports agrees within 2 ps or 1% (``make check-liberty``). Release
+  2.1 removes the cause, and its models agree in every figure (Output ports, below).
+- Release 1.4.1's one model figure (setup of falling ``s_cand_tvalid`` at SS, 233.26 ps in the model against
+  229.89 ps from the open timer, +3.37 ps), which is also release 1.4's, has the same cause. In release 1.4.1's final
+  netlist, rebuilt by its name, the ``s_cand_tready`` port net also feeds the ingress's AND of valid and ready
+  (``_067756_`` A) and ``remap8765`` B. With the port at 83.07 fF, the models' largest load of 92.16 fF less 9.09 fF
+  of wire and pins, the open timer gives 233.08 ps falling and 220.71 ps rising, against the model's 233.26 ps and
+  220.85 ps. The same 98 output port bits as in release 2.0 feed logic inside that netlist. Release 1.4.1's files
+  are unchanged, so its models stay pessimistic by that figure.

@@ -364,7 +364,7 @@ Release 1.3 against release 1.2
 
 From release 1.3 the testbench and the workload's case files are locked, equal to release 1.2's. Release 1.3 must give the same value on every output port in every cycle, valid or not, so ``make check-ports`` (``scripts/check_ports.py``) builds the bench on release 1.2's RTL, taken from its listed commit, and on the current RTL, with a recorder (``scripts/port_recorder.sv``) bound to the top module that writes every output port at every rising edge of ``clk`` and ``hclk``, and compares the two records of each of the twelve runs. On release 1.3 all twelve runs are equal, 655,897 edges in all. ``make check-ports-bad`` applies ``tests/cases/ports_bad/enable_cut_short.patch``, which enables the matrix banks' read clock gate one cycle late, and the check fails there in every run, the first at 9,445.625 ns in the workload run on ``m_jet_tdata``. The check runs Verilator, as sign-off's bench does, with the kit's cells and memories from ``rtl/models/``.
 
-From release 1.4 the reference is release 1.3, and from release 1.4.1 both sides run the current testbench at 1.136 ns, each run at its own phase of ``hclk`` (Phase sweep). On release 1.4.1's RTL, which is release 1.3's, all twelve runs are equal, 670,323 edges in all, and the bad input fails every run, the first at 9,399.832 ns in ``workload`` on ``m_jet_tdata``.
+From release 1.4 the reference is release 1.3, and from release 1.4.1 both sides run the current testbench at 1.136 ns, each run at its own phase of ``hclk`` (Phase sweep). On release 1.4.1's RTL, which is release 1.3's, all twelve runs are equal, 670,323 edges in all, and the bad input fails every run, the first at 9,399.832 ns in ``workload`` on ``m_jet_tdata``. From release 2.0 the reference is release 1.4.1, and from release 2.1 release 2.0. On release 2.1's RTL, which is release 2.0's, all twelve runs are equal, 670,323 edges in all (sign-off run 12).
 
 Misses
 ~~~~~~
@@ -390,4 +390,4 @@ These weaknesses of the testbench are known and not mended:
 - The source's check of ``s_cand_tready`` for a first beat while all eight store slots are held never arms, because no run sets its ``store_full`` flag. ``framing`` checks the same case at the ports with its own expectation (a first beat not taken before the first event's last jet).
 - Most runs release a reset only a few times, so the phases of ``hclk`` at those releases cover 1 to 7 of the 64 bins. ``reset_short``, ``reset_fabric`` and ``calibration`` cover 64, 27 and 33. Every run covers all 64 bins at its accesses.
 - The phase grid rests on every delay of the testbench being a multiple of 10 ps. A later delay that is not would not be caught.
-- The twelve runs took 40.8 s in all in sign-off run 10, over sign-off's 40 s budget, and 39.0 s with the bench check alone (Phase sweep). In sign-off run 11 on release 2.0 they took 47 s, with the named revisions being rebuilt on the same machine.
+- The twelve runs took 40.8 s in all in sign-off run 10, over sign-off's 40 s budget, and 39.0 s with the bench check alone (Phase sweep). In sign-off run 11 on release 2.0 they took 47 s, with the named revisions being rebuilt on the same machine. In sign-off run 12 on release 2.1, with no other job on the machine during the bench check, they took 31.7 s.
