@@ -308,6 +308,16 @@ lane's multiplier::
 Hold at FF, from the same run: 18,439 endpoints under 50 ps, the least 6.6 ps in the ingress class, the store's
 write address above; every other class's worst lies between 8.4 ps (bridge) and 20.0 ps (memory enables).
 
+Hand-off
+--------
+
+After release 2.1's row landed in ``revisions.txt``, ``make handoff REVISIONS_LIST=...`` in run 12's clone, still at
+526f497 with no local change and reading the landed list from outside the checkout, wrote ``build/handoff/v2.1``
+(12 files, 246 MB, ``revision v2.1, commit 526f4978...``, ``verdict: SIGNOFF PASS charoite``, ``layout: the report
+judged this build's DEF and GDS``). Its LEF abstract is byte for byte release 2.0's, and its three Liberty views are
+those of the working copy's build of the same layout. It also built the base by its name (final DEF digest
+``89fc1976...``) and wrote its set, then exited 1 as designed, since the base was not signed off in that build.
+
 Rebuilds by name
 ----------------
 
