@@ -14,9 +14,15 @@ GDS and the views (the same final DEF as the working copy's build, digest ``bd0a
 signoff/charoite.toml -j 8 --record`` and the own checks, and took 76 min 49 s in all::
 
     PASS  frozen       5 of 5 items passed, 365 s
-            ports | 0 changes        pins | 0 changes        pin_order | 0 changes
-            outline | 0 changes      placement | 0 changes
+            ports | 0 changes
+            pins | 0 changes
+            pin_order | 0 changes
+            outline | 0 changes
+            placement | 0 changes
     PASS  goals        5 of 5 items passed, 0 s
+            die_area_um2 | 21376 (at most 21400)
+            period_ns | 1.136 (at most 1.136)
+            power_mw | 32.686 (at most 64)
     figures: bench_cluster_cycles=722 synth_cells=55181 die_area_um2=21376 core_area_um2=20736 cell_area_um2=10381
       wire_length_um=6.0186e+05 power_mw=32.686 period_ns=1.136 setup_slack_ns=0.044349 hold_slack_ns=0.006583 ...
     SIGNOFF PASS charoite: 30 passed; not applicable: antenna, rebuilt, levels, record
@@ -80,7 +86,7 @@ database, with all slack met, two hold buffers on the store's shared write addre
 ``hold12444``, ``HB1xp67``, each driving the ``waddr_in`` pin of both store banks) had 355 ps of transition at SS,
 over the 320 ps limit, and sign-off's electrical check failed on them (``slew/func/SS: 2 pins over; worst
 hold12443/Y 0.3654 ns``). The round now also runs on slew, capacitance and fanout violations, and repairs timing only
-when slack fails, because a first attempt that also ran the timing repair padded 1,372 paths near its 10 ps hold
+when slack fails, because a first attempt that also ran the timing repair inserted 1,372 hold buffers on paths within its 10 ps hold
 margin. The round resized the two buffers and routed clean::
 
     routed: worst slack 0.0 ps, 2 slew, capacitance or fanout violations
