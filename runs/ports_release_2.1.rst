@@ -355,7 +355,9 @@ worktrees of an earlier checkout were removed, and its final DEF compared with i
      - 13 min 1 s
      - ``89fc1976...``, as the earlier rebuild
 
-``make release-floorplan`` wrote ``signoff/release_2.0_floorplan.def`` from release 2.0's rebuild.
+``make release-floorplan`` wrote ``signoff/release_2.0_floorplan.def`` from release 2.0's rebuild, and wrote it again
+byte for byte after the sign-off. ``make release-1.4.1-floorplan`` wrote ``signoff/release_1.4.1_floorplan.def``
+byte for byte from release 1.4.1's rebuild.
 
 Not done
 --------
