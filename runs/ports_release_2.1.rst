@@ -324,6 +324,8 @@ judged this build's DEF and GDS``). Its LEF abstract is byte for byte release 2.
 those of the working copy's build of the same layout. It also built the base by its name (final DEF digest
 ``89fc1976...``) and wrote its set, then exited 1 as designed, since the base was not signed off in that build.
 
+.ci/run passed from a clean clone of acbb00a with an empty HOME in 17 min 7 s.
+
 Rebuilds by name
 ----------------
 
