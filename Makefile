@@ -1,3 +1,6 @@
+# "make" alone builds every stage to GDS and the views; the included files come first and would set the goal
+.DEFAULT_GOAL := all
+
 include flow.mk
 include backend.mk
 include model/model.mk
