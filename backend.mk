@@ -106,7 +106,7 @@ check-layers: $(FLOW_DIR)/final.odb
 check-layers-bad:
 	! python3 scripts/check_layers.py tests/cases/layers_bad/final.def $(TECH_LEF)
 
-# Every output port's net holds its driver and the port alone (the specification's Interface section). The bad input
+# Every output port's net holds its driver and the port alone (Charoite-JPS interface, Ports). The bad input
 # is release 2.0's final netlist, rebuilt by its name, where 98 output port bits still fed logic inside the block.
 PORT_LOADS_BAD = build/revisions/v2.0/build/flow/final.v
 

@@ -33,7 +33,7 @@ proc port_needs_buffer {bterm} {
   return 0
 }
 
-# An output port's net carries the port alone (the specification's Interface section), so that no path inside the
+# An output port's net carries the port alone (Charoite-JPS interface, Ports), so that no path inside the
 # block depends on the load that the parent puts on the port. A port whose net also reaches a cell input or another
 # port gets a buffer that drives the port alone, and every other load stays on the driver's net.
 proc port_internal_loads {bterm} {

@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 """Hold every output port to a net that drives that port alone.
 
-The specification's Interface section asks that each output port be driven by a cell whose output net has no load but
-the port, so that nothing inside the block waits on the load that the parent puts on the port. This reads a
-structural netlist, takes each cell pin's direction from the LEF files given, and fails when an output port's net
-also reaches a cell input, another port, or a cell output beside its one driver.
+The interface description (Charoite-JPS interface, Ports) asks that each output port be driven by a cell whose output
+net has no load but the port, so that nothing inside the block waits on the load that the parent puts on the port.
+This reads a structural netlist, takes each cell pin's direction from the LEF files given, and fails when an output
+port's net also reaches a cell input, another port, or a cell output beside its one driver.
 
 Usage: check_port_loads.py NETLIST LEF [LEF ...]
 
