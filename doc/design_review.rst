@@ -286,7 +286,7 @@ Release 1.3
      - The rule that an unclocked port holds its read data was stated as the memories' behaviour, with no source and no check of the ports in every cycle.
      - minor
      - The section says the rule rests on the memories' behavioural models, and names the own check that compares every output port at every clock edge of every testbench run between release 1.2's RTL and release 1.3's.
-     - ``make check-ports`` (12 runs, 655,897 clock edges, 9 output ports equal); ``make check-ports-bad``, which fails on a copy whose matrix read gate is enabled one cycle late
+     - ``make check-ports`` on release 1.3 (12 runs, 655,897 clock edges, 9 output ports equal); ``make check-ports-bad``, which fails on a copy whose matrix read gate is enabled one cycle late
    * - P13-6
      - The section set 64.0 mW without saying which check fails above it.
      - minor
@@ -320,7 +320,7 @@ The section Timing at 880 MHz of the specification was reviewed from the require
    * - R14-2
      - The design description set ``clk`` to 1.25 ns, so the testbench, gate-level runs and port comparison ran at 800 MHz, and the short-reset margin at the new clock ratio was checked only by arithmetic.
      - medium
-     - ``clk``'s target in the design description is 1.136 ns. Run at 1.136 ns, two of the testbench's twelve runs fail on release 1.3's RTL and release 1.4's alike, because the testbench's candidate source then drives a first beat inside its own sampling window and sends it twice. The locked testbench keeps 1.25 ns, and the short-reset margin at 1.136 ns stays computed and not simulated (Verification, Misses).
+     - ``clk``'s target in the design description is 1.136 ns. Run at 1.136 ns, two of the testbench's twelve runs fail on release 1.3's RTL and release 1.4's alike, because the testbench's candidate source then drives a first beat inside its own sampling window and sends it twice. The locked testbench keeps 1.25 ns, and the short-reset margin at 1.136 ns stays computed and not simulated (Verification, Misses). From release 1.4.1 the testbench runs at 1.136 ns and the margin is simulated (sign-off run 10).
      - ``signoff run --only design,bench,gatesim`` with the period at 1.136 ns (release 1.4's run record)
    * - R14-3
      - The ranges of wire and clock cost quoted for every class left out the ingress path (31.1 ps of wire, 51.7 ps of skew), on which the macro and clock-tree decisions rested.

@@ -9,10 +9,11 @@ so the chip carries 49 engines in place of 54. The function behind the ports is 
 specification (Charoite-JPS specification).
 
 The block has two revisions in one outline, the base and the final revision with jet calibration, and the final
-revision has five releases: 1.0, 1.1, which adds the SATURATED register by a functional ECO, 1.2, which mends
+revision has eight releases: 1.0, 1.1, which adds the SATURATED register by a functional ECO, 1.2, which mends
 the bridge's behaviour in a fabric reset by a metal-only ECO, 1.3, which gates the memory clocks to save power
-and is laid out anew from its RTL in the same floorplan, and 1.4, release 1.3's RTL closed at 880 MHz in the same
-floorplan (Revisions, below).
+and is laid out anew from its RTL in the same floorplan, 1.4, release 1.3's RTL closed at 880 MHz in the same
+floorplan, 1.4.1, release 1.4's layout with its testbench at 880 MHz, 2.0, release 1.4.1's RTL in a compact
+outline, and 2.1, release 2.0 with every output port driving its pin alone (Revisions, below).
 Figures of the final revision come from release 1.0's sign-off run 5 on commit 6ff373e (``SIGNOFF PASS``) and the own
 checks on that layout. Releases 1.1 and 1.2 keep release 1.0's ports, pins and clock tree, and their figures are
 given under Revisions where they differ. Figures of the base come from its hand-off set and the sign-off report of that set's layout
@@ -299,6 +300,9 @@ chain ends on a buffer at its ``scan_out`` pin.
      - ``scan_lockup_2``, ``scan_lockup_3``, ``scan_lockup_4`` (``DLLx1_ASAP7_75t_R``), open on the low phase of
        ``hclk``
 
+The table gives release 1.0's chains. Release 1.1 adds 33 flops to chains 3 and 6, which then hold 1,745 to 1,777
+flops (sign-off runs 6 and 7). From release 1.3 on every chain holds 1,749 or 1,750 flops (sign-off runs 8 to 12).
+
 Power
 -----
 
@@ -318,9 +322,12 @@ IR-drop budget
 The static drops of the block and of the chip's grid add. The block's own limit is 2% of each rail, at the memory
 powers of the specification (1.2 mW for each 64x64 memory, 2.0 mW for each 128x64 memory and 1.0 mW for the table)
 and the workload's activity, so the chip's budget must leave the block 2% of each rail at its M9 pins and hold its
-own grid's drop to those pins within the rest. Sign-off measured the final revision's drop at 1.01% on VDD (7.09 mV)
-and 0.73% on VSS (5.13 mV), with 75.5 mW in the workload at TT, and the base's at 0.91% (6.37 mV) and 0.73%, with
-75.6 mW. Release 1.3 draws 32.6 mW and drops 0.61% on VDD (4.27 mV) and 0.46% on VSS (3.21 mV).
+own grid's drop to those pins within the rest. Sign-off run 12 measured release 2.1's drop at 0.41% on VDD and
+0.48% on VSS, with 32.69 mW in the workload at TT. Sign-off run 5 measured the final revision's drop at 1.01% on
+VDD (7.09 mV) and 0.73% on VSS (5.13 mV), with 75.5 mW in the workload at TT, and run 4 the base's at 0.91%
+(6.37 mV) and 0.73%, with 75.6 mW. Release 1.3 drew 32.6 mW and dropped 0.61% on VDD (4.27 mV) and 0.46% on VSS
+(3.21 mV) in sign-off run 8, releases 1.4 and 1.4.1 dropped 0.54% and 0.32% in runs 9 and 10, and release 2.0
+0.28% and 0.29% in run 11.
 
 Routing layers
 --------------
@@ -361,9 +368,9 @@ follows.
      - ERROR in release 1.0, SATURATED in release 1.1: the jets whose calibrated pT was clipped, modulo 2^32
 
 With every factor at unity the final revision sends the base revision's bits 41:0. Its layout has the same outline,
-pins and macro places (sign-off's frozen table compares them with the base's), 64,305 cells after routing against
-58,409, 50.9% utilization against 47.3%, setup slack +28.2 ps against +26.6 ps at SS and hold slack +7.7 ps against
-+6.4 ps at FF. The records are runs/final_drop_closure.rst and runs/base_tag.rst.
+pins and macro places (sign-off's frozen table compares them with the base's). Sign-off runs 5 and 4 gave
+64,305 cells after routing against 58,409, 50.9% utilization against 47.3%, setup slack +28.2 ps against +26.6 ps
+at SS and hold slack +7.7 ps against +6.4 ps at FF. The records are runs/final_drop_closure.rst and runs/base_tag.rst.
 
 Release 1.1 is the final revision with SATURATED, laid out as a functional ECO on release 1.0's routed layout. Every
 cell of release 1.0 keeps its place and master, and the ports, pins, outline and clock tree are those of release 1.0
@@ -474,9 +481,10 @@ signal pin's edge, layer and centre. The chip changes as follows for it.
 - The candidate, jet, AHB, clock, reset and scan wires of the chip are routed to the new pin places.
 - The block's M9 supply pins follow its straps, which keep their pitch of 2.16 um from x 4.08 um in the block, so
   the chip's grid over each engine is drawn again for the new step.
-- Every view is new: the timing models, netlist and parasitics come from the new layout. ``clk`` reaches the
-  registers 326 ps after the pin at SS on average (297 ps in release 1.4.1), with 22.0 ps of skew, and the port
-  registers stand within 11 ps of that mean. ``hclk`` arrives 171 ps after its pin. The port budgets are unchanged.
+- Every view is new: the timing models, netlist and parasitics come from the new layout. In sign-off run 11
+  ``clk`` reaches the registers 326 ps after the pin at SS on average (297 ps in release 1.4.1), with 22.0 ps of
+  skew, and the port registers stand within 11 ps of that mean. ``hclk`` arrives 171 ps after its pin. The port
+  budgets are unchanged.
 
 Sign-off run 11 gave setup +32.6 ps at SS and hold +9.0 ps at FF at 1.136 ns, 32.96 mW on the workload (release
 1.4.1: 32.91 mW), and a static IR drop of 0.28% on VDD and 0.29% on VSS. The models' setup of ``s_cand_tvalid`` is
@@ -492,8 +500,9 @@ output port, and the timing models give every internal constraint independently 
 98 output port bits (``s_cand_tready``, ``m_jet_tlast``, ``hrdata[31:0]`` and ``m_jet_tdata[63:0]``) were also read
 inside the block from their port nets.
 
-The timing models of release 2.1 match its own timing. ``make check-liberty`` finds none of the 352 clock-to-output
-and setup figures of the stream ports off at SS, TT or FF, the worst at +1.35 ps (runs/ports_release_2.1.rst).
+The timing models of release 2.1 match its own timing. On the layout of sign-off run 12, ``make check-liberty`` finds
+none of the 352 clock-to-output and setup figures of the stream ports off at SS, TT or FF, the worst at +1.35 ps
+(runs/ports_release_2.1.rst).
 
 The port budgets' loads are unchanged. A parent may put more on an output port, and then only that port's
 clock-to-output changes, as the model gives it. The table gives, at SS under the functional constraints, the load at
@@ -548,10 +557,11 @@ Known limits
   arcs, so memory timing and power are estimates. Release 1.3's saving rests on the clock-pin energy of those views
   (1.345 pJ an edge), which is not a characterised figure.
 - Sign-off's comparison of the routed netlist with the RTL rests on random simulation (64 runs of 20,000 cycles,
-  ``scan_en`` low) for 216 of its 44,142 compare points in the final revision and 192 of 40,128 in the base, the
-  squares in the distance lanes, and on proof for the rest.
-- The DRC deck ran on a draw of 56 of the die's 280 windows, and its markers in rules that stock blocks also break
-  (66,573 in the final revision, 65,657 in the base) were not judged.
+  ``scan_en`` low) for 309 of its 44,262 compare points in sign-off run 12, the squares in the distance lanes, and
+  on proof for the rest. It did so for 216 of 44,142 in the final revision's run 5 and 192 of 40,128 in the base.
+- The DRC deck ran on a draw of 44 of the die's 216 windows in sign-off run 12, and on 56 of the frozen outline's
+  280 in the final revision's run 5. Its markers in rules that stock blocks also break were not judged (66,573 in
+  the final revision, 65,657 in the base).
 - In release 1.2, ``hresetn`` falling within 0.5 ns of a write's request edge lets the write be performed or not,
   whole, provided the master changes ``hwdata`` only after rising edges of ``hclk``. A master that changes it as
   the reset falls can have that write performed with the changed data. The window's delays come from the layout

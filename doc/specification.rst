@@ -388,7 +388,7 @@ The block is one flat level. Its outline is a rectangle of aspect 1.5:1, the lon
    * - die
      - 199.746 um by 133.920 um, 26,750 um2
    * - utilization
-     - sized for 50% with the final drop; measured after routing, base 47.3% and final revision 50.9% (48% at placement)
+     - sized for 50% with the final drop; measured after routing, base 47.3% in sign-off run 4 and final revision 50.9% in sign-off run 5 (48% at placement)
 
 Macros stand at absolute positions from the die origin, which the frozen outline keeps, and the pins keep their places on their edges.
 
@@ -918,9 +918,9 @@ The period is the fix that every class calls for. The SDC's period sets the goal
 
 RTL fixes that keep the cycle count were weighed against this and not taken, because no path report after synthesis at the new period calls for them, and the RTL is frozen. Moving the sum of squares into the lane's first stage would take a 21-bit carry-propagate adder, about 100 ps, off the lane's product stage, but only from paths that pass through it, such as the placement's worst lane path from ``eta_square_q``. The routed worst lane path starts at ``scale_q`` and enters the multiplier at a partial product, so it would not gain. Keeping each entry's select key, the lesser of its neighbour and beam distances, in a register would take a 16-bit comparison off the select tree's first stage and put it on the neighbour update instead. A third multiplier stage in the subtraction unit would move every jet by one cycle and raise the worst case to 1,050 cycles, with nothing to spare. A pipeline stage in the lanes or the loop adds a cycle to each merge step, and 23 cycles a step give 1,064 cycles, over the bound. No macro moves, because no class's worst path spends more than 17 ps in wires at routing, apart from the ingress path's 31 ps, which lie between the port and the ingress registers, away from the macros. The clock tree keeps its structure, since skew costs each worst register path at most 39 ps and the worst lane path 11 ps, and the ingress path's 52 ps come from the port budget's reference rather than from the tree.
 
-Two other figures depend on the period. The bridge's bound from ``hclk`` to ``clk`` and back is one core period, 1.136 ns. When ``rst_n`` is short enough for the core to perform an interrupted access after its reset (Reset), the acknowledgement ends within six ``clk`` periods, 6.8 ns, while the bridge's acknowledge synchronizer first samples two ``hclk`` periods, 10 ns, after the request edge, so 2.8 ``clk`` periods are left to spare in place of 2. From release 1.4.1 the margin is also simulated at 1.136 ns and 5.0 ns (Charoite-JPS verification, Short core reset). Over ``rst_n`` pulses from 1 ps to one ``hclk`` period, falling anywhere from a quarter ``hclk`` period before the request edge to three periods after it, the acknowledgement ends at most four ``clk`` periods after that ``hclk`` edge, and at least 5,460 ps (4.81 periods) are left. The simulation has neither metastability nor cell delays, so the bound keeps its six periods, which allow each of the two synchronizers to resolve one edge late.
+Two other figures depend on the period. The bridge's bound from ``hclk`` to ``clk`` and back is one core period, 1.136 ns. When ``rst_n`` is short enough for the core to perform an interrupted access after its reset (Reset), the acknowledgement ends within six ``clk`` periods, 6.8 ns, while the bridge's acknowledge synchronizer first samples two ``hclk`` periods, 10 ns, after the request edge, so 2.8 ``clk`` periods are left to spare in place of 2. From release 1.4.1 the margin is also simulated at 1.136 ns and 5.0 ns (Charoite-JPS verification, Short core reset). Over ``rst_n`` pulses from 1 ps to one ``hclk`` period, falling anywhere from a quarter ``hclk`` period before the request edge to three periods after it, the acknowledgement ends at most four ``clk`` periods after that ``hclk`` edge, and at least 5,460 ps (4.81 periods) are left in sign-off run 10. The simulation has neither metastability nor cell delays, so the bound keeps its six periods, which allow each of the two synchronizers to resolve one edge late.
 
-The hand-off views are written at the new period. Their Liberty check compares each model's setup and clock-to-output figures at the stream ports with the block's own timing, and is one of the project's open items (Charoite-JPS integration, Known limits).
+The hand-off views are written at the new period. Their Liberty check compares each model's setup and clock-to-output figures at the stream ports with the block's own timing. It passed on release 2.1 in sign-off run 12, with none of the 352 figures off at SS, TT or FF. The models of earlier releases keep their excess figures (Charoite-JPS integration, Known limits).
 
 Test
 ----
