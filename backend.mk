@@ -199,6 +199,21 @@ power-breakdown-bad:
 	cat $(CHECKS_DIR)/power_breakdown_bad.log
 	grep -q '^FAIL power breakdown: .*instances.tsv:200001: unparsed line' $(CHECKS_DIR)/power_breakdown_bad.log
 
+# where the static IR drop of a sign-off run peaks and which cells draw the current there, beside an earlier run's
+IR_SIGNOFF ?= $(SIGNOFF_DIR)/charoite
+IR_BEFORE ?=
+
+.PHONY: ir-hotspots ir-hotspots-bad
+ir-hotspots:
+	python3 scripts/ir_hotspots.py $(IR_SIGNOFF) $(if $(IR_BEFORE),--before $(IR_BEFORE))
+
+ir-hotspots-bad:
+	mkdir -p $(CHECKS_DIR)
+	sh tests/cases/ir_hotspots_bad/write_case.sh $(IR_SIGNOFF) $(CHECKS_DIR)/ir_hotspots_bad
+	! python3 scripts/ir_hotspots.py $(CHECKS_DIR)/ir_hotspots_bad > $(CHECKS_DIR)/ir_hotspots_bad.log
+	cat $(CHECKS_DIR)/ir_hotspots_bad.log
+	grep -q '^FAIL ir hotspots: .*VDD.voltage.csv:100001: unparsed line' $(CHECKS_DIR)/ir_hotspots_bad.log
+
 # the workload's power with its events at another spacing than the speed grade's, from sign-off's power check alone
 # on the finished layout, with a copy of the configuration that names the spacing
 POWER_SPACING ?= 1080
