@@ -268,10 +268,10 @@ Sign-off against run 11
 Every target of release 2.0 holds. The worst hold path at FF (+6.6 ps, 2.4 ps less than run 11's) is the ingress's
 write address into the odd store bank, whose two hold buffers the ECO round resized (``u_ingress.write_beat[8]`` to
 ``u_store.u_odd_bank.u_ram`` ``waddr_in[6]``). Power is 0.28 mW lower with the same workload and activity, most of it
-in the clock tree. The IR drop rose by 0.13 and 0.19 points, still under a quarter of the 2% limit, at leaf clock
-buffers at the east edge just above the band (VDD) and beside the east matrix group (VSS). The twelve bench runs took 31.7 s together, under
-sign-off's 40 s budget, with no other job on the machine during the bench check; run 11's 47 s was taken while the
-named revisions were being rebuilt.
+in the clock tree. The IR drop rose by 0.13 and 0.19 points, still under a quarter of the specification's 2%, at clock
+buffers on the first row above the band (VDD) and in the channel between matrix banks 4 and 6 (VSS), as IR drop
+against release 2.0 below gives. The twelve bench runs took 31.7 s together, under sign-off's 40 s budget, with no
+other job on the machine during the bench check; run 11's 47 s was taken while the named revisions were being rebuilt.
 
 Timing by path class
 --------------------
@@ -361,6 +361,72 @@ worktrees of an earlier checkout were removed, and its final DEF compared with i
 byte for byte after the sign-off. ``make release-1.4.1-floorplan`` wrote ``signoff/release_1.4.1_floorplan.def``
 byte for byte from release 1.4.1's rebuild.
 
+Layout after the comment changes
+--------------------------------
+
+Commit b790842 changed the comments of ``flow/place.tcl``, ``backend.mk`` and ``scripts/check_port_loads.py`` to
+cite the rule where it stands (Charoite-JPS interface, Ports). The comment is an input of the place stage, so the
+layout was built again with ``make`` in the working copy at that commit, whose stages up to the spare cells were
+marked current with ``make -t build/flow/spares.odb`` because their inputs were unchanged. The place stage and every
+stage after it ran again (6 min 59 s at 8 threads), and the place stage gave the same ``port buffers: 205, of which
+98 keep internal loads off an output port's net``::
+
+    $ md5sum build/flow/final.def
+    bd0a25f6212bd8f521b6d18a4cf3ec2c  build/flow/final.def
+
+The final DEF equals run 12's (``bd0a25f6...``), so release 2.1's layout and every figure of run 12 stand for the
+later commits, which change documents, comments and the default goal of ``make`` only.
+
+IR drop against release 2.0
+---------------------------
+
+``signoff run signoff/charoite.toml --only power,ir -j 4 --out build/ir_2.1`` on that layout, and the same in
+release 2.0's rebuild by name (final DEF ``3108bd27...``), each ended with ``PASS power`` and ``PASS ir`` and gave
+back run 12's and run 11's figures. ``make ir-hotspots IR_SIGNOFF=build/ir_2.1 IR_BEFORE=build/ir_v2.0``
+(``scripts/ir_hotspots.py``) placed the worst terminals and the cells that draw current beside them.
+
+.. list-table:: Static IR drop, sign-off's power check alone
+   :header-rows: 1
+
+   * - net
+     - release 2.0 (run 11's layout)
+     - release 2.1 (run 12's layout)
+   * - power on the workload at TT
+     - 32.961 mW
+     - 32.686 mW
+   * - VDD, worst
+     - 1.96 mV (0.28%), first row above the band, x 15.9 um
+     - 2.88 mV (0.41%), first row above the band, x 172.6 um
+   * - VSS, worst
+     - 2.03 mV (0.29%), beside matrix bank 6, x 152.3 um, y 74.5 um
+     - 3.33 mV (0.48%), channel between matrix banks 4 and 6, x 140.7 um, y 67.0 um
+
+::
+
+    VDD current: worst 2.88 mV (0.41%) at clkbuf_leaf_261_port_in6736 (172.64, 36.45 um)
+    VDD current: rail y 36.45 um, x 166.6 to 178.6 um, 89.3 uW on the rail there
+    VDD current: 16 clock buffers on the whole rail, 199.9 uW
+    VDD before: rail y 36.45 um, x 166.6 to 178.6 um, 38.6 uW on the rail there
+    VSS current: worst 3.33 mV (0.48%) at clkbuf_3_2__f_port_in6736 (140.72, 66.96 um)
+        140.72 um   3.326 mV   20.65 uW   29.50 uA  BUFx12f_ASAP7_75t_L  clkbuf_3_2__f_port_in6736
+    VSS before: rail y 66.96 um, x 134.7 to 146.7 um, 0.1 uW on the rail there
+
+Both peaks sit under clock buffers of the new clock tree, on the same grid (the two layouts' VDD and VSS special
+wiring is equal shape for shape). On VDD, six ``BUFx8`` leaf buffers of 11.9 to 13.7 uW (17 to 20 uA each) stand
+within 7 um on the first row above the band at its east end, 89.3 uW on the rail there against release 2.0's two
+buffers and 38.6 uW: they clock the east column's broadcast registers as far as 30 um below them, because the
+columns' placement regions keep every cell outside their groups out, clock buffers included, so 14 leaf buffers of
+the two columns stand on that one row (release 2.0's worst VDD point was the same rail at the west column). On VSS,
+the tree put its level-3 buffer ``clkbuf_3_2__f_port_in6736`` (``BUFx12f``, 20.65 uW, 29.5 uA) and a leaf buffer
+(12.11 uW) on one row of the 5.9 um channel between matrix banks 4 and 6, whose rails each have a single stack to M9,
+where release 2.0's buffer of that name stood alone in the same channel between banks 5 and 7, at 12.8 uW and
+1.76 mV.
+
+The columns' exclusion of the clock buffers is a placement choice worth undoing in a later release: with the leaf
+buffers allowed into the columns' groups after the clock tree is built, they would stand among their registers, which
+would spread about 200 uW off one rail and shorten the leaf wires by up to 30 um. It is left as it is here, because
+this release changes no flow setting, and the drop is under a quarter of the specification's 2% per rail.
+
 Not done
 --------
 
@@ -374,3 +440,6 @@ Not done
 - The port buffers now stand at their pins, which takes 27 ps from the jet outputs' port slack at 10 fF (+132.1 ps
   against +159.3 ps) and 51 ps from ``s_cand_tready``'s at 3 fF. Both keep more than 130 ps.
 - Hold at FF is 2.4 ps below run 11's, at +6.6 ps.
+- The leaf clock buffers of the band's two broadcast columns stand on the first row above the band, kept out of the
+  columns by their placement regions, and set the worst VDD drop (IR drop against release 2.0, above). They are left
+  for a later release.
