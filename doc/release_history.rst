@@ -239,7 +239,10 @@ output port with release 1.2's at every clock edge of the twelve testbench runs 
    * - ``make check-liberty`` (own check, in run 8's clone)
      - 34, 34 and 33 of 352 figures off at SS, TT and FF, worst +13.26 ps at SS
 
-The record is `runs/power_release_1.3.rst <../runs/power_release_1.3.rst>`__.
+The two records disagree on run 8's branch coverage. The record of release 1.3 gives 100%, and that of release 1.4
+gives 99.1% for run 8 as for run 9, whose RTL and testbench were the same. Run 8's report is not kept, so the figure
+above is release 1.4's record's and is not confirmed. The record is
+`runs/power_release_1.3.rst <../runs/power_release_1.3.rst>`__.
 
 Release 1.4
 -----------

@@ -359,7 +359,7 @@ In sign-off run 5 on release 1.0 the runs caught 27 of 30 mutants and all 20 dra
 
 In sign-off run 8 on release 1.3 the draw was the same apart from one control mutant that sign-off set aside by its rule and redrew, without proof: the bridge's condition ``request_seen & !performing & !acknowledge`` stuck at 1 for ``access_address``, which changes only a memory's pins in cycles where it is not used.
 
-In sign-off run 10 on release 1.4.1, with the testbench at 1.136 ns, sign-off set aside the same bridge mutant by its rule and redrew it. The runs caught 27 of 30 mutants and 19 of 20 in control logic. The control survivor is the ``fill_start`` condition of ``current_number`` in ``pair_fill`` stuck at 0, which earlier draws also left (run 4 and the base's rebuild) and which was absent from run 9's survivors. Sign-off's bounded proof of it ended at its time limit with no verdict in run 10, and release 1.4's own testbench at 1.25 ns leaves the same survivor in a mutant check of release 1.4's own tree (``signoff run --only mutants``). No run can catch it: ``current_number`` changes only on ``load_now``, which needs ``pending_valid``. The merge controller raises ``fill_start`` only while ``fill_busy`` is low, ``fill_busy`` falls only with ``fill_done``, which needs ``pending_valid`` low, and ``pending_valid`` rises only at ``fill_start``. So ``pending_valid`` is low in every cycle with ``fill_start``, and the mutated branch leaves ``current_number`` as the original does. The level of 20 of 20 is therefore not kept in run 10, and the mutant is listed with the other three that change no port. Sign-off runs 11 and 12 on releases 2.0 and 2.1, with the same RTL and testbench, drew and caught the same: 27 of 30 and 19 of 20, with the same four survivors.
+In sign-off run 10 on release 1.4.1, with the testbench at 1.136 ns, sign-off set aside the same bridge mutant by its rule and redrew it. The runs caught 27 of 30 mutants and 19 of 20 in control logic. The control survivor is the ``fill_start`` condition of ``current_number`` in ``pair_fill`` stuck at 0, which the base's rebuild by name also left (run 4 on the base caught 20 of 20, with one control mutant proved equivalent and one set aside) and which was absent from run 9's survivors. Sign-off's bounded proof of it ended at its time limit with no verdict in run 10, and release 1.4's own testbench at 1.25 ns leaves the same survivor in a mutant check of release 1.4's own tree (``signoff run --only mutants``). No run can catch it: ``current_number`` changes only on ``load_now``, which needs ``pending_valid``. The merge controller raises ``fill_start`` only while ``fill_busy`` is low, ``fill_busy`` falls only with ``fill_done``, which needs ``pending_valid`` low, and ``pending_valid`` rises only at ``fill_start``. So ``pending_valid`` is low in every cycle with ``fill_start``, and the mutated branch leaves ``current_number`` as the original does. The level of 20 of 20 is therefore not kept in run 10, and the mutant is listed with the other three that change no port. Sign-off runs 11 and 12 on releases 2.0 and 2.1, with the same RTL and testbench, drew and caught the same: 27 of 30 and 19 of 20, with the same four survivors.
 
 Release 1.3 against release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
