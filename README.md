@@ -7,7 +7,7 @@ the sorter. It also carries the regionizer's 640-bit candidate broadcast across 
 is configured over a 32-bit AHB-Lite port. The block is one flat level in ASAP7 with four distance lanes and eleven
 SRAM macros.
 
-Two revisions are handed over. The base revision (`charoite-base`) closes at 800 MHz in a 199.746 by 133.920 um
+Two revisions are handed over. The base revision (`charoite-base`) is closed at 800 MHz in a 199.746 by 133.920 um
 outline. Release 2.1 (`v2.1`, commit 526f497) is the final revision, which adds jet calibration (a constituent count
 and a leading-constituent pT in every jet, and sixteen eta-binned response factors), with the memory clocks gated,
 closed at 880 MHz in a compact outline of 179.118 by 119.340 um, and with every output port driven by a cell that
