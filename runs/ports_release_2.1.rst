@@ -375,7 +375,8 @@ stage after it ran again (6 min 59 s at 8 threads), and the place stage gave the
     bd0a25f6212bd8f521b6d18a4cf3ec2c  build/flow/final.def
 
 The final DEF equals run 12's (``bd0a25f6...``), so release 2.1's layout and every figure of run 12 stand for the
-later commits, which change documents, comments and the default goal of ``make`` only.
+later commits, which change documents, comments, analysis scripts and the default goal of ``make`` only. .ci/run
+passed from a clean clone of f5f1582 with an empty HOME in 15 min 12 s.
 
 IR drop against release 2.0
 ---------------------------
