@@ -159,7 +159,7 @@ Final revision
    * - FR-6
      - With ``hresetn`` rising between two ``hclk`` edges, a master released by the same pin drove a factor write sampled at the second edge, while the bridge was still in reset. The master saw OKAY, but the write was lost.
      - medium
-     - The first address phase may be sampled at the third ``hclk`` edge after ``hresetn`` rises, so the fabric's masters must be released by a reset synchronized the same way or later. A transfer sampled earlier is lost.
+     - The bridge takes its first address phase at the third ``hclk`` edge after ``hresetn`` rises, or the fourth when the pin rises within the recovery time, so the fabric's masters must start no transfer before the fourth (SR11-4). A transfer sampled earlier is lost.
      - runs ``reset_fabric`` and ``reset_factors``: a write at the second edge is not taken, and an access at the third is performed
 
 Release 1.1

@@ -187,7 +187,8 @@ Resets
 ------
 
 Both resets are active low, assert asynchronously at the pin and release two edges of their own clock after the pin
-rises. No port accepts a transfer while the logic behind it is in reset.
+rises, or three when the pin rises within the recovery time of the synchronizer's first stage. No port accepts a
+transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -210,9 +211,9 @@ rises. No port accepts a transfer while the logic behind it is in reset.
        edge in reset. The core keeps running and keeps its registers and table. The first access after the
        release waits with ``hreadyout`` low until the previous handshake has returned to idle.
 
-The bridge leaves reset at the second rising edge of ``hclk`` after ``hresetn`` rises, and may sample its first
-address phase at the third. The fabric's masters must therefore be released by a reset that is synchronized the
-same way or later, because a transfer sampled earlier is lost although ``hreadyout`` is high.
+After ``hresetn`` rises, the fabric's masters must hold off their first transfer as the interface requires
+(Charoite-JPS interface, AHB-Lite slave), because a transfer sampled while the bridge is still in reset ends OKAY
+and is lost.
 
 ``rst_n`` is also the ARESETn of both AXI4-Stream ports, so the regionizer's candidate port and the sorter's jet
 port must be reset with it. The SDC bounds the paths from ``rst_n`` by one core period and those from ``hresetn``

@@ -89,13 +89,13 @@ The self-test checks that the model's distances for random pairs of ordinary can
 Cycle prediction
 ----------------
 
-The predicted cycles of an event of n candidates are the sum of the budget's terms in the specification's section Cycle budget:
+The predicted cycles of an event of n candidates add the step formulas of the specification's Cycle budget end to end, without the 26 cycles to the event's ready and without the overlap of fill and load:
 
 - fill, over the tiles of ceil(n / 4) column groups, ceil(16 / LANES) lane cycles for each off-diagonal tile and ceil(6 / LANES) for each diagonal tile, plus 2,
 - working-set load, n + 4,
 - each merge step, 14 + ceil(32 / LANES) cycles, or r + 8 when its r repairs need more,
 - each jet step, 6 cycles without repairs and r + 8 with r repairs,
-- output of the last jet, 10.
+- output of the last jet, 12, an allowance of the model's own and not the budget's term (4 cycles, and 6 in the final revision).
 
 With four lanes and 32 candidates the fill is 130 and the load 36 cycles, as in the budget. The repairs of a merge step are the candidates that pointed at the loser. The winner's own new row minimum comes from the lane results and is not counted.
 
@@ -115,21 +115,21 @@ The constructed events place hubs of falling pT (from 65,535 counts, a ratio of 
      - 6 lanes
    * - ``worst_repairs`` 0, 22 hubs and 10 satellites of pT 0
      - 438
-     - 908
-     - 852
-     - 852
-     - 816
+     - 910
+     - 854
+     - 854
+     - 818
    * - ``worst_repairs`` 1, 16 hubs and 16 satellites of 0.25 GeV
      - 358
-     - 1,097
-     - 996
-     - 981
-     - 930
+     - 1,099
+     - 998
+     - 983
+     - 932
    * - ``workload``, largest of its 20 events
      - 96
-     - 810
-     - 709
-     - 694
-     - 643
+     - 812
+     - 711
+     - 696
+     - 645
 
-With four lanes every event stays within 1,050 cycles, and the bound for 32 candidates is 1,033 with the fill and load costed apart (1,047 from the last beat with the overlap, the ready latency and the output that the design has). With three lanes a merge step takes 25 cycles, the bound rises to 1,137 and the second constructed event predicts 1,097.
+With four lanes every event stays within 1,050 cycles, and the model's bound for 32 candidates is 1,035. The budget's worst case from the last beat, with the overlap, the ready latency and the output that the design has, is 1,049 in the final revision and 1,047 in the base. With three lanes a merge step takes 25 cycles, the model's bound rises to 1,139 and the second constructed event predicts 1,099.
