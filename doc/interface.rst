@@ -144,7 +144,7 @@ Candidate stream
 
 A beat transfers when ``s_cand_tvalid`` and ``s_cand_tready`` are both high at a rising edge of ``clk``. The beat format is in the specification under Number formats. An event ends with the beat that has ``s_cand_tlast``. An event may have any number of beats from one upward. Beats after the 32nd are accepted, dropped and counted in DROPPED.
 
-``s_cand_tready`` is low in these cases, and the source holds its beat:
+``s_cand_tready`` is low only in these cases, and the source holds its beat:
 
 - while ``rst_n`` is low and until the core reset has released,
 - at the first beat of an event while CTRL.ENABLE is 0 or all eight store slots are held,
@@ -167,7 +167,7 @@ In functional mode ``bcast_out[n]`` equals ``bcast_in[n]`` as sampled two rising
 AHB-Lite slave
 --------------
 
-A transfer starts in an address phase with ``hsel``, ``hready`` and ``htrans[1]`` high at a rising edge of ``hclk``. Its write data is taken in the data phase. The data phase ends with ``hreadyout`` high. Every OKAY access crosses to the core domain, so it has wait states (four to six ``hclk`` cycles). Size, alignment, map and core-reset errors are answered on ``hclk`` without crossing. IDLE and BUSY transfers, and cycles without ``hsel``, get a zero-wait OKAY.
+A transfer starts in an address phase with ``hsel``, ``hready`` and ``htrans[1]`` high at a rising edge of ``hclk``. Its write data is taken in the data phase. The data phase ends with ``hreadyout`` high. Every OKAY access crosses to the core domain, so it has wait states (four to six ``hclk`` cycles). Size, alignment, map and core-reset errors are answered on ``hclk`` without crossing. An access refused at its address phase, for its size, alignment or offset or because the core-reset flag is already set, gets its two ERROR cycles at once, with no wait state. A table access refused for CTRL.ENABLE or STATUS.IDLE crosses like an OKAY access, and its two ERROR cycles follow four to six wait states. IDLE and BUSY transfers, and cycles without ``hsel``, get a zero-wait OKAY.
 
 An ERROR response takes two cycles: ``hresp`` high with ``hreadyout`` low, then ``hresp`` high with ``hreadyout`` high. ``hrdata`` is zero on an ERROR and on every write. An access gets ERROR when:
 
@@ -223,7 +223,7 @@ Offsets are in bytes from the slave's base. Reset values are those after ``rst_n
      - STATUS
      - read-only
      - 0x3 (idle and ready)
-     - bit 0 IDLE: no event in ingress, store, fill, merge loop, subtraction and multiplier stages or jet FIFO. Bit 1 READY: the core is out of reset. Bits 11:8 STORED: store slots held (0 to 8). Other bits read 0.
+     - bit 0 IDLE: no event in ingress, store, fill, merge loop, subtraction and multiplier stages or jet FIFO, a jet waiting on the jet stream included. Bit 1 READY: the core is out of reset. Bits 11:8 STORED: store slots held (0 to 8). Other bits read 0.
    * - 0x008
      - EVENTS
      - read-only
@@ -256,6 +256,14 @@ Offsets are in bytes from the slave's base. Reset values are those after ``rst_n
      - entry ``(offset - 0x400) / 4``: bits 15:0 beam code, 31:16 pair scale
 
 Writes to read-only registers are ignored and get OKAY. Table entries are not reset by either reset. A table read returns the entry as last written.
+
+At the ports, a read of EVENTS, DROPPED or OVERRUN that ends OKAY returns its count since the last core reset, modulo 2^32, where
+
+- every event whose last jet was presented on the jet stream before the read's address phase started is included, with the beats dropped from it in DROPPED and, if it passed the deadline, in OVERRUN,
+- no event whose last candidate beat is accepted after the read's data phase has ended is counted in EVENTS or OVERRUN, and no beat accepted after then is counted in DROPPED,
+- any other event or dropped beat may or may not be included.
+
+These bounds apply to a read that the bridge takes.
 
 Response factors (final)
 ------------------------
