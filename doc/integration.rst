@@ -187,8 +187,9 @@ Resets
 ------
 
 Both resets are active low, assert asynchronously at the pin and release two edges of their own clock after the pin
-rises, or three when the pin rises within the recovery time of the synchronizer's first stage. No port accepts a
-transfer while the logic behind it is in reset.
+rises, or three when the pin rises within the recovery time of the synchronizer's first stage. Their shortest legal
+pulse is given in the specification (Charoite-JPS specification, Reset). No port accepts a transfer while the logic
+behind it is in reset.
 
 .. list-table::
    :header-rows: 1

@@ -292,6 +292,39 @@ The figure ``cluster_cycles`` is the largest number of core cycles, over the eve
 
 A merge step takes 22 cycles: select (3), working-set read of the pair (1), recombination (1), table index and read (3), lane issue of the merged row (8), lane latency (4) and neighbour update (2). The refresh writes of a group leave in the cycle after its lane results. A jet step takes 6 cycles. Repairs issue one row read a cycle from the fourth cycle of the step, and a repair completes four cycles after its read, so a merge step with ``r`` repairs takes ``max(22, r + 8)`` cycles, and a jet step takes 6 cycles without repairs and ``r + 8`` with ``r`` repairs. The winner's new row minimum comes from the lane results and is not a repair. With ``n`` candidates active at the start of a step there are at most ``n - 1`` repairs, so the loop over 32 candidates takes at most the sum over ``n`` from 32 down to 1 of ``max(22, n + 7)``, which is 857 cycles. With ``n`` candidates the fill covers the tiles of ``ceil(n / 4)`` column groups, at ``ceil(16 / LANES)`` lane cycles for an off-diagonal tile and ``ceil(6 / LANES)`` for a diagonal one, plus 2, and the load takes ``n + 4`` cycles. With ``LANES`` lanes the issue term of a merge step is ``ceil(32 / LANES)`` cycles. Three lanes make a merge step 25 cycles and the worst case about 1,137, so an engine with three lanes needs the longer event spacing, and the chip's engine count, that follow from it.
 
+The fill and load formulas give lane cycles and reads, not the length of the phase that the two share. The load starts once the fill has read the store, and reads each row only after the fill has written that row's group, so the phase from the event's ready (the first cycle of its fill) to its first select is not their sum, and only the 32-candidate figure of 160 cycles bounds it. With four lanes, the previous event out of the merge loop and the sorter never stalling, a simulation of the RTL gives the lengths below for ``n`` a multiple of four. An event takes one cycle less for each candidate by which ``n`` falls short of the next multiple of four.
+
+.. list-table:: Phase from ready to first select, four lanes
+   :header-rows: 1
+
+   * - candidates
+     - ready to first select
+     - last beat to first jet presented, when the first step declares a jet
+   * - 4
+     - 25
+     - 60
+   * - 8
+     - 34
+     - 69
+   * - 12
+     - 44
+     - 79
+   * - 16
+     - 58
+     - 93
+   * - 20
+     - 76
+     - 111
+   * - 24
+     - 98
+     - 133
+   * - 28
+     - 126
+     - 161
+   * - 32
+     - 160
+     - 195
+
 Deadline
 ~~~~~~~~
 
@@ -343,6 +376,10 @@ Reset
 -----
 
 Each domain has an active-low reset that asserts asynchronously at the pin and releases two edges of its own clock after the pin rises, or three when the pin rises within the recovery time of the synchronizer's first stage. Core logic and fabric logic use the synchronized resets synchronously.
+
+The shortest legal low pulse is 1 ns at the pin, for ``rst_n`` and for ``hresetn``. Each pin drives the asynchronous reset and set pins (``RESETN``, ``SETN``) of its synchronizer cells, ``DFFASRHQNx1_ASAP7_75t_R``, whose minimum pulse width in the kit's Liberty is at most 321 ps at SS, TT and FF for any transition up to the kit's limit of 320 ps. The remaining 0.68 ns covers the narrowing of the pulse in the input buffer and the buffers of the reset net, whose rising and falling delays differ. The simulation of short ``rst_n`` pulses (Timing at 880 MHz) has no cell delays and also takes pulses below 1 ns.
+
+``clk`` may be held still while ``rst_n`` is low, for example from power-up, and the fabric side works meanwhile. Every access then gets ERROR without crossing.
 
 .. list-table::
    :header-rows: 1

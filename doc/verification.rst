@@ -224,7 +224,7 @@ At 1.136 ns each run covers every bin of the ``clk`` cycle at the accesses that 
 Short core reset
 ~~~~~~~~~~~~~~~~
 
-``make reset-margin`` simulates the margin of a short core reset against the bridge's acknowledgement (Charoite-JPS specification, Reset) at the design description's target periods, 1.136 ns and 5.0 ns. Its bench, ``tb/reset_margin_tb.sv``, reads the bridge's signals, so it is an own check and not part of sign-off's testbench. The specification sets no shortest width for ``rst_n``, so the pulses run from 1 ps, the simulation's resolution, through 0.1 and 0.25 ns and tenths of an ``hclk`` period to 1 ps short of one period (13 widths). Each falls at one of 208 places, from a quarter of an ``hclk`` period before the request edge of a write of a response factor to three periods after it, and at one of 16 places in the ``clk`` cycle. For each of the 43,264 cases the bench times the core's acknowledgement against the first sample of the bridge's acknowledge synchronizer out of reset, checks that the bridge never sees it, that the write ends ERROR (OKAY once its last data-phase cycle has begun), that the request drops at the first ``hclk`` edge after the fall, that the next access starts from an idle handshake, and that the factor then reads the written value if the core performed the write after its reset, else 0x400. It fails if no case performed the write after its reset. ``make reset-margin-bad`` fails at a fabric period of 2.0 ns, where no case does, and with the acknowledge synchronizer forced out of reset, where the bridge sees the acknowledgement.
+``make reset-margin`` simulates the margin of a short core reset against the bridge's acknowledgement (Charoite-JPS specification, Reset) at the design description's target periods, 1.136 ns and 5.0 ns. Its bench, ``tb/reset_margin_tb.sv``, reads the bridge's signals, so it is an own check and not part of sign-off's testbench. The pulses run from 1 ps, the simulation's resolution, far below the shortest legal pulse (Charoite-JPS specification, Reset), through 0.1 and 0.25 ns and tenths of an ``hclk`` period to 1 ps short of one period (13 widths). Each falls at one of 208 places, from a quarter of an ``hclk`` period before the request edge of a write of a response factor to three periods after it, and at one of 16 places in the ``clk`` cycle. For each of the 43,264 cases the bench times the core's acknowledgement against the first sample of the bridge's acknowledge synchronizer out of reset, checks that the bridge never sees it, that the write ends ERROR (OKAY once its last data-phase cycle has begun), that the request drops at the first ``hclk`` edge after the fall, that the next access starts from an idle handshake, and that the factor then reads the written value if the core performed the write after its reset, else 0x400. It fails if no case performed the write after its reset. ``make reset-margin-bad`` fails at a fabric period of 2.0 ns, where no case does, and with the acknowledge synchronizer forced out of reset, where the bridge sees the acknowledgement.
 
 In sign-off run 10 the acknowledgement ended at most 4,540 ps (4.00 ``clk`` periods) after the first ``hclk`` edge after the fall, and the synchronizer first sampled 10,000 ps after it, so the least margin was 5,460 ps (4.81 periods), at a 1 ps pulse. The core performed the write after its reset in 6,078 cases, none with a pulse of 3 ns or more. In 4,052 of them it had already performed the write before the pulse, whose acknowledgement had not crossed back, and performed it again after its reset (Charoite-JPS specification, Reset). The bridge saw no acknowledgement.
 
