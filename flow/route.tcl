@@ -61,10 +61,12 @@ if {[info exists ::env(GLOBAL_ROUTE_ONLY)] && $::env(GLOBAL_ROUTE_ONLY)} {
 }
 
 # Detailed routing starts only near timing closure, because a route far from it is repaired again at great cost.
+# The timer gives slack in seconds and the period in the library's unit, picoseconds, so the slack is converted.
 set route_gate [expr {-0.05 * [get_property [get_clocks clk] period]}]
-set setup_wns [sta::worst_slack_scene [sta::find_scene SS] max]
+set setup_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]
+puts [format "route gate: setup WNS %.1f ps at SS, gate %.1f ps" $setup_wns $route_gate]
 if {$setup_wns < $route_gate} {
-  error "setup WNS [sta::format_time $setup_wns 1] ps at global route, below the gate of $route_gate ps"
+  error [format "setup WNS %.1f ps at global route, below the gate of %.1f ps" $setup_wns $route_gate]
 }
 
 # antennas
