@@ -23,11 +23,12 @@ ci: model-test bench place equivalence early check-floorplan ci-checks
 ci-checks: check-floorplan-bad xprop-sim xprop-sim-bad reset-margin reset-margin-bad check-revisions check-revisions-bad
 
 # the project's own checks on the finished layout, and each on an input that must fail
-own-checks: check-floorplan check-clock-tree check-slvt check-layers xprop-sim scan-shift-sim counter-wrap reset-margin \
+own-checks: check-floorplan check-clock-tree check-slvt check-layers xprop-sim scan-shift-sim counter-wrap reset-margin reset-window \
   check-ports check-port-loads check-liberty check-lef-pins
 
 own-checks-bad: check-floorplan-bad check-clock-tree-bad check-slvt-bad check-layers-bad xprop-sim-bad scan-shift-sim-bad \
-  check-liberty-bad check-lef-pins-bad check-ports-bad speed-classes-bad reset-margin-bad check-port-loads-bad
+  check-liberty-bad check-lef-pins-bad check-ports-bad speed-classes-bad reset-margin-bad check-port-loads-bad \
+  reset-window-bad
 
 SIGNOFF_FLAGS ?=
 

@@ -174,6 +174,38 @@ reset-margin-bad: $(RTL_LIST) tb/reset_margin_tb.sv
 	grep '^reset margin: [0-9]* cases, [0-9]* performed' $(CHECKS_DIR)/reset_margin_free_sync.log
 	grep '^FAIL reset margin: the bridge sees the acknowledgement' $(CHECKS_DIR)/reset_margin_free_sync.log
 
+# The bridge's hresetn window (Charoite-JPS interface, AHB-Lite slave) at each corner, timed through the reset
+# synchronizers' asynchronous set, and the registers that each reset reaches that way. The held request registers
+# must be out of reach of both, so that the request register alone decides at the request edge.
+RESET_WINDOW_PS = 500
+
+.PHONY: reset-window reset-window-bad
+reset-window: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/charoite.spef scripts/reset_window.tcl
+	mkdir -p $(CHECKS_DIR)
+	for corner in $(CORNERS); do \
+	  (CORNER=$$corner WINDOW=$(RESET_WINDOW_PS) WORK=$(CHECKS_DIR) DEF=$(FLOW_DIR)/final.def SPEF=$(VIEWS_DIR)/charoite.spef \
+	    SDC=$(FUNC_SDC) openroad -exit -no_init -threads 4 scripts/reset_window.tcl > $(CHECKS_DIR)/reset_window_$$corner.log 2>&1; \
+	    echo $$? > $(CHECKS_DIR)/reset_window_$$corner.status) & \
+	done; wait
+	status=0; for corner in $(CORNERS); do \
+	  grep -E '^(PASS|FAIL|reset window|window|data|endpoints) ' $(CHECKS_DIR)/reset_window_$$corner.log || status=1; \
+	  test "$$(cat $(CHECKS_DIR)/reset_window_$$corner.status)" = 0 || status=1; \
+	done; exit $$status
+
+# release 2.1, rebuilt by its name, whose held registers loaded on a start that the core-reset flag entered
+RESET_WINDOW_BAD = build/revisions/v2.1
+
+reset-window-bad:
+	$(MAKE) revision-build REVISION_NAME=v2.1
+	mkdir -p $(CHECKS_DIR)
+	! CORNER=SS WINDOW=$(RESET_WINDOW_PS) WORK=$(CHECKS_DIR) DEF=$(RESET_WINDOW_BAD)/build/flow/final.def \
+	  SPEF=$(RESET_WINDOW_BAD)/build/flow/views/charoite.spef SDC=$(RESET_WINDOW_BAD)/constraints/charoite.func.sdc \
+	  openroad -exit -no_init -threads 4 scripts/reset_window.tcl > $(CHECKS_DIR)/reset_window_bad.log 2>&1
+	grep -E '^(endpoints|reset window) ' $(CHECKS_DIR)/reset_window_bad.log
+	grep -c '^FAIL reset window SS: held register u_bridge\.request_.* is an endpoint of rst_n' $(CHECKS_DIR)/reset_window_bad.log
+	grep -q '^FAIL reset window SS: held register u_bridge\.request_write.* is an endpoint of rst_n through u_bridge\.u_core_reset_seen' \
+	  $(CHECKS_DIR)/reset_window_bad.log
+
 scan-shift-sim: $(FLOW_DIR)/final.odb tb/scan_shift_tb.sv
 	python3 scripts/scan_shift_sim.py --simulator "$(SIMULATOR)" --netlist $(FLOW_DIR)/final.v \
 	  --chains $(FLOW_DIR)/scan_chains.txt --work $(CHECKS_DIR)/scan $(MEMORY_MODELS)
