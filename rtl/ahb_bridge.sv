@@ -32,13 +32,16 @@ module ahb_bridge (
 
   logic        ready_q;
   logic        error_q;
+  logic        cut;
   logic        started;
+  logic [31:0] read_data;
   logic [8:0]  address;
   logic        write;
   logic        transfer;
   logic        mapped;
   logic        refused;
   logic        start;
+  logic        load;
 
   logic        request;
   logic [8:0]  request_address;
@@ -83,39 +86,51 @@ module ahb_bridge (
   );
 
   // address phase
-  assign transfer = ready_q & hsel & hready & htrans[1];
+  assign transfer = ready_q & !cut & hsel & hready & htrans[1];
   assign mapped = (haddr[11:10] == 2'b01) | ((haddr[11:5] == 7'd0) & (haddr[4:2] <= 3'd5)) | (haddr[11:6] == 6'b000100);
   assign refused = core_flag | (hsize != 3'b010) | (haddr[1:0] != 2'b00) | !mapped;
 
   // data phase
-  // ready_q and error_q are hreadyout and hresp: 10 idle, 00 waiting, 01 and 11 the two error cycles
-  assign start = !ready_q & !error_q & !core_flag & !started & !request & !acknowledge_seen;
+  // ready_q and error_q are hreadyout and hresp: 10 idle, 00 waiting, 01 and 11 the two error cycles. cut turns
+  // the last edge's 10 into 01.
+  // core_live falls asynchronously, so the held registers load without it and the request register alone takes it
+  // at the request edge.
+  assign load = !ready_q & !error_q & ready_seen & !started & !request & !acknowledge_seen;
+  assign start = load & core_live;
 
   always_ff @(posedge hclk) begin
     if (!fabric_rst_n) begin
       ready_q <= 1'b1;
       error_q <= 1'b0;
+      cut <= 1'b0;
       started <= 1'b0;
-      hrdata <= '0;
+      read_data <= '0;
+    end else if (cut) begin
+      error_q <= 1'b1;
+      cut <= 1'b0;
+      read_data <= '0;
     end else if (transfer) begin
       ready_q <= 1'b0;
       error_q <= refused;
       started <= 1'b0;
-      hrdata <= '0;
+      read_data <= '0;
     end else if (ready_q) begin
       error_q <= 1'b0;
     end else if (error_q) begin
       ready_q <= 1'b1;
+    end else if (started & acknowledge_seen) begin
+      // The flag enters cut alone at this edge, so a flag that sets here gives either OKAY with all of the read
+      // data or the two ERROR cycles, never a mix of the two.
+      ready_q <= !response_error;
+      error_q <= response_error;
+      cut <= core_flag & !response_error;
+      if (!response_error & !write) begin
+        read_data <= response_rdata;
+      end
     end else if (core_flag) begin
       error_q <= 1'b1;
     end else if (start) begin
       started <= 1'b1;
-    end else if (started & acknowledge_seen) begin
-      ready_q <= !response_error;
-      error_q <= response_error;
-      if (!response_error & !write) begin
-        hrdata <= response_rdata;
-      end
     end
   end
 
@@ -126,12 +141,14 @@ module ahb_bridge (
     end
   end
 
-  assign hreadyout = ready_q | !fabric_rst_n;
-  assign hresp = error_q & fabric_rst_n;
+  assign hreadyout = (ready_q & !cut) | !fabric_rst_n;
+  assign hresp = (error_q | cut) & fabric_rst_n;
+  assign hrdata = cut ? '0 : read_data;
 
   // request to the core
   // a fabric reset raises no request but lets a raised one finish its handshake, and the next access waits for it.
-  // the reset is kept out of start, so that the request register alone resolves a reset at the request edge.
+  // Both resets are kept out of the held registers' load, so that the request register alone resolves a reset that
+  // falls at the request edge.
   always_ff @(posedge hclk) begin
     if (!core_live) begin
       request <= 1'b0;
@@ -143,7 +160,7 @@ module ahb_bridge (
   end
 
   always_ff @(posedge hclk) begin
-    if (start) begin
+    if (load) begin
       request_address <= address;
       request_write <= write;
       request_wdata <= hwdata;
