@@ -176,7 +176,8 @@ reset-margin-bad: $(RTL_LIST) tb/reset_margin_tb.sv
 
 # The bridge's hresetn window (Charoite-JPS interface, AHB-Lite slave) at each corner, timed through the reset
 # synchronizers' asynchronous set, and the registers that each reset reaches that way. The held request registers
-# must be out of reach of both, so that the request register alone decides at the request edge.
+# must be out of reach of both, so that the request register alone decides at the request edge, and the registers
+# of the data phase's last edge out of reach of rst_n.
 RESET_WINDOW_PS = 500
 
 .PHONY: reset-window reset-window-bad
@@ -192,7 +193,8 @@ reset-window: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/charoite.spef scripts/reset_win
 	  test "$$(cat $(CHECKS_DIR)/reset_window_$$corner.status)" = 0 || status=1; \
 	done; exit $$status
 
-# release 2.1, rebuilt by its name, whose held registers loaded on a start that the core-reset flag entered
+# release 2.1, rebuilt by its name, whose held registers loaded on a start that the core-reset flag entered, and
+# whose hrdata and ready_q took the flag at the data phase's last edge
 RESET_WINDOW_BAD = build/revisions/v2.1
 
 reset-window-bad:
@@ -205,6 +207,7 @@ reset-window-bad:
 	grep -c '^FAIL reset window SS: held register u_bridge\.request_.* is an endpoint of rst_n' $(CHECKS_DIR)/reset_window_bad.log
 	grep -q '^FAIL reset window SS: held register u_bridge\.request_write.* is an endpoint of rst_n through u_bridge\.u_core_reset_seen' \
 	  $(CHECKS_DIR)/reset_window_bad.log
+	grep -q '^FAIL reset window SS: last-edge register u_bridge\.hrdata\[0\].* is an endpoint of rst_n' $(CHECKS_DIR)/reset_window_bad.log
 
 scan-shift-sim: $(FLOW_DIR)/final.odb tb/scan_shift_tb.sv
 	python3 scripts/scan_shift_sim.py --simulator "$(SIMULATOR)" --netlist $(FLOW_DIR)/final.v \

@@ -74,7 +74,10 @@ proc time_ps {value} {
 }
 
 # registers that each reset reaches through its synchronizer's asynchronous set
+# The held registers must agree with the request register, and at the data phase's last edge the core-reset flag
+# may enter cut alone, so none of these may be reached.
 set held {^u_bridge\.request_(address|write|wdata)(\[[0-9]+\])?(\$.*)?$}
+set last_edge {^u_bridge\.(ready_q|read_data|hrdata)(\[[0-9]+\])?(\$.*)?$}
 set request_name {^u_bridge\.request(\$.*)?$}
 set request_pin ""
 foreach {reset synchronizer} {rst_n u_bridge.u_core_reset_seen hresetn u_bridge.u_fabric_reset} {
@@ -109,6 +112,9 @@ foreach {reset synchronizer} {rst_n u_bridge.u_core_reset_seen hresetn u_bridge.
   foreach name $registers {
     if {[regexp $held $name]} {
       miss "held register $name is an endpoint of $reset through $synchronizer"
+    }
+    if {$reset eq "rst_n" && [regexp $last_edge $name]} {
+      miss "last-edge register $name is an endpoint of $reset through $synchronizer"
     }
   }
 }
