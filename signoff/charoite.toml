@@ -10,13 +10,13 @@ synth = "build/flow/synth/charoite.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
-# Release 2.1 is release 2.0's RTL and floorplan, with every output port driven by a cell that drives that port
-# alone. signoff/release_2.0_floorplan.def is written from release 2.0's routed layout by signoff/base_floorplan.tcl,
-# and holds its die, rows, pins and macros.
+# Release 2.2 is laid out anew in release 2.0's floorplan, with release 2.1's output ports and one change to the
+# AHB bridge. signoff/release_2.0_floorplan.def is written from release 2.0's routed layout by
+# signoff/base_floorplan.tcl, and holds its die, rows, pins and macros.
 [frozen]
 start = "signoff/release_2.0_floorplan.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "release 2.1 keeps release 2.0's ports, pin shapes and order, outline and macro places; only the wiring of the output ports' buffers changes"
+reason = "release 2.2 keeps release 2.0's ports, pin shapes and order, outline and macro places; only its cells and wiring change"
 
 [[mode]]
 name = "func"
