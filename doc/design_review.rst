@@ -218,12 +218,12 @@ Release 1.2
      - A master whose ``hwdata`` register is cleared by ``hresetn`` issues a write of CTRL = 1. ``hresetn`` falls at the master 0.6 ns before the request edge, its ``hwdata`` clears, and the fall reaches this block's pin 0.05 ns before the edge and its request register after it. The request is raised and CTRL is written 0, which is the failure of SR11-3. If ``hwdata`` changes within the capture registers' setup window, RESP3 takes a word of old and new bits, against "performed whole".
      - medium
      - The outcomes are stated for a master whose ``hwdata`` changes only after rising edges of ``hclk``, also when ``hresetn`` falls, and the interface says what a master that changes it with the reset can get within the window of SR12-2. Raising the request one edge after the capture would close the case for any master, but it costs a wait state on every access and a flop on ``hclk``, which the spare cells do not hold without moving a clock pin, so the design is unchanged.
-     - run ``reset_fabric``: every cut write has other data driven on ``hwdata`` from the moment ``hresetn`` falls, and none reaches a register; the window's delays are reported in the ECO record (Release 1.2: the fabric-reset write fix as a metal-only ECO)
+     - run ``reset_fabric``: every cut write has other data driven on ``hwdata`` from the moment ``hresetn`` falls, and none reaches a register; the window's delays are timed by ``make reset-window`` on the routed layout at SS, TT and FF
    * - SR12-2
      - ``hresetn`` falls 0.1 ns before the request edge. The first row of the table gives "not performed", the second "performed" when the fall reaches the register after the edge, and the specification, which measures at the pin, only "not performed". No bound on the delay was given.
      - minor
      - The table is measured at the pins. A fall 0.5 ns or more before the request edge is not performed, one 0.5 ns or more after it completes as issued, and one in between can do either, whole. The window holds the delay through the reset synchronizer to the request register with its setup, and the clock's delay to that register. A simulation without delays gives the first outcome before the edge and the third after it.
-     - run ``reset_fabric`` at 4.9 and 5.1 ns (the request edge at 5.0 ns); the delays at SS and FF in the ECO record of release 1.2
+     - run ``reset_fabric`` at 4.9 and 5.1 ns (the request edge at 5.0 ns); the delays at SS, TT and FF by ``make reset-window``
    * - SR12-3
      - A write raises its request, ``hresetn`` falls 1 ns later and ``rst_n`` 1 ns after that. The bridge drops the request and the write may or may not be performed, but the new table said "performed as issued". With both resets falling together and ``hresetn`` rising first, the new paragraph gave the first access four to six wait states, while the core-reset rules give it ERROR.
      - minor

@@ -564,10 +564,12 @@ Known limits
 - The DRC deck ran on a draw of 44 of the die's 216 windows in sign-off run 12, and on 56 of the frozen outline's
   280 in the final revision's run 5. Its markers in rules that stock blocks also break were not judged (66,573 in
   the final revision, 65,657 in the base).
-- In release 1.2, ``hresetn`` falling within 0.5 ns of a write's request edge lets the write be performed or not,
+- From release 1.2, ``hresetn`` falling within 0.5 ns of a write's request edge lets the write be performed or not,
   whole, provided the master changes ``hwdata`` only after rising edges of ``hclk``. A master that changes it as
-  the reset falls can have that write performed with the changed data. The window's delays come from the layout
-  tool's timing of the reset synchronizer's asynchronous set, which the sign-off timing does not follow.
+  the reset falls can have that write performed with the changed data. The sign-off timing leaves the reset
+  synchronizer's asynchronous set untimed, so ``make reset-window``, an own check of ``make signoff``, times the
+  window on the routed layout at SS, TT and FF with the set and clear arcs enabled. Release 2.2's window spans
+  105.7 ps before the request edge to 27.6 ps after it.
 - The timing models disagree with the sign-off timing on setup of rising candidate data at the ingress registers:
   the final revision's models ask up to 5.9 ps more at SS, 3.8 ps at TT and 2.8 ps at FF (15 of 352 figures at each
   corner), and the base's up to 11.4 ps at SS, 7.3 ps at TT and 5.4 ps at FF. The timer that writes the models takes

@@ -393,7 +393,7 @@ The shortest legal low pulse is 1 ns at the pin, for ``rst_n`` and for ``hresetn
 
 Because ``rst_n`` is also the streams' ARESETn, the regionizer and the sorter reset with it, and an event half sent on either stream is abandoned on both sides. No port accepts a transfer while the logic behind it is in reset. The AHB port takes no action on a transfer sampled before the bridge leaves reset, but answers it with OKAY at once, so the fabric's masters must start no transfer before the fourth rising edge of ``hclk`` after ``hresetn`` rises (Charoite-JPS interface, AHB-Lite slave).
 
-In release 1.2 the bridge's synchronized fabric reset enters only the condition that raises the request, and not the enable of the registers that hold the offset, direction and write data for it. Because ``hresetn`` asserts asynchronously, a fall at the request edge could otherwise be resolved differently by the request register and by some of those 42 registers, and a raised request could carry bits of the access before it. With the reset on the request alone, that one register decides, and the access is performed whole or not at all. The held registers can load ``hwdata`` at an edge in reset, which is harmless because no request is raised for that data, and the next access loads them again before its request.
+The bridge's synchronized fabric reset (from release 1.2) and its core-reset flag (from release 2.2) enter only the condition that raises the request, and not the enable of the registers that hold the offset, direction and write data for it. Because ``hresetn`` and ``rst_n`` both assert asynchronously, a fall at the request edge could otherwise be resolved differently by the request register and by some of those 42 registers, and a raised request could carry bits of the access before it. With the resets on the request alone, that one register decides, and the access is performed whole or not at all. The held registers can load at an edge in reset, which is harmless because no request is raised for that data, and the next access loads them again before its request. In the same way, from release 2.2 the flag enters only one register at the edge that ends the data phase, which turns that edge's OKAY into the first ERROR cycle, so an access that the flag meets there ends OKAY with all of its read data or ERROR with ``hrdata`` zero, never a mix of the two.
 
 When ``rst_n`` is so short that the core's request synchronizer samples again before the first rising edge of ``hclk`` after the pin fell, the core can still see the bridge's request and perform the interrupted access once, after its reset. A write performed then holds in place of the reset value. Its acknowledgement ends within six ``clk`` periods of that ``hclk`` edge, while the bridge's acknowledge synchronizer first samples two ``hclk`` periods after it, so the acknowledgement is never seen and two ``clk`` periods are left to spare. An access that the core has already performed when the pin falls, but whose acknowledgement has not yet crossed back, is performed once more after the core's reset in the same way. It also ends ERROR, and a write then holds in place of the reset value, as the interface allows (Charoite-JPS interface, AHB-Lite slave). The margin rests on the ratio of the two clocks and must be checked again if either period changes.
 

@@ -234,6 +234,11 @@ A case run with response factors other than unity has them in ``NAME.factors.hex
 
 Every run starts by pulsing both resets, waits for the first OKAY access, and, except in ``registers``, writes the 256 table entries of ``tests/cases/table.hex`` back to back over AHB before setting CTRL.ENABLE. No output is judged before a reset has acted, and the broadcast only from the third edge, so the bench also runs from a random start state. Only ``registers``, ``calibration`` and ``reset_factors`` write the response factors. Every other run leaves them at reset, so its jets are those of unity factors, which equal the base revision's in bits 41:0.
 
+Reset window
+~~~~~~~~~~~~
+
+``make reset-window`` (``scripts/reset_window.tcl``) times the routed layout at SS, TT and FF with the asynchronous set and clear arcs enabled, which sign-off's timing leaves out. It lists the registers that ``rst_n`` and ``hresetn`` reach through their synchronizers' set. It fails where a held request register is among them, or where ``rst_n`` reaches ``ready_q`` or the read data, because at the data phase's last edge the core-reset flag may enter ``cut`` alone (Charoite-JPS specification, Reset). It then times the fall of ``hresetn`` from the pin to the request register against the ``hclk`` edge there, and fails where the data delay with setup, the clock delay or either side of the window exceeds the interface's 0.5 ns. A race at the request edge needs the layout's delays, so no simulation of the bench can show it. On release 2.2's layout ``rst_n`` reaches eight registers in this way: ``request``, ``cut``, ``error_q``, ``started`` and the two stages of each synchronizer that it clears. ``make reset-window-bad`` runs the check on release 2.1's layout, rebuilt by its name, where it names the 42 held registers, ``ready_q`` and the 32 ``hrdata`` registers at SS.
+
 Checks in every cycle
 ~~~~~~~~~~~~~~~~~~~~~
 
