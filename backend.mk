@@ -48,8 +48,8 @@ $(VIEWS_DIR)/charoite.model.sdc: $(FUNC_SDC)
 	mkdir -p $(VIEWS_DIR)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS_DIR)/charoite_%.lib: $(VIEWS_DIR)/charoite.spef $(VIEWS_DIR)/charoite.model.sdc flow/views.tcl
-	VIEW=$* $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/$*.log 2>&1 || (tail -20 $(VIEWS_DIR)/$*.log; exit 1)
+$(VIEWS_DIR)/charoite_%.lib: $(VIEWS_DIR)/charoite.spef $(VIEWS_DIR)/charoite.model.sdc flow/views.tcl $(VIEWS_HOOK)
+	VIEW=$* VIEWS_HOOK=$(VIEWS_HOOK) $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/$*.log 2>&1 || (tail -20 $(VIEWS_DIR)/$*.log; exit 1)
 
 $(VIEWS_DIR)/charoite.gds: $(FLOW_DIR)/final.gds
 	cp $< $@

@@ -23,5 +23,10 @@ if {$view eq "abstract"} {
   read_sdc $views_dir/$top.model.sdc
   source $platform/setRC.tcl
   read_spef $views_dir/$top.spef
+
+  # the layout tool's own settings for the models
+  if {[info exists ::env(VIEWS_HOOK)] && $::env(VIEWS_HOOK) ne ""} {
+    source $::env(VIEWS_HOOK)
+  }
   write_timing_model -corner $view -library_name ${top}_$view $views_dir/${top}_$view.lib
 }
