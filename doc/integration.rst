@@ -9,11 +9,12 @@ so the chip carries 49 engines in place of 54. The function behind the ports is 
 specification (Charoite-JPS specification).
 
 The block has two revisions in one outline, the base and the final revision with jet calibration, and the final
-revision has eight releases: 1.0, 1.1, which adds the SATURATED register by a functional ECO, 1.2, which mends
+revision has nine releases: 1.0, 1.1, which adds the SATURATED register by a functional ECO, 1.2, which mends
 the bridge's behaviour in a fabric reset by a metal-only ECO, 1.3, which gates the memory clocks to save power
 and is laid out anew from its RTL in the same floorplan, 1.4, release 1.3's RTL closed at 880 MHz in the same
 floorplan, 1.4.1, release 1.4's layout with its testbench at 880 MHz, 2.0, release 1.4.1's RTL in a compact
-outline, and 2.1, release 2.0 with every output port driving its pin alone (Revisions, below).
+outline, 2.1, release 2.0 with every output port driving its pin alone, and 2.2, release 2.1 with the bridge's
+core-reset flag kept out of the registers held for the core's request (Revisions, below).
 Figures of the final revision come from release 1.0's sign-off run 5 on commit 6ff373e (``SIGNOFF PASS``) and the own
 checks on that layout. Releases 1.1 and 1.2 keep release 1.0's ports, pins and clock tree, and their figures are
 given under Revisions where they differ. Figures of the base come from its hand-off set and the sign-off report of that set's layout
@@ -431,10 +432,17 @@ Its LEF abstract is byte for byte release 2.0's, while its cells, clock tree, wi
 new, so a chip that takes release 2.1 in release 2.0's slot takes all of its views. The record is
 runs/ports_release_2.1.rst.
 
+Release 2.2 is release 2.1 with one change to the AHB bridge: neither reset enters the load of the registers that
+hold the offset, direction and write data for the core, and at the last edge of a data phase the core-reset flag
+enters one register (Charoite-JPS specification, Reset). Every port behaves as in release 2.1 in a simulation without
+delays. It is laid out anew from its RTL in release 2.0's floorplan, with the same frozen table. Its LEF abstract is
+byte for byte release 2.1's, while its cells, clock tree, wiring and timing models are new, so a chip that takes it
+in release 2.1's slot takes all of its views. The record is runs/reset_release_2.2.rst.
+
 Each revision is rebuilt from a clone of main by its name in the list, in ``build/revisions/NAME/``, with ``make
 revision-build REVISION_NAME=v1.2`` for release 1.2 (which builds releases 1.1 and 1.0 under it) and ``make
 base-build`` for the base, and ``revision-signoff`` or ``base-signoff`` signs off that build. A clone of main itself
-builds release 2.1, and ``REVISION_NAME`` set to ``v2.0``, ``v1.4.1``, ``v1.4`` or ``v1.3`` builds that release. ``make tags`` writes the list's annotated tags into a
+builds release 2.2, and ``REVISION_NAME`` set to ``v2.1``, ``v2.0``, ``v1.4.1``, ``v1.4`` or ``v1.3`` builds that release. ``make tags`` writes the list's annotated tags into a
 clone, and fails where a tag of the same name points at another commit.
 
 Compact outline (release 2.0)
@@ -509,10 +517,10 @@ none of the 352 clock-to-output and setup figures of the stream ports off at SS,
 The port budgets' loads are unchanged. A parent may put more on an output port, and then only that port's
 clock-to-output changes, as the model gives it. The table gives, at SS under the functional constraints, the load at
 which each group's worst port reaches zero setup slack against its budget, and the load at which its transition
-reaches the kit's limit of 320 ps (``make output-loads`` on the layout of sign-off run 12). A port may carry up to
+reaches the kit's limit of 320 ps (``make output-loads`` on the layout of sign-off run 13). A port may carry up to
 the lower of the two. The models' tables reach 92.16 fF, which is not a limit that the block meets.
 
-.. list-table:: Load on the output ports, release 2.1
+.. list-table:: Load on the output ports, release 2.2
    :header-rows: 1
 
    * - ports
@@ -523,30 +531,30 @@ the lower of the two. The models' tables reach 92.16 fF, which is not a limit th
      - largest load
    * - ``s_cand_tready``
      - 3 fF
-     - +288.9 ps
-     - 88.9 fF
+     - +321.7 ps
+     - above 92.16 fF
      - 63.6 fF
      - 63 fF
    * - ``bcast_out[639:0]``
      - 3 fF
-     - +323.5 ps
-     - 51.7 fF
-     - 32.2 fF
+     - +318.8 ps
+     - 50.5 fF
+     - 32.0 fF
      - 32 fF
    * - ``m_jet_tdata[63:0]``, ``m_jet_tvalid``, ``m_jet_tlast``
      - 10 fF
-     - +132.1 ps
-     - 49.8 fF
-     - 63.6 fF
-     - 49 fF
+     - +154.1 ps
+     - 44.3 fF
+     - 32.3 fF
+     - 32 fF
    * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
      - 5 fF
-     - +2,422 ps
+     - +2,400 ps
      - above 92.16 fF
-     - 63.5 fF
+     - 63.6 fF
      - 63 fF
 
-The scan outputs were not swept. In shift mode they have 4 ns each way.
+41 of the 66 jet outputs, ``m_jet_tlast`` among them, are driven by the inverter that follows their register, 1.5 to 37 um from the pin, and not by a buffer at the pin. The scan outputs were not swept. In shift mode they have 4 ns each way.
 
 Sign-off run 12 gave setup +44.3 ps at SS and hold +6.6 ps at FF at 1.136 ns, 32.69 mW on the workload, and a
 static IR drop of 0.41% on VDD and 0.48% on VSS. ``clk`` reaches the registers 319 ps after the pin at SS on

@@ -130,9 +130,10 @@ Ports
      - south
      - chain outputs
 
-An input port that meets logic is received by a buffer of its own, and an output port that is driven by logic or by a
-register is driven by a buffer of its own, so that each port presents one known load or drive to the parent. The
-broadcast ports meet only buffers and the pipeline's registers, and are left without. From release 2.1 on, every
+An input port that meets logic is received by a buffer of its own, and an output port is driven by a cell of its own,
+a buffer where logic drives it or its value is also used inside the block, and otherwise the inverter that follows
+its register, so that each port presents one known load or drive to the parent. The broadcast inputs meet only buffers and the pipeline's registers, and are left
+without. From release 2.1 on, every
 output port's net connects its driving cell and the port alone. A register or gate whose value is also used inside
 the block drives the port through its buffer, and the logic inside reads the net ahead of that buffer. No path inside
 the block therefore depends on the load that the parent puts on an output port, and the timing models give every

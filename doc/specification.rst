@@ -5,7 +5,7 @@ Charoite-JPS is the anti-kt jet clustering and pileup subtraction engine of the 
 
 The design has two revisions in one outline. The base revision sends the subtracted pT alone. The final revision, the final drop, adds jet calibration: every jet carries its constituent count and its leading constituent's pT, and its subtracted pT is multiplied by one of sixteen response factors. Items that only the final revision has are marked (final) below.
 
-Release 1.0 is the final revision. Release 1.1 is the final revision plus the SATURATED register, which counts the jets whose calibrated pT was clipped, and is made as a functional ECO on release 1.0's routed layout. Items new in release 1.1 are marked (release 1.1). Release 1.2 is release 1.1 with one change to the AHB bridge, which raises no request to the core while it is in fabric reset. It is made as a metal-only change, from spare cells of release 1.1's layout, on release 1.1's routed layout, and items new in it are marked (release 1.2). Release 1.3 has release 1.2's function and ports in every cycle and gates each memory clock by the memory's own enables to save power. It is laid out in full from its RTL in the base revision's floorplan, and items new in it are marked (release 1.3). The base revision does not change. Release 2.0 has release 1.4.1's RTL, function, ports and speed grade in a compact outline of at most 21,400 um2 (Floorplan, Compact outline), for the chip's next floorplan, while release 1.4.1 keeps the frozen outline for the current one.
+Release 1.0 is the final revision. Release 1.1 is the final revision plus the SATURATED register, which counts the jets whose calibrated pT was clipped, and is made as a functional ECO on release 1.0's routed layout. Items new in release 1.1 are marked (release 1.1). Release 1.2 is release 1.1 with one change to the AHB bridge, which raises no request to the core while it is in fabric reset. It is made as a metal-only change, from spare cells of release 1.1's layout, on release 1.1's routed layout, and items new in it are marked (release 1.2). Release 1.3 has release 1.2's function and ports in every cycle and gates each memory clock by the memory's own enables to save power. It is laid out in full from its RTL in the base revision's floorplan, and items new in it are marked (release 1.3). The base revision does not change. Release 2.0 has release 1.4.1's RTL, function, ports and speed grade in a compact outline of at most 21,400 um2 (Floorplan, Compact outline), for the chip's next floorplan, while release 1.4.1 keeps the frozen outline for the current one. Release 2.2 has release 2.0's floorplan and release 2.1's ports, with one change to the AHB bridge, which keeps the core-reset flag out of the registers that hold the request for the core and lets it enter one register at the last edge of a data phase (Reset). It is laid out anew from its RTL.
 
 The block also carries the regionizer's 640-bit candidate broadcast from its west edge to its east edge in exactly two core cycles, and is configured over a 32-bit AHB-Lite port on the fabric clock. The ports, transfers and register map are in the interface description (Charoite-JPS interface). This document gives the function, the number formats, the algorithm and its timing, the floorplan and the clocking.
 
