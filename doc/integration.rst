@@ -325,8 +325,8 @@ IR-drop budget
 The static drops of the block and of the chip's grid add. The block's own limit is 2% of each rail, at the memory
 powers of the specification (1.2 mW for each 64x64 memory, 2.0 mW for each 128x64 memory and 1.0 mW for the table)
 and the workload's activity, so the chip's budget must leave the block 2% of each rail at its M9 pins and hold its
-own grid's drop to those pins within the rest. Sign-off run 12 measured release 2.1's drop at 0.41% on VDD and
-0.48% on VSS, with 32.69 mW in the workload at TT. Sign-off run 5 measured the final revision's drop at 1.01% on
+own grid's drop to those pins within the rest. Sign-off run 13 measured release 2.2's drop at 0.33% on VDD and
+0.41% on VSS, with 32.25 mW in the workload at TT. Sign-off run 5 measured the final revision's drop at 1.01% on
 VDD (7.09 mV) and 0.73% on VSS (5.13 mV), with 75.5 mW in the workload at TT, and run 4 the base's at 0.91%
 (6.37 mV) and 0.73%, with 75.6 mW. Release 1.3 drew 32.6 mW and dropped 0.61% on VDD (4.27 mV) and 0.46% on VSS
 (3.21 mV) in sign-off run 8, releases 1.4 and 1.4.1 dropped 0.54% and 0.32% in runs 9 and 10, and release 2.0
@@ -510,9 +510,9 @@ output port, and the timing models give every internal constraint independently 
 98 output port bits (``s_cand_tready``, ``m_jet_tlast``, ``hrdata[31:0]`` and ``m_jet_tdata[63:0]``) were also read
 inside the block from their port nets.
 
-The timing models of release 2.1 match its own timing. On the layout of sign-off run 12, ``make check-liberty`` finds
-none of the 352 clock-to-output and setup figures of the stream ports off at SS, TT or FF, the worst at +1.35 ps
-(runs/ports_release_2.1.rst).
+The timing models of release 2.2 match its own timing. On the layout of sign-off run 13, ``make check-liberty`` finds
+none of the 352 clock-to-output and setup figures of the stream ports off at SS, TT or FF, the worst at +0.98 ps
+(runs/reset_release_2.2.rst).
 
 The port budgets' loads are unchanged. A parent may put more on an output port, and then only that port's
 clock-to-output changes, as the model gives it. The table gives, at SS under the functional constraints, the load at
@@ -556,9 +556,9 @@ the lower of the two. The models' tables reach 92.16 fF, which is not a limit th
 
 41 of the 66 jet outputs, ``m_jet_tlast`` among them, are driven by the inverter that follows their register, 1.5 to 37 um from the pin, and not by a buffer at the pin. The scan outputs were not swept. In shift mode they have 4 ns each way.
 
-Sign-off run 12 gave setup +44.3 ps at SS and hold +6.6 ps at FF at 1.136 ns, 32.69 mW on the workload, and a
-static IR drop of 0.41% on VDD and 0.48% on VSS. ``clk`` reaches the registers 319 ps after the pin at SS on
-average, with 26.3 ps of skew, and the port registers stand within 13.2 ps of that mean.
+Sign-off run 13 gave setup +33.2 ps at SS and hold +8.5 ps at FF at 1.136 ns, 32.25 mW on the workload, and a
+static IR drop of 0.33% on VDD and 0.41% on VSS. ``clk`` reaches the registers 318 ps after the pin at SS on
+average, with 31.7 ps of skew, and the port registers stand within 11.2 ps of that mean.
 
 Known limits
 ------------
@@ -567,9 +567,9 @@ Known limits
   arcs, so memory timing and power are estimates. Release 1.3's saving rests on the clock-pin energy of those views
   (1.345 pJ an edge), which is not a characterised figure.
 - Sign-off's comparison of the routed netlist with the RTL rests on random simulation (64 runs of 20,000 cycles,
-  ``scan_en`` low) for 309 of its 44,262 compare points in sign-off run 12, the squares in the distance lanes, and
+  ``scan_en`` low) for 308 of its 44,265 compare points in sign-off run 13, the squares in the distance lanes, and
   on proof for the rest. It did so for 216 of 44,142 in the final revision's run 5 and 192 of 40,128 in the base.
-- The DRC deck ran on a draw of 44 of the die's 216 windows in sign-off run 12, and on 56 of the frozen outline's
+- The DRC deck ran on a draw of 44 of the die's 216 windows in sign-off run 13, and on 56 of the frozen outline's
   280 in the final revision's run 5. Its markers in rules that stock blocks also break were not judged (66,573 in
   the final revision, 65,657 in the base).
 - From release 1.2, ``hresetn`` falling within 0.5 ns of a write's request edge lets the write be performed or not,
@@ -580,9 +580,11 @@ Known limits
   105.7 ps before the request edge to 27.6 ps after it.
 - The timing models disagree with the sign-off timing on setup of rising candidate data at the ingress registers:
   the final revision's models ask up to 5.9 ps more at SS, 3.8 ps at TT and 2.8 ps at FF (15 of 352 figures at each
-  corner), and the base's up to 11.4 ps at SS, 7.3 ps at TT and 5.4 ps at FF. The timer that writes the models takes
-  the falling delay of an ``AO32x1`` input for its rising output, which the sign-off timer does not, so the models
-  are pessimistic there. Release 1.3's models ask up to 13.3 ps more at SS, 8.6 ps at TT and 6.3 ps at FF (34, 34
+  corner), and the base's up to 11.4 ps at SS, 7.3 ps at TT and 5.4 ps at FF, so the models are pessimistic there.
+  The cause was read as a falling delay of an ``AO32x1`` input taken for its rising output. Release 2.2's first
+  models showed the same excess, up to 10.42 ps, where the layout tool that writes them adds a delay for two inputs
+  of one ``AO32x1`` that share a net and switch together, which the sign-off timer does not. Release 2.2's models
+  are written without that delay (tools/README.rst), and the earlier releases' were not written again. Release 1.3's models ask up to 13.3 ps more at SS, 8.6 ps at TT and 6.3 ps at FF (34, 34
   and 33 of 352 figures), all on the same setup figures; the cause was not traced again on its new ingress paths.
   Release 1.4's models differ from its timing in one figure: setup of falling ``s_cand_tvalid`` at SS, 3.4 ps more
   (runs/speed_release_1.4.rst). Release 2.0's models differ in four figures, all setup of ``s_cand_tvalid``: at SS
@@ -590,7 +592,7 @@ Known limits
   behind the ``s_cand_tready`` port net at that port's largest load, about 92 fF, in place of the 3 fF of the
   constraints, because the ingress reads the port net, so these models are pessimistic too. Every other
   clock-to-output and setup figure of the stream ports agrees within 2 ps or 1% (``make check-liberty``). Release
-  2.1 removes the cause, and its models agree in every figure (Output ports, below).
+  2.1 removes the cause, and its models agree in every figure, as do release 2.2's (Output ports, below).
 - Release 1.4.1's one model figure (setup of falling ``s_cand_tvalid`` at SS, 233.26 ps in the model against
   229.89 ps from the open timer, +3.37 ps), which is also release 1.4's, has the same cause. In release 1.4.1's final
   netlist, rebuilt by its name, the ``s_cand_tready`` port net also feeds the ingress's AND of valid and ready

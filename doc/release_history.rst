@@ -2,11 +2,11 @@ Charoite-JPS release history
 ============================
 
 Charoite-JPS has two revisions in one outline: the base revision, named ``charoite-base``, and the final revision with
-jet calibration, which was released as 1.0, 1.1, 1.2, 1.3, 1.4, 1.4.1, 2.0 and 2.1. Every release is a named revision
+jet calibration, which was released as 1.0, 1.1, 1.2, 1.3, 1.4, 1.4.1, 2.0, 2.1 and 2.2. Every release is a named revision
 in ``revisions.txt``, listed with its full commit, and ``make revision-build REVISION_NAME=NAME`` rebuilds it by that
 name from a clone of main.
 
-Every revision is signed off. Release 2.1 is the current release and takes release 2.0's slot in the chip's next
+Every revision is signed off. Release 2.2 is the current release and takes release 2.1's slot in the chip's next
 floorplan, while release 1.4.1 stays the release for the chip's current slot.
 
 Base revision
@@ -457,14 +457,101 @@ at clock buffers on the first row above the band and in the channel between matr
 526f497 change documents, comments, analysis scripts and the default goal of ``make`` only, and the layout that
 they build has run 12's final DEF. The record is `runs/ports_release_2.1.rst <../runs/ports_release_2.1.rst>`__.
 
+Release 2.2
+-----------
+
+Release 2.2 is commit cc50eda, the named revision ``v2.2``. It is release 2.1 with three faults mended in one layout,
+laid out anew from its RTL in release 2.0's floorplan with the same frozen table:
+
+- The AHB bridge's core-reset flag, which falls with ``rst_n`` at any time against ``hclk``, entered the load of the
+  42 registers held for the core's request beside the request register, so a short ``rst_n`` at a request edge
+  could have the core perform an access that mixed two. At the data phase's last edge it entered ``ready_q``,
+  ``error_q`` and ``hrdata`` together. The held registers now load without it, and at the last edge it enters one
+  register, ``cut`` (Charoite-JPS specification, Reset). Every port behaves as before in a simulation without
+  delays.
+- The interface's 0.5 ns ``hresetn`` window had been timed only on release 1.2's layout. ``make reset-window``, an
+  own check of ``make signoff``, now times it at SS, TT and FF with the asynchronous arcs enabled, and fails where a
+  held register is reached by either reset.
+- The route stage compared the setup slack in seconds with a gate in picoseconds, so the gate never stopped the
+  flow. Both are now in picoseconds.
+
+The timing models are now written without the layout tool's delay for two inputs of a cell that share a net, which
+the sign-off timer does not have, because release 2.2's first models asked up to 10.42 ps more setup of rising
+candidate data than its timing. The scripts and patches of release 1.1's ECO and release 1.2's metal-only change
+are kept in ``eco/``, outside the build.
+
+Sign-off run 13 was ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit cc50eda and ended with
+``SIGNOFF PASS charoite: 30 passed``, its frozen table holding release 2.0's ports, pins, pin order, outline and macro
+places with 0 changes. The own checks added the reset window check, which passed at SS, TT and FF and fails on
+release 2.1's layout. ``signoff/pending`` is empty, and ``runs/signoff.csv`` holds release 2.2's figures.
+
+.. list-table:: Release 2.2, sign-off run 13, beside release 2.1's run 12
+   :header-rows: 1
+
+   * - figure
+     - release 2.1, run 12
+     - release 2.2, run 13
+   * - setup at SS, 1.136 ns
+     - +44.3 ps
+     - +33.2 ps, in a distance lane's square
+   * - hold at FF
+     - +6.6 ps
+     - +8.5 ps, on the store's write data
+   * - scan shift, setup at SS
+     - +4.86 ns
+     - +4.87 ns
+   * - static IR drop, VDD and VSS
+     - 0.41%, 0.48%
+     - 0.33%, 0.41%
+   * - power on the workload at TT, 880 MHz
+     - 32.686 mW
+     - 32.250 mW
+   * - cells after routing, from synthesis
+     - 65,908, 55,181
+     - 63,470, 53,556 (405 spares in both)
+   * - utilization after routing
+     - 64.1%
+     - 63.4%
+   * - SLVT share (own check)
+     - 9.5%
+     - 8.8%
+   * - ``hresetn`` window at SS: data and setup, clock (own check)
+     - 273.7 ps, 179.5 ps (timed since, on its rebuild)
+     - 276.2 ps, 198.8 ps
+   * - mutants, all and control
+     - 27 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+   * - coverage, lines and branches
+     - 100%, 99.1%
+     - 100%, 99.1%
+   * - the twelve bench runs
+     - 31.7 s
+     - 25.3 s
+   * - ``make check-liberty`` (own check)
+     - 0 of 352 figures off, worst +1.35 ps
+     - 0 of 352 figures off, worst +0.98 ps
+   * - jet outputs' largest load (``make output-loads``)
+     - 49 fF
+     - 32 fF
+   * - final DEF digest
+     - ``bd0a25f6...``
+     - ``e6e51cf2...``
+
+Every target of release 2.1 holds. Setup slack is 11.1 ps lower, in another lane path of the same class, and the
+IR drop and power are lower. In release 2.2's synthesized netlist 41 of the 66 jet outputs' nets have no load inside
+the block, so the place stage leaves the inverter after their register as their driver, and the jet outputs take
+32 fF against 49 fF. The record is
+`runs/reset_release_2.2.rst <../runs/reset_release_2.2.rst>`__.
+
 Targets and results
 -------------------
 
 Each column below is one release's sign-off run. Run 4 on the base was made on a clean checkout of commit 65cfc8c,
 whose record was committed as ``charoite-base`` (commit 2378213), and run 5 on release 1.0 on a clean checkout of
-commit 6ff373e. Runs 6 to 12 were each ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of the release's own
+commit 6ff373e. Runs 6 to 13 were each ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of the release's own
 commit: 439ec48 (run 6, release 1.1), 6be8a0f (run 7, release 1.2), c954b6b (run 8, release 1.3), 2af7770 (run 9,
-release 1.4), 79a9a14 (run 10, release 1.4.1), 10ada7b (run 11, release 2.0) and 526f497 (run 12, release 2.1). Each
+release 1.4), 79a9a14 (run 10, release 1.4.1), 10ada7b (run 11, release 2.0), 526f497 (run 12, release 2.1) and
+cc50eda (run 13, release 2.2). Each
 ran ``signoff run signoff/charoite.toml -j 8 --record``, followed by the own checks on the same layout. Memory timing
 and power rest on typical-only macro views and are estimates.
 
@@ -483,6 +570,7 @@ and power rest on typical-only macro views and are estimates.
      - release 1.4.1, sign-off run 10
      - release 2.0, sign-off run 11
      - release 2.1, sign-off run 12
+     - release 2.2, sign-off run 13
    * - core clock, setup at SS (0.63 V, 100 C)
      - 1.25 ns, 1.136 ns from release 1.4, slack at least 0
      - +26.6 ps
@@ -494,6 +582,7 @@ and power rest on typical-only macro views and are estimates.
      - +22.6 ps at 1.136 ns, the testbench at 1.136 ns too
      - +32.6 ps at 1.136 ns
      - +44.3 ps at 1.136 ns
+     - +33.2 ps at 1.136 ns
    * - hold at FF
      - slack at least 0
      - +6.4 ps
@@ -505,6 +594,7 @@ and power rest on typical-only macro views and are estimates.
      - +8.6 ps
      - +9.0 ps
      - +6.6 ps
+     - +8.5 ps
    * - scan shift mode, 100 MHz
      - met
      - setup +4.86 ns at SS
@@ -516,8 +606,10 @@ and power rest on typical-only macro views and are estimates.
      - setup +4.88 ns at SS
      - setup +4.87 ns at SS
      - setup +4.86 ns at SS
+     - setup +4.87 ns at SS
    * - uncertainty
      - 38 ps setup, 8 ps hold
+     - in both modes' SDC (sdc check)
      - in both modes' SDC (sdc check)
      - in both modes' SDC (sdc check)
      - in both modes' SDC (sdc check)
@@ -538,8 +630,10 @@ and power rest on typical-only macro views and are estimates.
      - 722 in the workload at 1.136 ns, 1,049 by the bound
      - 722 in the workload at 1.136 ns, 1,049 by the bound
      - 722 in the workload at 1.136 ns, 1,049 by the bound
+     - 722 in the workload at 1.136 ns, 1,049 by the bound
    * - broadcast latency
      - exactly two cycles
+     - held under random data (bench)
      - held under random data (bench)
      - held under random data (bench)
      - held under random data (bench)
@@ -560,6 +654,7 @@ and power rest on typical-only macro views and are estimates.
      - 8.0% (own check)
      - 9.8% (own check)
      - 9.5% (own check)
+     - 8.8% (own check)
    * - static IR drop
      - at most 2% per rail
      - 0.91% VDD, 0.73% VSS
@@ -571,6 +666,7 @@ and power rest on typical-only macro views and are estimates.
      - 0.54% VDD, 0.32% VSS
      - 0.28% VDD, 0.29% VSS
      - 0.41% VDD, 0.48% VSS
+     - 0.33% VDD, 0.41% VSS
    * - outline
      - 1.5:1, at most release 1.0's 26,750 um2; release 2.0 at most 21,400 um2
      - 199.746 by 133.920 um, 47.3% after routing
@@ -584,8 +680,10 @@ and power rest on typical-only macro views and are estimates.
        64.5% after routing
      - release 2.0's ports, pins, pin order, outline and macros (frozen table), 64.1% after routing; every output
        port's net drives its pin alone (own check)
+     - release 2.0's ports, pins, pin order, outline and macros (frozen table), 63.4% after routing
    * - signal layers
      - M1 to M7, power on M8 and M9
+     - held (own check)
      - held (own check)
      - held (own check)
      - held (own check)
@@ -606,8 +704,10 @@ and power rest on typical-only macro views and are estimates.
      - 1,749 or 1,750 flops a chain
      - 1,749 or 1,750 flops a chain
      - 1,749 or 1,750 flops a chain
+     - 1,750 flops a chain
    * - DRC, LVS
      - no class beyond a stock block's
+     - 0 DRC and router violations, LVS clean
      - 0 DRC and router violations, LVS clean
      - 0 DRC and router violations, LVS clean
      - 0 DRC and router violations, LVS clean
@@ -628,12 +728,14 @@ and power rest on typical-only macro views and are estimates.
      - 27 of 30, 19 of 20 (one survivor that changes no port)
      - 27 of 30, 19 of 20 (the same survivor)
      - 27 of 30, 19 of 20 (the same survivor)
+     - 27 of 30, 19 of 20
    * - coverage
      - 90% of lines and branches
      - 100%, 100%
      - 100%, 100%
      - 100%, 100%
      - 100%, 100%
+     - 100% of lines, 99.1% of branches
      - 100% of lines, 99.1% of branches
      - 100% of lines, 99.1% of branches
      - 100% of lines, 99.1% of branches
@@ -650,6 +752,7 @@ and power rest on typical-only macro views and are estimates.
      - 65,841 after routing (405 of them spares), 55,181 from synthesis
      - 66,011 after routing (405 of them spares), 55,181 from synthesis
      - 65,908 after routing (405 of them spares), 55,181 from synthesis
+     - 63,470 after routing (405 of them spares), 53,556 from synthesis
    * - power on the workload at TT
      - reported; at most 64.0 mW from release 1.3
      - 75.6 mW
@@ -661,6 +764,7 @@ and power rest on typical-only macro views and are estimates.
      - 32.9 mW at 880 MHz, events 1,078 cycles apart
      - 33.0 mW at 880 MHz (32.961), events 1,078 cycles apart
      - 32.7 mW at 880 MHz (32.686), events 1,078 cycles apart
+     - 32.3 mW at 880 MHz (32.250), events 1,078 cycles apart
 
 Open items of earlier releases
 ------------------------------
@@ -668,7 +772,8 @@ Open items of earlier releases
 The timing models of earlier releases keep their excess setup figures, and their files are unchanged. Release 2.0's
 models ask up to 5.1 ps, and those of releases 1.4 and 1.4.1 3.4 ps, more setup of ``s_cand_tvalid`` than the block's
 own timing, from the port-net reads that release 2.1 removed. The models of releases 1.0, 1.1 and 1.2 ask up to 5.9 ps
-and the base's up to 11.4 ps more on candidate data, traced to the model writer. Release 1.3's ask up to 13.3 ps more
+and the base's up to 11.4 ps more on candidate data, from the model writer's handling of ``AO32x1`` cells, which was
+not traced again after release 2.2 found the writer's delay for inputs that switch together. Release 1.3's ask up to 13.3 ps more
 on the same figures, and that cause was not traced on its new ingress paths. Every one of these excesses is
 pessimistic (Charoite-JPS integration, Known limits).
 

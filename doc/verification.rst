@@ -111,7 +111,7 @@ Every driver and monitor was read against the two clocks for release 1.4.1, to f
 Phase sweep
 ~~~~~~~~~~~
 
-At 1.136 ns each run covers every bin of the ``clk`` cycle at the accesses that cross into the core. The releases of a reset are fewer, and only ``reset_short`` covers every bin with them. The bins are 17.8 ps wide, and the gap is the widest stretch of the ``clk`` cycle that no crossing edge of the run fell in. The phases cost no simulated time. Sign-off counts the runs' wall times against a budget of 40 s, and in sign-off run 12 they took 31.7 s in all (Misses gives the earlier runs' times). In sign-off run 10 on release 1.4.1 the runs took about 545,000 ``clk`` cycles in all, 3.6% more than release 1.4's at 1.25 ns.
+At 1.136 ns each run covers every bin of the ``clk`` cycle at the accesses that cross into the core. The releases of a reset are fewer, and only ``reset_short`` covers every bin with them. The bins are 17.8 ps wide, and the gap is the widest stretch of the ``clk`` cycle that no crossing edge of the run fell in. The phases cost no simulated time. Sign-off counts the runs' wall times against a budget of 40 s, and in sign-off run 13 they took 25.3 s in all (Misses gives the earlier runs' times). In sign-off run 10 on release 1.4.1 the runs took about 545,000 ``clk`` cycles in all, 3.6% more than release 1.4's at 1.25 ns.
 
 .. list-table:: Phases of ``hclk`` against ``clk`` at 1.136 ns
    :header-rows: 1
@@ -339,7 +339,7 @@ The fabric-reset sweep of ``reset_fabric`` was also run with release 1.1's bridg
 Mutants
 ~~~~~~~
 
-In sign-off run 12 on release 2.1, with the sign-off configuration's draw, the runs caught 27 of the 30 mutants drawn over all modules and 19 of the 20 drawn in control logic (a run that hangs counts as caught). Together they reached 100% of the RTL's 974 lines and 99.1% of its 431 branches in the same sign-off run. The fabric reset's synchroniser is covered by a write that ``reset_fabric`` drives at the second ``hclk`` edge after ``hresetn`` rises, while the bridge is still in reset. It must not be taken, and a second stage clocked on the wrong edge lets it through. The draw holds one mutant in the release 1.1 logic, the clip pulse of ``jet_subtract`` stuck at 0, which the runs catch. A lost core reset of the clip pulse would change no port, like that of ``operand_valid`` below, because the pulse is loaded from ``scaled_valid``, which the reset clears at its first edge, and the counter is held in reset at the second. A copy of the RTL without that reset passed every run. The four survivors in the table below, the three of the full draw and the control survivor ``fill_start`` of ``current_number`` in ``pair_fill``, change no port in any cycle that a run can reach, so no run can catch them. They are kept as known weaknesses of the check, and not listed in ``signoff/pending``, because the check passes with them.
+In sign-off run 13 on release 2.2, with the sign-off configuration's draw, the runs caught 27 of the 30 mutants drawn over all modules and 19 of the 20 drawn in control logic (a run that hangs counts as caught), after one more control mutant was proved to change no output and replaced. Together they reached 100% of the RTL's 981 lines and 99.1% of its 434 branches in the same sign-off run. The fabric reset's synchroniser is covered by a write that ``reset_fabric`` drives at the second ``hclk`` edge after ``hresetn`` rises, while the bridge is still in reset. It must not be taken, and a second stage clocked on the wrong edge lets it through. The draw holds one mutant in the release 1.1 logic, the clip pulse of ``jet_subtract`` stuck at 0, which the runs catch. A lost core reset of the clip pulse would change no port, like that of ``operand_valid`` below, because the pulse is loaded from ``scaled_valid``, which the reset clears at its first edge, and the counter is held in reset at the second. A copy of the RTL without that reset passed every run. The survivors in the table below change no port in any cycle that a run can reach, so no run can catch them: run 13's four, the three of the full draw and the control survivor in the bridge, and the control survivor of runs 10 to 12, ``fill_start`` of ``current_number`` in ``pair_fill``, which run 13 proved equivalent. They are kept as known weaknesses of the check, and not listed in ``signoff/pending``, because the check passes with them.
 
 .. list-table::
    :header-rows: 1
@@ -356,7 +356,10 @@ In sign-off run 12 on release 2.1, with the sign-off configuration's draw, the r
    * - ``jet_subtract``: the core reset of ``operand_valid`` lost
      - the multiplier's operand stage would keep a valid bit through the first edge of a core reset
      - the synchronized core reset lasts at least two ``clk`` edges, and the stage is loaded again before it releases. With the mutant on, no jet came out after a reset in the sweep of ``reset_short`` (a 0.4 ns ``rst_n`` at each cycle over a packet of lone jets), in a sweep of 1 ns and 0.2 ns pulses at 180 points over the same packet, or in 60 resets with the sorter stopped and the jet FIFO full.
-   * - ``pair_fill``: ``fill_start`` stuck at 0 as the condition of the branch that holds ``current_number`` (control draw, release 1.4.1)
+   * - ``ahb_bridge``: ``request_seen & !performing & !acknowledge`` stuck at 1 as the load condition of ``access_address``, ``access_write`` and ``access_wdata`` (control draw, release 2.2)
+     - the three would follow the held request registers in every ``clk`` cycle, not only at the start of an access
+     - the held registers change only while no handshake is in progress, and the core uses the three only while it performs an access, so they hold the same values in every cycle where they are used, and the table's address pins change only in cycles where the table is not enabled
+   * - ``pair_fill``: ``fill_start`` stuck at 0 as the condition of the branch that holds ``current_number`` (control draw, releases 1.4.1 to 2.1)
      - ``current_number`` would take the else branch in a cycle with ``fill_start``
      - that branch changes ``current_number`` only on ``load_now``, which needs ``pending_valid``, and ``pending_valid`` is low whenever ``fill_start`` is high (below)
 
@@ -364,14 +367,14 @@ In sign-off run 5 on release 1.0 the runs caught 27 of 30 mutants and all 20 dra
 
 In sign-off run 8 on release 1.3 the draw was the same apart from one control mutant that sign-off set aside by its rule and redrew, without proof: the bridge's condition ``request_seen & !performing & !acknowledge`` stuck at 1 for ``access_address``, which changes only a memory's pins in cycles where it is not used.
 
-In sign-off run 10 on release 1.4.1, with the testbench at 1.136 ns, sign-off set aside the same bridge mutant by its rule and redrew it. The runs caught 27 of 30 mutants and 19 of 20 in control logic. The control survivor is the ``fill_start`` condition of ``current_number`` in ``pair_fill`` stuck at 0, which the base's rebuild by name also left (run 4 on the base caught 20 of 20, with one control mutant proved equivalent and one set aside) and which was absent from run 9's survivors. Sign-off's bounded proof of it ended at its time limit with no verdict in run 10, and release 1.4's own testbench at 1.25 ns leaves the same survivor in a mutant check of release 1.4's own tree (``signoff run --only mutants``). No run can catch it: ``current_number`` changes only on ``load_now``, which needs ``pending_valid``. The merge controller raises ``fill_start`` only while ``fill_busy`` is low, ``fill_busy`` falls only with ``fill_done``, which needs ``pending_valid`` low, and ``pending_valid`` rises only at ``fill_start``. So ``pending_valid`` is low in every cycle with ``fill_start``, and the mutated branch leaves ``current_number`` as the original does. The level of 20 of 20 is therefore not kept in run 10, and the mutant is listed with the other three that change no port. Sign-off runs 11 and 12 on releases 2.0 and 2.1, with the same RTL and testbench, drew and caught the same: 27 of 30 and 19 of 20, with the same four survivors.
+In sign-off run 10 on release 1.4.1, with the testbench at 1.136 ns, sign-off set aside the same bridge mutant by its rule and redrew it. The runs caught 27 of 30 mutants and 19 of 20 in control logic. The control survivor is the ``fill_start`` condition of ``current_number`` in ``pair_fill`` stuck at 0, which the base's rebuild by name also left (run 4 on the base caught 20 of 20, with one control mutant proved equivalent and one set aside) and which was absent from run 9's survivors. Sign-off's bounded proof of it ended at its time limit with no verdict in run 10, and release 1.4's own testbench at 1.25 ns leaves the same survivor in a mutant check of release 1.4's own tree (``signoff run --only mutants``). No run can catch it: ``current_number`` changes only on ``load_now``, which needs ``pending_valid``. The merge controller raises ``fill_start`` only while ``fill_busy`` is low, ``fill_busy`` falls only with ``fill_done``, which needs ``pending_valid`` low, and ``pending_valid`` rises only at ``fill_start``. So ``pending_valid`` is low in every cycle with ``fill_start``, and the mutated branch leaves ``current_number`` as the original does. The level of 20 of 20 is therefore not kept in run 10, and the mutant is listed with the other three that change no port. Sign-off runs 11 and 12 on releases 2.0 and 2.1, with the same RTL and testbench, drew and caught the same: 27 of 30 and 19 of 20, with the same four survivors. Sign-off run 13 on release 2.2 drew the same but for the bridge, whose load condition of ``access_address`` entered the control draw and survived, and proved ``fill_start`` equivalent, so the figures stayed at 27 of 30 and 19 of 20. A ``make bench`` run on the same RTL, whose proof of ``fill_start`` ended without a verdict, caught 18 of 20.
 
 Release 1.3 against release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 From release 1.3 the testbench and the workload's case files are locked, equal to release 1.2's. Release 1.3 must give the same value on every output port in every cycle, valid or not, so ``make check-ports`` (``scripts/check_ports.py``) builds the bench on release 1.2's RTL, taken from its listed commit, and on the current RTL, with a recorder (``scripts/port_recorder.sv``) bound to the top module that writes every output port at every rising edge of ``clk`` and ``hclk``, and compares the two records of each of the twelve runs. On release 1.3 all twelve runs are equal, 655,897 edges in all. ``make check-ports-bad`` applies ``tests/cases/ports_bad/enable_cut_short.patch``, which enables the matrix banks' read clock gate one cycle late, and the check fails there in every run, the first at 9,445.625 ns in the workload run on ``m_jet_tdata``. The check runs Verilator, as sign-off's bench does, with the kit's cells and memories from ``rtl/models/``.
 
-From release 1.4 the reference is release 1.3, and from release 1.4.1 both sides run the current testbench at 1.136 ns, each run at its own phase of ``hclk`` (Phase sweep). On release 1.4.1's RTL, which is release 1.3's, all twelve runs are equal, 670,323 edges in all, and the bad input fails every run, the first at 9,399.832 ns in ``workload`` on ``m_jet_tdata``. From release 2.0 the reference is release 1.4.1, and from release 2.1 release 2.0. On release 2.1's RTL, which is release 2.0's, all twelve runs are equal, 670,323 edges in all (sign-off run 12).
+From release 1.4 the reference is release 1.3, and from release 1.4.1 both sides run the current testbench at 1.136 ns, each run at its own phase of ``hclk`` (Phase sweep). On release 1.4.1's RTL, which is release 1.3's, all twelve runs are equal, 670,323 edges in all, and the bad input fails every run, the first at 9,399.832 ns in ``workload`` on ``m_jet_tdata``. From release 2.0 the reference is release 1.4.1, and from release 2.1 release 2.0. On release 2.1's RTL, which is release 2.0's, all twelve runs are equal, 670,323 edges in all (sign-off run 12), and so they are on release 2.2's, whose bridge behaves as before without delays (sign-off run 13).
 
 Misses
 ~~~~~~
@@ -397,4 +400,4 @@ These weaknesses of the testbench are known and not mended:
 - The source's check of ``s_cand_tready`` for a first beat while all eight store slots are held never arms, because no run sets its ``store_full`` flag. ``framing`` checks the same case at the ports with its own expectation (a first beat not taken before the first event's last jet).
 - Most runs release a reset only a few times, so the phases of ``hclk`` at those releases cover 1 to 7 of the 64 bins. ``reset_short``, ``reset_fabric`` and ``calibration`` cover 64, 27 and 33. Every run covers all 64 bins at its accesses.
 - The phase grid rests on every delay of the testbench being a multiple of 10 ps. A later delay that is not would not be caught.
-- The twelve runs meet sign-off's 40 s budget only with the machine to itself. In sign-off run 12 on release 2.1, with no other job on the machine during the bench check, they took 31.7 s. They took 40.8 s in all in sign-off run 10 on release 1.4.1, beside its other checks and the power measurement, over the budget, and 39.0 s with the bench check run alone on release 1.4.1. In sign-off run 11 on release 2.0 they took 47 s, with the named revisions being rebuilt on the same machine.
+- The twelve runs meet sign-off's 40 s budget only with the machine to itself. In sign-off run 13 on release 2.2 they took 25.3 s, and in run 12 on release 2.1, with no other job on the machine during the bench check, 31.7 s. They took 40.8 s in all in sign-off run 10 on release 1.4.1, beside its other checks and the power measurement, over the budget, and 39.0 s with the bench check run alone on release 1.4.1. In sign-off run 11 on release 2.0 they took 47 s, with the named revisions being rebuilt on the same machine.

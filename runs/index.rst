@@ -311,3 +311,27 @@ slow corner with ideal clocks until the clock tree is built.
      - 0
      - 0
      - 13,301
+   * - reset_release_2.2
+     - first form of the bridge's mend, ``ready_q`` alone on the flag at the last edge: bench passed, port comparison with release 2.0 failed in ``reset_short``; its layout stopped at routing
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not measured
+   * - reset_release_2.2
+     - release 2.2 at global route, route gate in picoseconds (WNS 17.3 ps, gate -56.8 ps), 5 edges over capacity
+     - 17.3
+     - 0
+     - 10.0
+     - 5 edges
+     - not run
+     - 13,139
+   * - reset_release_2.2
+     - sign-off run 13 PASS of release 2.2 from a clean clone of cc50eda, frozen to release 2.0's ports, pins, outline and macros, own checks with the reset window at SS, TT and FF, models written without the layout tool's joint-input delay, ports equal to release 2.0's, power 32.3 mW
+     - 33.2
+     - 0
+     - 8.5
+     - 0
+     - 0
+     - 13,139

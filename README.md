@@ -8,75 +8,82 @@ is configured over a 32-bit AHB-Lite port. The block is one flat level in ASAP7 
 SRAM macros.
 
 Two revisions are handed over. The base revision (`charoite-base`) is closed at 800 MHz in a 199.746 by 133.920 um
-outline. Release 2.1 (`v2.1`, commit 526f497) is the final revision, which adds jet calibration (a constituent count
+outline. Release 2.2 (`v2.2`, commit cc50eda) is the final revision, which adds jet calibration (a constituent count
 and a leading-constituent pT in every jet, and sixteen eta-binned response factors), with the memory clocks gated,
-closed at 880 MHz in a compact outline of 179.118 by 119.340 um, and with every output port driven by a cell that
-drives that port alone. The releases between them are described in [doc/release_history.rst](doc/release_history.rst).
+closed at 880 MHz in a compact outline of 179.118 by 119.340 um, with every output port driven by a cell that drives
+that port alone, and with the AHB bridge's core-reset flag kept out of the registers that hold the request for the
+core. The releases between them are described in [doc/release_history.rst](doc/release_history.rst).
 
-![Routed layout of release 2.1](doc/layout.png)
+![Routed layout of release 2.2](doc/layout.png)
 
-Release 2.1 routed: the broadcast band along the south edge, the candidate store and table on the west, the matrix
+Release 2.2 routed: the broadcast band along the south edge, the candidate store and table on the west, the matrix
 banks either side of the merge core, jets leaving on the north edge.
 
 ## Targets and results
 
 The base's figures are from sign-off run 4 on a clean checkout of commit 65cfc8c, recorded as `charoite-base`
-(commit 2378213). Release 2.1's are from sign-off run 12, `make signoff SIGNOFF_FLAGS=--record` on a clean clone of
-commit 526f497. Each ran `signoff run signoff/charoite.toml -j 8 --record`, followed by the project's own checks on
+(commit 2378213). Release 2.2's are from sign-off run 13, `make signoff SIGNOFF_FLAGS=--record` on a clean clone of
+commit cc50eda. Each ran `signoff run signoff/charoite.toml -j 8 --record`, followed by the project's own checks on
 the same layout. Memory timing, power and IR drop rest on typical-only macro views and are estimates.
 
-| target | specification | base, run 4 | release 2.1, run 12 |
+| target | specification | base, run 4 | release 2.2, run 13 |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 1.25 ns (800 MHz); 1.136 ns (880 MHz) from release 1.4; slack at least 0 | +26.6 ps at 1.25 ns | +44.3 ps at 1.136 ns |
-| hold at FF | slack at least 0 | +6.4 ps | +6.6 ps |
-| scan shift mode, 100 MHz | met | setup +4.86 ns at SS | setup +4.86 ns at SS |
+| core clock, setup at SS (0.63 V, 100 C) | 1.25 ns (800 MHz); 1.136 ns (880 MHz) from release 1.4; slack at least 0 | +26.6 ps at 1.25 ns | +33.2 ps at 1.136 ns |
+| hold at FF | slack at least 0 | +6.4 ps | +8.5 ps |
+| scan shift mode, 100 MHz | met | setup +4.86 ns at SS | setup +4.87 ns at SS |
 | uncertainty | 38 ps setup, 8 ps hold | in both modes' SDC (sdc check) | in both modes' SDC (sdc check) |
 | clustering time | at most 1,050 cycles | 720 in the workload, 1,047 by the bound | 722 in the workload, 1,049 by the bound |
+| `hresetn` window at the request edge | 0.5 ns at every corner (interface) | not timed | 276.2 ps data and setup, 198.8 ps clock, at SS (own check) |
 | broadcast latency | exactly two cycles | held under random data (bench) | held under random data (bench) |
-| SLVT share | at most 28% of cells | 6.8% (own check) | 9.5% (own check) |
-| static IR drop | at most 2% per rail | 0.91% VDD, 0.73% VSS | 0.41% VDD, 0.48% VSS |
-| outline | 1.5:1; at most 26,750 um2; from release 2.0 at most 21,400 um2 | 199.746 by 133.920 um, 47.3% used after routing | 179.118 by 119.340 um (21,376 um2), 64.1% used after routing; release 2.0's outline, pins and macros (frozen table, 0 changes) |
+| SLVT share | at most 28% of cells | 6.8% (own check) | 8.8% (own check) |
+| static IR drop | at most 2% per rail | 0.91% VDD, 0.73% VSS | 0.33% VDD, 0.41% VSS |
+| outline | 1.5:1; at most 26,750 um2; from release 2.0 at most 21,400 um2 | 199.746 by 133.920 um, 47.3% used after routing | 179.118 by 119.340 um (21,376 um2), 63.4% used after routing; release 2.0's outline, pins and macros (frozen table, 0 changes) |
 | signal layers | M1 to M7, power on M8 and M9 | held (own check) | held (own check) |
-| scan | eight chains, balanced within 10% | 1,578 or 1,579 flops a chain | 1,749 or 1,750 flops a chain |
+| scan | eight chains, balanced within 10% | 1,578 or 1,579 flops a chain | 1,750 flops a chain |
 | DRC, LVS | no class beyond a stock block's | 0 DRC and router violations, LVS clean | 0 DRC and router violations, LVS clean |
 | mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | 27 of 30, 19 of 20 |
 | coverage | 90% of lines and branches | 100%, 100% | 100% of lines, 99.1% of branches |
-| placed cells | about 50,000 | 58,409 after routing, 48,971 from synthesis | 65,908 after routing (405 of them spares), 55,181 from synthesis |
-| power on the workload at TT | reported; at most 64.0 mW from release 1.3 | 75.6 mW at 800 MHz | 32.7 mW at 880 MHz (32.686), events 1,078 cycles apart |
+| placed cells | about 50,000 | 58,409 after routing, 48,971 from synthesis | 63,470 after routing (405 of them spares), 53,556 from synthesis |
+| power on the workload at TT | reported; at most 64.0 mW from release 1.3 | 75.6 mW at 800 MHz | 32.3 mW at 880 MHz (32.250), events 1,078 cycles apart |
 
 Every release's figures, run by run, are in [doc/release_history.rst](doc/release_history.rst).
 
 ## Status
 
-Both revisions are signed off. Run 4 on the base ended with `SIGNOFF PASS charoite: 28 passed`, and run 12 on
-release 2.1 with `SIGNOFF PASS charoite: 30 passed`, its frozen table holding release 2.0's ports, pins, pin order,
-outline and macro places with 0 changes. Every own check passed on both layouts, and in run 12 these included the
-port load check, the Liberty check of the hand-off views at SS, TT and FF, and the comparison of every output port
-with release 2.0's at every clock edge of the twelve testbench runs. `signoff/pending` is empty. The figures in this
-page come from those two runs. Commits after 526f497 change documents, comments, analysis scripts and the default
-goal of `make` only, and the layout that they build has run 12's final DEF
-([runs/ports_release_2.1.rst](runs/ports_release_2.1.rst)).
-The records are [runs/base_tag.rst](runs/base_tag.rst) and [runs/ports_release_2.1.rst](runs/ports_release_2.1.rst),
-`runs/signoff.csv` holds release 2.1's figures, and [runs/index.rst](runs/index.rst) lists every run.
+Both revisions are signed off. Run 4 on the base ended with `SIGNOFF PASS charoite: 28 passed`, and run 13 on
+release 2.2 with `SIGNOFF PASS charoite: 30 passed`, its frozen table holding release 2.0's ports, pins, pin order,
+outline and macro places with 0 changes. Every own check passed on both layouts, and in run 13 these included the
+reset window check at SS, TT and FF, the port load check, the Liberty check of the hand-off views, and the comparison
+of every output port with release 2.0's at every clock edge of the twelve testbench runs. `signoff/pending` is
+empty. The figures in this page come from those two runs. Commits after cc50eda change documents only.
+The records are [runs/base_tag.rst](runs/base_tag.rst) and [runs/reset_release_2.2.rst](runs/reset_release_2.2.rst),
+`runs/signoff.csv` holds release 2.2's figures, and [runs/index.rst](runs/index.rst) lists every run.
 
-Open, as of sign-off run 12 on commit 526f497 and the analysis of its layout since:
+Open, as of sign-off run 13 on commit cc50eda:
 
 - The memories have typical-only timing and power views, so memory timing, power and IR drop are estimates.
-- Sign-off's comparison of the routed netlist with the RTL rests on random simulation for 309 of 44,262 compare
+- Sign-off's comparison of the routed netlist with the RTL rests on random simulation for 308 of 44,265 compare
   points (the distance lanes' squares), and on proof for the rest.
 - The DRC deck ran on 44 of the die's 216 windows.
-- One control mutant (`fill_start` stuck at 0) and three others change no port, so 19 of 20 control mutants and 27
-  of 30 in all are caught (doc/verification.rst, Mutants).
-- The twelve bench runs took 31.7 s in run 12, under sign-off's 40 s budget, but 47 s in run 11 and 40.8 s in
+- One control mutant (the bridge's load condition of `access_address` stuck at 1) and three others change no port,
+  so 19 of 20 control mutants and 27 of 30 in all are caught (doc/verification.rst, Mutants).
+- The twelve bench runs took 25.3 s in run 13, under sign-off's 40 s budget, but 47 s in run 11 and 40.8 s in
   run 10 on a machine that was busy with other builds, so the budget holds only with the machine to itself.
-- Hold at FF is +6.6 ps, 2.4 ps below run 11's, on the store's write address.
+- 41 of the 66 jet outputs are driven by the inverter that follows their register rather than by a buffer at the
+  pin, so the jet outputs reach the kit's 320 ps transition at 32.3 fF, against 63.6 fF in release 2.1
+  (doc/integration.rst, Output ports).
 - The leaf clock buffers of the band's two broadcast columns are kept out of the columns by their placement regions
-  and stand on the first row above the band, where they set the worst VDD drop, 0.41% in run 12 (IR drop against
-  release 2.0 in runs/ports_release_2.1.rst). Letting them into the columns is left for a later release.
+  and stand on the first row above the band, where they set the worst VDD drop, 0.33% in run 13. Letting them into
+  the columns is left for a later release.
 - Within 0.5 ns of a request edge a fabric reset lets a write be performed or not, whole, and a master that changes
-  `hwdata` as `hresetn` falls can have it performed with that data (SR12-1 in doc/design_review.rst).
-- The base's timing models ask up to 11.4 ps more setup on candidate data than its own timing, traced to the model
-  writer. Every earlier release keeps its models unchanged, with the excess figures listed in the release history.
+  `hwdata` as `hresetn` falls can have it performed with that data (SR12-1 in doc/design_review.rst). On release
+  2.2's layout the fall can go either way from 105.7 ps before the edge to 27.6 ps after it (`make reset-window`).
+- The race of a short `rst_n` at the bridge's request edge is shown by the reset window check's list of the
+  registers that the flag reaches, not by a simulation with the layout's delays.
+- The base's timing models ask up to 11.4 ps more setup on candidate data than its own timing, from the model
+  writer's handling of `AO32x1` cells, which was not traced again after release 2.2 found the writer's delay for
+  inputs that switch together (tools/README.rst). Every earlier release keeps its models unchanged, with the excess
+  figures listed in the release history.
 - The counters' wrap at 2^32, which traffic never reaches, is run by `make counter-wrap` from a testbench top that
   loads the counters through the RTL's hierarchy, outside sign-off's bench.
 - The rebuilt named revisions, the base among them, were compared with their signed-off builds by final DEF digest,
@@ -86,7 +93,7 @@ Open, as of sign-off run 12 on commit 526f497 and the analysis of its layout sin
 
 The flow needs the installed `signoff` command, which is the project's sign-off, and the synthesis, layout,
 simulation and equivalence tools listed in [tools/README.rst](tools/README.rst), with the ASAP7 platform under
-`$FLOW_HOME`. Build products go to `build/`. The checkout builds release 2.1 from its RTL through every stage, from
+`$FLOW_HOME`. Build products go to `build/`. The checkout builds release 2.2 from its RTL through every stage, from
 synthesis and the compact floorplan to routing, a repair round on the routed wires where timing or a slew,
 capacitance or fanout limit still fails, fill, GDS and the views. CI runs the same flow to placement.
 
@@ -114,6 +121,7 @@ landed takes its name from the landed list, given outside the checkout as `REVIS
 | `make power-breakdown POWER_SIGNOFF=DIR POWER_BEFORE=DIR` | power by unit, memory, clock tree and clock gate from a sign-off folder, beside an earlier one |
 | `make counter-wrap` | the counters' wrap at 2^32, from the testbench top that loads them through the RTL (an own check) |
 | `make reset-margin` | the short core reset's margin against the bridge's acknowledgement, simulated at the target periods (an own check; `reset-margin-bad` must fail) |
+| `make reset-window` | the `hresetn` window at the bridge's request register and the registers that each reset reaches through its synchronizer's set, timed on the routed layout at SS, TT and FF with the asynchronous arcs enabled (an own check; `reset-window-bad` runs it on release 2.1, rebuilt by its name) |
 | `make ir-hotspots IR_SIGNOFF=DIR IR_BEFORE=DIR` | where a sign-off folder's static IR drop peaks and which cells draw the current there, beside an earlier run's |
 | `make power-spacing POWER_SPACING=N` | sign-off's power check alone on the finished layout, with the workload's events N cycles apart |
 | `make handoff-checks` | the Liberty models and the abstract's pins held to the routed layout (own checks) |
@@ -124,12 +132,18 @@ landed takes its name from the landed list, given outside the checkout as `REVIS
 
 CI runs `.ci/run`, which installs what it uses and calls `make ci`.
 
+Every layout since release 1.3 is built in full from its RTL, so the scripts, patches and change descriptions of
+release 1.1's functional ECO and release 1.2's metal-only change are kept in `eco/`, outside the build and CI. They run
+from a checkout of the commit at which they were used, where they stand in `flow/` and `scripts/`: release 1.1's at
+439ec48 (`v1.1`), and release 1.2's at 6be8a0f (`v1.2`), except its mask picture script, added after that release,
+which runs at 2a0d2b8.
+
 ## Documents
 
 - [doc/specification.rst](doc/specification.rst): function, formats, timing, floorplan and clocking of both revisions
 - [doc/interface.rst](doc/interface.rst): ports, transfers and registers
 - [doc/integration.rst](doc/integration.rst): the hand-off set and what the chip must provide
-- [doc/release_history.rst](doc/release_history.rst): every release from the base to 2.1, with its commit, sign-off
+- [doc/release_history.rst](doc/release_history.rst): every release from the base to 2.2, with its commit, sign-off
   run, changes and figures
 - [doc/microarchitecture.rst](doc/microarchitecture.rst), [doc/model.rst](doc/model.rst),
   [doc/verification.rst](doc/verification.rst)
