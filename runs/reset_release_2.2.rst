@@ -241,6 +241,25 @@ port's driver (1.5 to 37 um from the pin), as it does the broadcast outputs'. Th
 output port bits driven by a cell that drives that port alone). At the budget's 10 fF the jet outputs have +154.1 ps
 against +132.1 ps.
 
+Hand-off
+--------
+
+After the v2.2 row landed in ``revisions.txt`` (dfb99ae), ``make handoff REVISIONS_LIST=/work/main/revisions.txt``
+in run 13's clone, still at cc50eda with no local change, wrote ``build/handoff/v2.2`` (12 files, 241 MB,
+``revision v2.2, commit cc50edad...``, ``verdict: SIGNOFF PASS charoite``, ``passed: 30 checks``, ``layout: the
+report judged this build's DEF and GDS``) in 9 min 21 s. Its LEF abstract is byte for byte release 2.1's. It also
+built the base by its name (final DEF ``89fc1976...``, as before) and wrote its set, then exited as designed, since
+the base was not signed off in that build::
+
+    handoff v2.2: 12 files in build/handoff/v2.2, verdict: SIGNOFF PASS charoite
+    handoff charoite-base: 12 files in build/handoff/charoite-base, verdict: not signed off in this build
+
+.ci/run passed from a clean clone of dfb99ae with an empty HOME in 14 min 18 s.
+
+``make own-checks-bad`` in run 13's clone passed in 21 min 11 s, each check failing on its bad input. It rebuilt
+release 2.0 by its name for the port load check (final DEF ``3108bd27...``, run 11's) and release 2.1 for the reset
+window check (``bd0a25f6...``, run 12's), where the latter named the 42 held registers and ``hrdata[0]`` at SS.
+
 Earlier ECOs
 ------------
 
