@@ -189,8 +189,8 @@ Resets
 
 Both resets are active low, assert asynchronously at the pin and release two edges of their own clock after the pin
 rises, or three when the pin rises within the recovery time of the synchronizer's first stage. Their shortest legal
-pulse is given in the specification (Charoite-JPS specification, Reset). No port accepts a transfer while the logic
-behind it is in reset.
+pulse, and how long ``rst_n`` must stay low after power-up, are given in the specification (Charoite-JPS
+specification, Reset). No port accepts a transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1

@@ -379,7 +379,7 @@ Each domain has an active-low reset that asserts asynchronously at the pin and r
 
 The shortest legal low pulse is 1 ns at the pin, for ``rst_n`` and for ``hresetn``. Each pin drives the asynchronous reset and set pins (``RESETN``, ``SETN``) of its synchronizer cells, ``DFFASRHQNx1_ASAP7_75t_R``, whose minimum pulse width in the kit's Liberty is at most 321 ps at SS, TT and FF for any transition up to the kit's limit of 320 ps. The remaining 0.68 ns covers the narrowing of the pulse in the input buffer and the buffers of the reset net, whose rising and falling delays differ. The simulation of short ``rst_n`` pulses (Timing at 880 MHz) has no cell delays and also takes pulses below 1 ns.
 
-``clk`` may be held still while ``rst_n`` is low, for example from power-up, and the fabric side works meanwhile. Every access then gets ERROR without crossing.
+``clk`` may be held still while ``rst_n`` is low, for example from power-up, and the fabric side works meanwhile. Every access then gets ERROR without crossing. From power-up, ``rst_n`` must stay low until ``hclk`` has risen at least once, because the bridge's request register is cleared only at a rising edge of ``hclk``.
 
 .. list-table::
    :header-rows: 1
