@@ -8,7 +8,7 @@ The model does not describe the handshakes, the store slots, the contention for 
 Use
 ---
 
-``make cases`` regenerates the vectors in ``tests/cases/`` and ``make model-test`` runs the self-test and fails if the committed vectors differ from what the generator now writes. ``python3 -m model.charoite_model FILE.cand.hex`` prints the events, jets, repairs, predicted cycles and clipped jets of any candidate file, under the factors of ``--factors FILE`` if given, and the SATURATED count of the whole file. Generation is deterministic and takes well under a second.
+``make cases`` regenerates the vectors in ``tests/cases/`` and then the list of first steps (below), and ``make model-test`` runs the self-test and fails if the committed vectors or the list differ from what the generators now write. ``python3 -m model.charoite_model FILE.cand.hex`` prints the events, jets, repairs, predicted cycles and clipped jets of any candidate file, under the factors of ``--factors FILE`` if given, and the SATURATED count of the whole file. Generation is deterministic and takes well under a second.
 
 Every vector file is readable by ``$readmemh``. It opens with a ``//`` line that names the generator, followed by the record count as the first record and then one hex record a line.
 
@@ -31,6 +31,8 @@ Every vector file is readable by ``$readmemh``. It opens with a ``//`` line that
      - a further factor set of a case and the jets and clip flags that it gives, for runs that change the factors while jets are in flight
    * - ``NAME.info.txt``
      - plain text for readers, not for the bench: per event the candidate count, dropped count, density, jet count, repairs, predicted cycles, clipped jets, the repairs of each step and each jet before and after subtraction, and the case's clipped jets in a last line ``saturated N``
+   * - ``first_jet_events.txt``
+     - not a vector file: written by ``model/first_steps.py`` from every ``NAME.cand.hex`` in the folder, those of ``tb/make_stress.py`` included. Each event of at most 32 candidates is clustered under its case's own table (``NAME.table.hex`` where the folder holds one, else ``table.hex``), and an event whose first step declares a jet is listed as a line ``event N`` followed by its N beats, bits 38:0, one a line in hex. An event that two cases hold with different first steps is left out. A ``//`` line gives the count. The bench's first-jet timing check reads it (Charoite-JPS verification, First-jet timing)
 
 Cases
 -----
