@@ -51,13 +51,15 @@
     }
   ],
   "bench": {
-    "top": "charoite_tb",
+    "top": "charoite_bench",
     "files": [
       "tb/cand_source.sv",
       "tb/jet_sink.sv",
       "tb/ahb_master.sv",
       "tb/bcast_check.sv",
-      "tb/charoite_tb.sv"
+      "tb/charoite_tb.sv",
+      "tb/first_jet_check.sv",
+      "tb/charoite_bench.sv"
     ],
     "inc": [
       "tb"

@@ -325,6 +325,8 @@ The fill and load formulas give lane cycles and reads, not the length of the pha
      - 160
      - 195
 
+The testbench holds the RTL to the third column in every run, for each event whose first step declares a jet and whose previous event has had its last jet taken (Charoite-JPS verification, First-jet timing).
+
 Deadline
 ~~~~~~~~
 

@@ -6,7 +6,7 @@ Charoite-JPS is verified at its top level by a self-checking testbench written f
 Testbench
 ---------
 
-The bench's top module is ``charoite_tb`` in ``tb/charoite_tb.sv``. It holds the design once, as ``dut``, with its default parameters, and four bench components, each in its own file:
+The bench's top module is ``charoite_bench`` in ``tb/charoite_bench.sv``. It holds the self-checking bench ``charoite_tb`` (``tb/charoite_tb.sv``) as ``bench``, and beside it the first-jet timing check (First-jet timing), which reads the bench's stream signals and nothing inside the design. ``charoite_tb`` holds the design once, as ``dut``, with its default parameters, and four bench components, each in its own file:
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +27,7 @@ The bench's top module is ``charoite_tb`` in ``tb/charoite_tb.sv``. It holds the
      - ``tb/bcast_check.sv``
      - random data on ``bcast_in`` every cycle and the two-cycle check of ``bcast_out``
 
-The runs themselves are tasks in ``tb/charoite_tests.svh``, which the top module includes. One run is selected with ``+test=NAME``. A second top, ``counter_wrap_tb`` in ``tb/counter_wrap_tb.sv``, holds ``charoite_tb`` as ``bench`` and loads the RTL's counters through the hierarchy when a run asks for it, which only the ``counter_wrap`` step of ``calibration`` does. Sign-off builds ``charoite_tb`` alone, because its testbench must not reach inside the design and the netlist names the counter flops differently, so on the RTL and on the netlist that step prints ``counter wrap: skipped`` and the run goes on. The second top is built from the same files with ``tb/counter_wrap_tb.sv`` added and run with ``+test=calibration`` by ``make counter-wrap``, one of the own checks that ``make signoff`` runs after the sign-off command. The clock period is taken from ``+period_ns`` (1.136 ns, the design description's period, from release 1.4.1; 1.25 ns before). ``hclk`` runs at 5.0 ns unless ``+hclk_ns`` gives another period, and first rises 0.64 ``clk`` periods plus ``+hclk_start_ns`` after ``clk``, moved by 1 ps where needed so that an odd number of picoseconds lies between the two clocks' edges. Both periods must be whole even picoseconds, and every delay in the bench is a multiple of 10 ps, so no step timed on one clock meets an edge or a sampling point of the other, at any phase. Inputs change 0.1 ns (``clk``) or 0.2 ns (``hclk``) after an edge of their own clock, and outputs are sampled 50 ps before the next one, so each check sees what the design's flops see. ``+trace`` prints every AHB access.
+The runs themselves are tasks in ``tb/charoite_tests.svh``, which the top module includes. One run is selected with ``+test=NAME``. A second top, ``counter_wrap_tb`` in ``tb/counter_wrap_tb.sv``, holds ``charoite_tb`` as ``bench`` and loads the RTL's counters through the hierarchy when a run asks for it, which only the ``counter_wrap`` step of ``calibration`` does. Sign-off builds ``charoite_bench`` without ``counter_wrap_tb``, because its testbench must not reach inside the design and the netlist names the counter flops differently, so on the RTL and on the netlist that step prints ``counter wrap: skipped`` and the run goes on. The second top is built from the same files with ``tb/counter_wrap_tb.sv`` added and run with ``+test=calibration`` by ``make counter-wrap``, one of the own checks that ``make signoff`` runs after the sign-off command. The clock period is taken from ``+period_ns`` (1.136 ns, the design description's period, from release 1.4.1; 1.25 ns before). ``hclk`` runs at 5.0 ns unless ``+hclk_ns`` gives another period, and first rises 0.64 ``clk`` periods plus ``+hclk_start_ns`` after ``clk``, moved by 1 ps where needed so that an odd number of picoseconds lies between the two clocks' edges. Both periods must be whole even picoseconds, and every delay in the bench is a multiple of 10 ps, so no step timed on one clock meets an edge or a sampling point of the other, at any phase. Inputs change 0.1 ns (``clk``) or 0.2 ns (``hclk``) after an edge of their own clock, and outputs are sampled 50 ps before the next one, so each check sees what the design's flops see. ``+trace`` prints every AHB access.
 
 Apart from ``workload``, which gives sign-off's power figure at exactly 5.0 ns, each run has its own fabric period, 4.998 or 5.002 ns, and its own start offset, 0.1 to 1.1 ns (the design description's plusargs). At 1.136 ns the phase of ``hclk`` against ``clk`` then walks over the whole ``clk`` cycle in 2 ps steps during a run. Each run prints the phases that it covered where the bridge crosses, in 64 bins of the ``clk`` cycle: the address edge and the last edge of every access of ours that waited for the core, and the first ``hclk`` edge after each release of ``rst_n`` or ``hresetn``. The line is a record and not a check. The runs that send events at the chip's rate (``workload`` and the first part of ``backpressure``) space them 1,080 cycles apart at 1.25 ns and 1,078 at 1.136 ns, and fail at any other period unless ``+spacing_cycles`` gives the spacing.
 
@@ -238,6 +238,35 @@ Reset window
 ~~~~~~~~~~~~
 
 ``make reset-window`` (``scripts/reset_window.tcl``) times the routed layout at SS, TT and FF with the asynchronous set and clear arcs enabled, which sign-off's timing leaves out. It lists the registers that ``rst_n`` and ``hresetn`` reach through their synchronizers' set. It fails where a held request register is among them, or where ``rst_n`` reaches ``ready_q`` or the read data, because at the data phase's last edge the core-reset flag may enter ``cut`` alone (Charoite-JPS specification, Reset). It then times the fall of ``hresetn`` from the pin to the request register against the ``hclk`` edge there, and fails where the data delay with setup, the clock delay or either side of the window exceeds the interface's 0.5 ns. A race at the request edge needs the layout's delays, so no simulation of the bench can show it. On release 2.2's layout ``rst_n`` reaches eight registers in this way: ``request``, ``cut``, ``error_q``, ``started`` and the two stages of each synchronizer that it clears. ``make reset-window-bad`` runs the check on release 2.1's layout, rebuilt by its name, where it names the 42 held registers, ``ready_q`` and the 32 ``hrdata`` registers at SS.
+
+First-jet timing
+~~~~~~~~~~~~~~~~
+
+The specification's table of the phase from ready to first select gives, for ``n`` candidates, the cycles from an event's last beat to its first jet when its first step declares a jet, with the previous event out of the merge loop and the sorter never stalling (Charoite-JPS specification, Cycle budget). The jets' values do not depend on these cycles, so the bench's jet checks, which take each beat whenever it comes, and the budget of 1,050 cycles, which the workload's events meet by more than 300 cycles, cannot see a fill or load that runs a few cycles long.
+
+``first_jet_check`` (``tb/first_jet_check.sv``) stands beside ``charoite_tb`` in the bench's top module and holds every run to the table. It reads ``s_cand_*`` and ``m_jet_*`` 50 ps before each rising edge of ``clk``, where the bench's own monitors read them, and counts cycles as the bench does. It finds each event that the bench sends in ``tests/cases/first_jet_events.txt``, the events whose first step declares a jet, which the reference model lists from every case's candidates under the case's own table (Reference model). An event is timed when its beats, bits 38:0, are listed there, it has at most 32 beats, and every event taken since the last core reset has had its last jet taken before its first beat: the previous event has then left the merge loop and no jet waits ahead of the first one, so the sorter's ready cannot delay it. Events are paired with packets in order, and a core reset starts the count again. Its first jet must be presented exactly the table's cycles after its last beat, one cycle less for each candidate short of the next multiple of four, or the check fails the run with ``$error``. An unreadable list, and a ``review`` run that times fewer than the ten events that its stimulus sends alone with a jet as the first step, fail the run in the same way. Each timed event prints a line ``first-jet check: N candidates, first jet C cycles after the last beat``.
+
+The locked testbench files are unchanged. ``tb/charoite_bench.sv``, ``tb/first_jet_check.sv`` and ``tests/cases/first_jet_events.txt`` are outside the locked set, and sign-off builds the bench from the design description's list of files, where they are added.
+
+In a ``make bench`` run of the sign-off command on this RTL (runs/first_jet_check.rst), six runs timed 33 events and every one equalled the table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - events timed (candidates: cycles)
+   * - ``review``
+     - 10: 1: 57, 2: 58 (two), 6: 67 (three), 16: 93, 32: 195 (three)
+   * - ``random``
+     - 18: 3: 59, 5: 66, 6: 67, 7: 68, 8: 69 (two), 11: 78, 18: 109, 32: 195 (ten)
+   * - ``reset_short``
+     - 2: 10: 77, 11: 78
+   * - ``backpressure``, ``framing``, ``calibration``
+     - one each: 8: 69, 1: 57, 16: 93
+
+The other six runs send no such event alone. The events timed reach six of the table's eight rows; no run sends an event of 21 to 28 candidates that declares a jet first with nothing ahead of it, so the rows for 24 and 28 are not exercised.
+
+Sign-off holds the check's fault as ``fill_off_cycles`` (``tests/faults/fill_off_cycles.patch``): an off-diagonal tile of the fill takes five lane cycles in place of four (``OFF_CYCLES`` in ``pair_fill``). Every jet keeps its value, and ``workload`` prints ``FIGURE cluster_cycles 748`` in place of 722, within the budget. Sign-off's simulator ends a run at its first ``$error``. With the fault, ``review`` ends at the event of 16 candidates taken at cycle 8,076, which presents its first jet after 98 cycles where the table gives 93, and ``calibration`` at an event of 16 candidates in the same way; ``random`` and ``reset_short`` end at an event of 10 candidates, after 79 cycles where the table gives 77; ``backpressure`` and ``framing``, whose one timed event has at most eight candidates, pass. The project's simulator goes on after an error: its ``review`` run with the fault reports the event of 16 candidates and three events of 32 candidates after 221 cycles, where the table gives 195, and keeps the table's timing for the events of 1, 2 and 6 candidates. Events of up to eight candidates, which have at most one off-diagonal tile, kept the table's timing with the fault (events of 1, 2, 6 and 8 candidates in these runs), so only the check's larger events show it.
 
 Checks in every cycle
 ~~~~~~~~~~~~~~~~~~~~~

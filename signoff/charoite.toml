@@ -87,6 +87,13 @@ name = "request_reset_dropped"
 patch = "tests/faults/request_reset_dropped.patch"
 fails = "bench"
 
+# an off-diagonal tile of the fill taking five lane cycles: every jet's value holds and only its timing changes, which
+# the bench's first-jet timing check holds to the specification's Cycle budget
+[[fault]]
+name = "fill_off_cycles"
+patch = "tests/faults/fill_off_cycles.patch"
+fails = "bench"
+
 # release 1.3's power target on the workload, 15% below release 1.2's 75.5 mW
 [[goal]]
 figure = "power_mw"
