@@ -543,6 +543,14 @@ the block, so the place stage leaves the inverter after their register as their 
 32 fF against 49 fF. The record is
 `runs/reset_release_2.2.rst <../runs/reset_release_2.2.rst>`__.
 
+After release 2.2 the testbench's top became ``charoite_bench``, which holds the locked bench unchanged and beside it a
+check of the time from an event's last beat to its first jet against the specification's table of the phase from
+ready to first select (Charoite-JPS verification, First-jet timing). A fill whose off-diagonal tiles took five lane
+cycles in place of four had passed every test, since no jet's value and no budget changes with it; sign-off now holds
+it as the fault ``fill_off_cycles``. Sign-off run 14, ``make signoff`` on a clean clone of commit 2704ff6, passed with
+release 2.2's RTL and layout (final DEF ``e6e51cf2...``) and run 13's figures. The record is
+`runs/first_jet_check.rst <../runs/first_jet_check.rst>`__.
+
 Targets and results
 -------------------
 

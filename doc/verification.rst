@@ -264,9 +264,9 @@ In a ``make bench`` run of the sign-off command on this RTL (runs/first_jet_chec
    * - ``backpressure``, ``framing``, ``calibration``
      - one each: 8: 69, 1: 57, 16: 93
 
-The other six runs send no such event alone. The events timed reach six of the table's eight rows; no run sends an event of 21 to 28 candidates that declares a jet first with nothing ahead of it, so the rows for 24 and 28 are not exercised.
+The other six runs send no such event alone. In sign-off's runs the events timed reach six of the table's eight rows, and none has 21 to 28 candidates, so the rows for 24 and 28 are not exercised there. ``random`` draws its spacing and ready from the simulator's random numbers, so another simulator sends other events alone: the project's simulator timed 17 events in ``random`` (runs/first_jet_check.rst), among them events of 21 and 23 candidates after 130 and 132 cycles, as the row for 24 gives. The row for 28 is reached by neither.
 
-Sign-off holds the check's fault as ``fill_off_cycles`` (``tests/faults/fill_off_cycles.patch``): an off-diagonal tile of the fill takes five lane cycles in place of four (``OFF_CYCLES`` in ``pair_fill``). Every jet keeps its value, and ``workload`` prints ``FIGURE cluster_cycles 748`` in place of 722, within the budget. Sign-off's simulator ends a run at its first ``$error``. With the fault, ``review`` ends at the event of 16 candidates taken at cycle 8,076, which presents its first jet after 98 cycles where the table gives 93, and ``calibration`` at an event of 16 candidates in the same way; ``random`` and ``reset_short`` end at an event of 10 candidates, after 79 cycles where the table gives 77; ``backpressure`` and ``framing``, whose one timed event has at most eight candidates, pass. The project's simulator goes on after an error: its ``review`` run with the fault reports the event of 16 candidates and three events of 32 candidates after 221 cycles, where the table gives 195, and keeps the table's timing for the events of 1, 2 and 6 candidates. Events of up to eight candidates, which have at most one off-diagonal tile, kept the table's timing with the fault (events of 1, 2, 6 and 8 candidates in these runs), so only the check's larger events show it.
+Sign-off holds the check's fault as ``fill_off_cycles`` (``tests/faults/fill_off_cycles.patch``): an off-diagonal tile of the fill takes five lane cycles in place of four (``OFF_CYCLES`` in ``pair_fill``). Every jet keeps its value, and ``workload`` prints ``FIGURE cluster_cycles 748`` in place of 722, within the budget. Sign-off's simulator ends a run at its first ``$error``. With the fault, ``review`` ends at the event of 16 candidates taken at cycle 8,076, which presents its first jet after 98 cycles where the table gives 93, and ``calibration`` at an event of 16 candidates in the same way; ``random`` and ``reset_short`` end at an event of 10 candidates, after 79 cycles where the table gives 77; ``backpressure`` and ``framing``, whose one timed event has at most eight candidates, pass. The project's simulator goes on after an error: its ``review`` run with the fault reports the event of 16 candidates and three events of 32 candidates after 221 cycles, where the table gives 195, and keeps the table's timing for the events of 1, 2 and 6 candidates. Events of up to eight candidates, which have at most one off-diagonal tile, kept the table's timing with the fault (events of 1, 2, 6, 7 and 8 candidates in these runs), so only the check's larger events show it.
 
 Checks in every cycle
 ~~~~~~~~~~~~~~~~~~~~~

@@ -335,3 +335,11 @@ slow corner with ideal clocks until the clock tree is built.
      - 0
      - 0
      - 13,139
+   * - first_jet_check
+     - sign-off run 14 PASS from a clean clone of 2704ff6: release 2.2's RTL and layout (final DEF equal to run 13's) with the bench's first-jet timing check and its fault ``fill_off_cycles`` caught; record check equal to run 13
+     - 33.2
+     - 0
+     - 8.5
+     - 0
+     - 0
+     - 13,139

@@ -55,11 +55,15 @@ release 2.2 with `SIGNOFF PASS charoite: 30 passed`, its frozen table holding re
 outline and macro places with 0 changes. Every own check passed on both layouts, and in run 13 these included the
 reset window check at SS, TT and FF, the port load check, the Liberty check of the hand-off views, and the comparison
 of every output port with release 2.0's at every clock edge of the twelve testbench runs. `signoff/pending` is
-empty. The figures in this page come from those two runs. Commits after cc50eda change documents only.
+empty. The figures in this page come from those two runs. After cc50eda the RTL, constraints and layout are
+unchanged, and the testbench's top also holds the first jet of every event that it can time to the specification's
+cycle budget (doc/verification.rst, First-jet timing). Sign-off run 14, `make signoff` on a clean clone of commit
+2704ff6, ended with `SIGNOFF PASS charoite: 31 passed`, with run 13's final DEF, its figures in the record check and
+every own check passed ([runs/first_jet_check.rst](runs/first_jet_check.rst)).
 The records are [runs/base_tag.rst](runs/base_tag.rst) and [runs/reset_release_2.2.rst](runs/reset_release_2.2.rst),
 `runs/signoff.csv` holds release 2.2's figures, and [runs/index.rst](runs/index.rst) lists every run.
 
-Open, as of sign-off run 13 on commit cc50eda:
+Open, as of sign-off run 14 on commit 2704ff6:
 
 - The memories have typical-only timing and power views, so memory timing, power and IR drop are estimates.
 - Sign-off's comparison of the routed netlist with the RTL rests on random simulation for 308 of 44,265 compare
@@ -68,7 +72,16 @@ Open, as of sign-off run 13 on commit cc50eda:
 - One control mutant (the bridge's load condition of `access_address` stuck at 1) and three others change no port,
   so 19 of 20 control mutants and 27 of 30 in all are caught (doc/verification.rst, Mutants).
 - The twelve bench runs took 25.3 s in run 13, under sign-off's 40 s budget, but 47 s in run 11 and 40.8 s in
-  run 10 on a machine that was busy with other builds, so the budget holds only with the machine to itself.
+  run 10 on a machine that was busy with other builds, and 44 s in run 14 on a slower machine, where the bench
+  before the first-jet check took 41.5 s alone and with it 41.9 s, so the budget holds only on a machine as fast as
+  run 13's, with the machine to itself.
+- The first-jet timing check holds six of the cycle budget table's eight rows in sign-off's runs. The row for 24
+  candidates is reached only by the `random` run of the project's simulator, whose random numbers differ, and the row
+  for 28 by no run, because the locked runs send no other event of 21 to 28 candidates that declares a jet first
+  with nothing ahead of it. Events behind a busy merge loop or a stalled sorter are not timed.
+- Sign-off's mutant check proves some survivors equivalent within a 20 s CPU limit. Mutant 104 was proved
+  equivalent in run 14 in 17.1 s, but counted as a survivor in a CI run on the same commit, which then reported
+  18 of 20 control mutants (runs/first_jet_check.rst).
 - 41 of the 66 jet outputs are driven by the inverter that follows their register rather than by a buffer at the
   pin, so the jet outputs reach the kit's 320 ps transition at 32.3 fF, against 63.6 fF in release 2.1
   (doc/integration.rst, Output ports).
